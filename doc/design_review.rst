@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it, and every fault
+that could be shown is listed below with its fix. Rows R1 to R11 come from that review and rows
+S1 to S5 from a second reading of the specification. The last column names the testbench run
+or flow step that covers each fault. Their results are kept with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A token with no winner never drains, since nothing marks the end of its passes. With
+       THRESHOLD above every score, four such tokens hold all slots and ``tok_ready`` stays
+       low. A token whose only winner issues early has the same fault.
+     - serious
+     - The predictor appends an end marker for the slot when scoring ends, and the drain
+       waits for it. A token without winners gives 64 beats of zeros. All reset values are
+       legal (CAP 16).
+     - ``selection`` (no winner, one early winner, CAP 1 and 16, each followed by tokens)
+   * - R2
+     - The drain and the down pass collide on the partial-output SRAMs. Half of the drain
+       beats need the set that the down pass is using, which puts two reads on one port.
+     - serious
+     - The drain reads a whole 8-column group when the down pass uses the other set, buffers
+       it, and clears it in a cycle of the same parity. The down pass's read-to-write latency
+       is even.
+     - assertion of one access per port per cycle in the SRAM models, ``workload`` and
+       ``stalls``
+   * - R3
+     - Toggle handshakes break when one side alone is reset. A fabric reset after an odd
+       number of accesses makes a phantom access, and a core reset mid-access returns stale
+       data with OKAY.
+     - serious
+     - Four-phase request and acknowledge. Each reset is synchronized into the other domain
+       and resets both halves of the bridge. A core-ready level crosses to ``hclk`` and the
+       slave answers ERROR while it is low.
+     - ``reset_core``, ``reset_fabric``, ``reset_both``
+   * - R4
+     - The first access after ``hresetn`` is lost when ``hresetn`` passes a synchronizer in
+       ``hclk``, because the slave is still in reset at that edge.
+     - moderate
+     - ``hresetn`` is used directly in ``hclk`` and synchronized only into ``clk``.
+     - ``reset_fabric`` (access in the first cycle after the reset)
+   * - R5
+     - A switch to load mode in mid-token deadlocks if weights wait for the token, or makes
+       weight writes meet predictor and bank reads if they do not.
+     - moderate
+     - The switch takes effect after the token's ``tok_last`` and ``wgt_ready`` rises once
+       every slot has drained. The switch back waits for the last weight write.
+     - ``modes`` (switch at every beat of a token, and back)
+   * - R6
+     - The 8-cycle score-to-weight bound cannot hold under load. At 8 winners both lanes are
+       busy for all 128 cycles, so a neuron listed during a pass waits up to about 200 cycles.
+     - moderate
+     - The bound is stated for free lanes, as the pipeline depth. No depth avoids the wait.
+     - latency assertion of the testbench, active in every run while the lanes are free
+   * - R7
+     - Lone issues are counted as bank conflicts. Winners 0, 1, 5, 6, 10, 11, 15 and 16 after
+       an idle period count two single issues as conflicts, which spoils the comparison of
+       ECO A with the base.
+     - moderate
+     - Separate counters CONFLICT_STALLS and LONE_ISSUES.
+     - ``workload`` on the base and on A
+   * - R8
+     - The slice's cell growth allowance of 1.15 was too small. Scan, routing repair and the
+       hold needs of 1,372 SRAM inputs push utilization to 49 to 52%.
+     - moderate
+     - Allowance 1.35, slice about 107 x 257 um. SRAM clock pins are tapped early, so no hold
+       chains are needed. The outline is fixed from measured figures at RTL freeze.
+     - placement of each level, utilization checked by the floorplan check in CI
+   * - R9
+     - LANES = 48 gives no speed-up at 8 winners, and 24 cannot be built.
+     - moderate
+     - The plan keeps 32 and lets the first synthesis decide.
+     - first synthesis cell count of each level
+   * - R10
+     - A 20-bit score overflows. Code and predictor row all at -128 give 524,288, which wraps
+       negative, so the strongest neuron is dropped.
+     - minor
+     - Score and THRESHOLD are 21 bits.
+     - ``extremes``
+   * - R11
+     - ``irq`` was an OR of several ``clk`` flops ahead of its synchronizer, which can glitch
+       when one bit sets as another clears.
+     - minor
+     - The OR is registered in ``clk`` before the synchronizer. ECO B's bit joins ahead of
+       that register.
+     - crossing check of sign-off, ``registers``
+   * - S1
+     - A pass that starts at an odd offset, for example after a gap between tokens, makes the
+       drain's clear meet a down-pass write on the same port.
+     - serious
+     - Picks happen only at even cycles of a free-running parity bit, so every down pass has
+       the same parity. The drain uses only the set that the down pass neither reads nor
+       writes.
+     - RTL assertions on the sets, ``stalls`` (gaps between tokens)
+   * - S2
+     - A fabric reset during a write can corrupt a core register when the bridge's held
+       address or data are cleared while the ``clk`` half performs the write.
+     - serious
+     - The bridge's address, data and direction registers are not reset by ``hresetn``, so a
+       cut write lands whole or not at all.
+     - ``reset_fabric`` (``hresetn`` in every cycle of a transfer)
+   * - S3
+     - After a core reset alone, tokens waiting at the port are computed with cleared
+       settings and leave with correct framing and wrong values.
+     - serious
+     - CTRL resets to load mode, so no token is taken until software writes run mode.
+     - ``reset_core`` (``tok_ready`` stays low until run mode is written)
+   * - S4
+     - Recovery from a misframed token was undefined, and a core reset in mid-token causes one
+       when the sender continues the old token.
+     - moderate
+     - The token is discarded up to its ``tok_last``, FRAME_ERR is set, and it takes no slot
+       and gives no result.
+     - ``framing``
+   * - S5
+     - SCALE had no binary point and no rounding rule, so the model and the RTL could differ in
+       the last bit.
+     - moderate
+     - 16 fraction bits, a half rounded up, with a worked example in the specification.
+     - reference model, scale cases of ``extremes``

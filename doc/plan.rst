@@ -1,0 +1,468 @@
+Design plan
+===========
+
+The sparse FFN unit ``ffn_unit`` holds 32 neurons of a 1,024-wide ReLU model's FFN and
+computes their contribution to one token at a time. A predictor scores the 32 neurons from the
+token's low-rank code, and only the winners' up and down rows are read. Four identical slices
+(``ffn_slice``, placed as ``u_slice0`` to ``u_slice3``) each own a quarter of the 1,024 columns,
+so every selected neuron is computed by all four slices in lockstep. The top keeps the
+predictor, the list of winners, the issue picker, the activation, the stream staging and the
+registers.
+
+The core clock ``clk`` runs at 1.0 GHz and the AHB-Lite fabric clock ``hclk`` at 500 MHz,
+asynchronous to it. The design is built in ASAP7 with OpenROAD-flow-scripts for synthesis and
+our own Tcl stages for the rest. Ports, formats, registers, modes, resets and latency are
+defined in the Interface specification. This plan gives the structure behind them and the
+reasons for its rules.
+
+Data flow
+---------
+
+Ingress and column ownership
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A token arrives as 17 beats on the ``tok_`` stream, 16 beats of hidden vector followed by the
+code. The top registers every beat at the pins and takes one beat per cycle. It hands each
+slice its 128-bit share of a hidden beat and keeps the code for the predictor.
+
+Slice s owns the global columns c with (c div 4) mod 4 = s. We chose this interleave because it
+gives every slice exactly 128 bits of every token, weight and result beat, and a 64-bit local
+word then holds eight consecutive local columns. The weight and result shares of slice s are
+the bits of the stream directly above it. The token bytes of one slice are spread over all
+four quarters of ``tok_data``, so they are the only stream bits that run along the strip to
+another slice.
+
+Predictor and selection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 32 x 32 INT8 predictor matrix fills one 128 x 64 SRAM, four rows per neuron. The predictor
+reads one row per cycle and multiplies it by eight code entries, so a neuron's score is
+complete every 4 cycles and a token is scored in exactly 128 cycles. Scoring of the next token
+starts in the following cycle if its code has arrived.
+
+A neuron whose score is greater than THRESHOLD is listed, in neuron order, until CAP neurons of
+the token are listed. When scoring ends, the predictor appends an end marker for the token's
+slot. The marker is what lets a token without winners, or one whose last winner issued early,
+reach the drain. The predictor waits while the queue is full.
+
+Queue and picker
+~~~~~~~~~~~~~~~~
+
+The list is a collapsing queue of 32 entries, each a neuron number or an end marker, with its
+token slot. Three tokens of 8 winners and their markers take 27 entries. At higher winner
+counts the lanes are the bottleneck, so a full queue that stalls the predictor costs nothing.
+
+When the up lanes will be free in the next cycle, the picker looks at the two oldest entries:
+
+* If both are neurons of one token and their numbers differ mod 4, they issue together as a
+  pair.
+* Otherwise the oldest issues alone and one lane stays idle for the 32-cycle pass.
+* An end marker passes in order, after the token's last issue, and uses no lane.
+
+The pick and the queue update close in one cycle. The picker neither waits for a partner nor
+reorders entries, because either would break the score-to-weight bound. Every issue is
+broadcast to the four slices and happens only at an even cycle (see Partial-output sets).
+
+Up pass and activation
+~~~~~~~~~~~~~~~~~~~~~~
+
+For 32 cycles each slice reads one up word per neuron of the issue and the common hidden word,
+forms 16 INT8 products and sums them in two 8-input adder trees into two 24-bit partial sums.
+The top adds the four slices' sums, applies ReLU and the neuron's SCALE, rounds and saturates
+to INT8, and returns both activations to every slice. The token's end marker follows its last
+activations.
+
+Down pass and drain
+~~~~~~~~~~~~~~~~~~~
+
+For 32 cycles each slice reads one down word per neuron, forms 16 products with the
+activations, adds the two products of each column and accumulates eight INT32 columns per
+cycle into the token's slot of the partial-output SRAMs. The down pass of one issue overlaps
+the up pass of the next.
+
+A slot drains once its end marker has arrived and its last down pass has written back. Every
+token gives 64 result beats, so a token without winners drains a cleared slot as zeros. The
+drain reads a whole 8-column group at once, which is two beats of the slice's share. It
+keeps the group in a buffer of about 384 bits and clears the group in the SRAM later.
+
+Weight loading
+~~~~~~~~~~~~~~
+
+Weights are written in load mode only. Predictor beats carry eight rows each and are written
+one row per cycle. Each up and down beat carries, for every slice, up word w and down word w of
+one neuron. They go to an up bank and a down bank, so these beats are taken one per cycle. A
+full load is 16 x 8 + 1,024 = 1,152 cycles at the stream's full rate.
+
+Memories
+--------
+
+The address maps are given in the Interface specification (section Slice interface). The
+table shows what each memory holds and why its ports suffice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 54
+
+   * - memory
+     - macro
+     - count
+     - organization and use per cycle
+   * - predictor matrix
+     - ``fakeram7_128x64``
+     - 1 in the top
+     - four rows per neuron. One read per cycle while scoring, written only in load mode.
+   * - weight banks
+     - ``fakeram_256x64``
+     - 8 per slice
+     - four up banks and four down banks. Word w of neuron n is in bank (n + w) mod 4, so two
+       neurons whose numbers differ mod 4 never meet on a bank. A pass reads two up and two
+       down banks.
+   * - hidden vector
+     - ``fakeregfile_64x64``
+     - 2 per slice
+     - even and odd words of four token slots. Ingress writes both, the up pass reads one.
+   * - partial outputs
+     - ``fakeregfile_64x64``
+     - 8 per slice
+     - two sets of four, selected by the parity of the 8-column group, four token slots. The
+       down pass reads and writes one set per cycle and the drain uses the other.
+
+That gives 18 macros per slice and 73 in all. Four token slots let the predictor run up to
+three tokens ahead of the drain. Every SRAM is instantiated through a wrapper. The kit's
+simulation model of ``fakeregfile_64x64`` is single-port and does not match its two-port
+views, so we write a behavioural model of our own for it.
+
+The SRAM inputs need 50 ps of hold at every corner and have setup to spare. We therefore tap
+the SRAM clock pins earlier on the tree than the registers that feed them, so that no SRAM
+input needs a chain of hold buffers.
+
+Pipeline and budgets
+--------------------
+
+Cycles per token
+~~~~~~~~~~~~~~~~
+
+With 8 winners per token and no bank conflict, every stage fits in 128 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles per token
+   * - ingress, 17 beats
+     - 17
+   * - predictor, 128 rows
+     - 128
+   * - up passes, 4 issues of 32
+     - 128
+   * - down passes, 4 issues of 32
+     - 128
+   * - drain, 64 beats
+     - 64
+
+The predictor and the lanes both need exactly 128 cycles, so passes and tokens must follow each
+other without an idle cycle. The queue and the four slots absorb the phase between predictor
+and lanes, which reaches about 260 cycles when all winners of a token are late. The following
+break the rate of one token per 128 cycles:
+
+* a bank conflict between consecutive entries of one token, or an odd winner count, which
+  leaves one lane idle for a pass
+* a lone issue while the lanes are idle at a token's start, which ends once a backlog has
+  formed because every later partner is then already listed
+* more than 8 winners, at 32 cycles per extra issue
+* ``res_ready`` held low until all four slots are held, or a gap in the token stream
+* a switch to load mode, which drains the unit
+
+Passes last 32 cycles, an even number, so back-to-back issues always fall on even cycles and the
+even-cycle rule costs nothing at full rate. The sustained workload run of the testbench
+measures the rate against the specification's 128 cycles per token.
+
+Score-to-weight latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound of 8 cycles from a complete score to the first weight word is the depth of the
+pipeline with the lanes free. We budget it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edges
+   * - list insertion
+     - 1
+   * - pick
+     - 1, plus at most 1 waiting for an even cycle
+   * - transport to the slice (top output register, slice input register)
+     - 2
+   * - bank address
+     - 1
+   * - SRAM read into a register
+     - 1
+   * - total
+     - 6 to 7
+
+One edge stays in reserve for the partition boundary. Under load a listed neuron waits for a
+lane, and no depth avoids that, since 8 winners of 32 words on two lanes fill all 128 cycles.
+The bound is therefore stated for free lanes only.
+
+Partial-output sets
+~~~~~~~~~~~~~~~~~~~
+
+The down pass touches group w of its slot in cycle w of the pass, so it alternates between
+the two sets every cycle. Its read-to-write latency is even, so each write-back falls in a cycle
+in which the down pass is reading the same set. In any cycle one set is busy and the other has
+both ports free for the drain.
+
+This only holds if every down pass starts on the same parity. A pass that began at an odd
+offset (for example after a gap between tokens) would make the drain's clear meet a down-pass
+write on the same port. We therefore allow picks only at even cycles of a free-running parity
+bit that the core reset clears. The drain reads a group, and later clears it, only in cycles in
+which the down pass neither reads nor writes that group's set. Consecutive groups lie in
+opposite sets, so the drain still reaches one beat per cycle.
+
+Widths and arithmetic
+---------------------
+
+* Score. The extreme is 32 x (-128) x (-128) = 524,288 = 2^19, one above the largest 20-bit
+  signed value, so the score and THRESHOLD are 21 bits.
+* Up partial sum of a slice. 256 products of up to 16,384 give 4,194,304 = 2^22, which needs 24
+  bits signed.
+* Sum of the four slices. 1,024 products give 2^24, which needs 26 bits signed.
+* Down accumulators. These are INT32 as the result format requires. A column sums at most 16
+  products of 127 x 128, which reach only 260,096, so they cannot overflow.
+* SCALE. This is a 16-bit unsigned fraction with all 16 bits after the point, and a half is
+  rounded up before the result saturates at 127. For example r = 10,000 with SCALE = 0x0100
+  gives 2,560,000 / 65,536 = 39.06, which becomes 39. With r = 5 and SCALE = 0x8000 the value
+  is exactly 2.5, which becomes 3.
+
+Without a binary point and a rounding rule, the model and the RTL could both be reasonable and
+still differ in the last bit.
+
+MAC lanes
+---------
+
+Each slice has 16 up and 16 down lanes (LANES = 32). A lane group is one 64-bit word of eight
+products, and the up and down rates must match, so LANES is a multiple of 16 and 24 cannot be
+built. The only other value in the accepted range is 48, which issues three neurons at a time.
+The predictor holds a token to 128 cycles whatever LANES is, so 48 lanes pay off only above 8
+winners. A token of 16
+winners would take at least 16 x 32 / 3 = 171 cycles against 256. The cell count of the first
+synthesis decides LANES.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (func)
+     - period (shift)
+     - uncertainty, setup and hold
+     - drives
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+     - the slices and all of the top except the AHB-Lite slave
+   * - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - 60 ps, 8 ps
+     - the AHB-Lite slave and its half of the bridge
+
+Setup is checked at SS, 0.63 V, 100 C with OCV, and hold at SS and FF. The port budgets leave
+1,000 - 450 - 30 = 520 ps from a token or result pin to its register, 470 ps for the weight
+stream and 2,000 - 900 - 60 = 1,040 ps for AHB-Lite. Every stream pin therefore has its own
+register next to it. At most 28% of the cells of each level may be SLVT.
+
+Crossings
+~~~~~~~~~
+
+The register file is in the ``clk`` domain. An AHB-Lite access crosses by a four-phase request
+and acknowledge, with address, write data and direction held stable while the request is
+high. These are the only signals that cross:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - synchronizer
+   * - request
+     - ``hclk``
+     - ``clk``
+     - two flops
+   * - acknowledge
+     - ``clk``
+     - ``hclk``
+     - two flops
+   * - core-ready
+     - ``clk``
+     - ``hclk``
+     - two flops
+   * - core reset
+     - ``clk``
+     - ``hclk``
+     - two flops
+   * - fabric reset
+     - ``hclk``
+     - ``clk``
+     - two flops
+   * - ``irq``
+     - ``clk``
+     - ``hclk``
+     - OR of the masked bits registered in ``clk``, then two flops
+
+The held address, data and direction buses and the read data are sampled only after their
+request or acknowledge has passed two flops. They are constrained with a maximum delay of one
+``clk`` period and no hold check, instead of being declared false. The ``irq`` OR is registered
+before its synchronizer because several bits changing together could otherwise glitch through.
+Every synchronizer sits behind a wrapper.
+
+Resets
+~~~~~~
+
+ASAP7's scan flops have no asynchronous reset, so every register is reset synchronously.
+``rst_n`` passes a two-flop synchronizer, which ``test_mode`` bypasses. ``hresetn`` is released
+on an ``hclk`` edge as AHB-Lite requires and is used directly in ``hclk``, so an access in the
+first cycle after it is taken. Each reset is also synchronized into the other domain and resets
+that domain's half of the bridge, so no half-done handshake survives a reset of one side. The
+slave answers ERROR while core-ready is low and if it falls during an access.
+
+The minimum lengths in the Interface specification (section Resets) follow from the
+synchronizers. All registers reset in parallel, so a reset only has to be seen at one edge of
+every clock it clears:
+
+* ``rst_n`` must pass its own synchronizer (up to 3 ``clk`` edges) and then the one into
+  ``hclk`` (up to 3 ``hclk`` edges, 6 ns), about 9 ns in all. We set 16 ``clk`` cycles.
+* ``hresetn`` acts at once in ``hclk`` and needs up to 3 ``clk`` edges in ``clk``. We set 4
+  ``hclk`` cycles (8 ns).
+* After ``rst_n`` rises, its synchronizer (3 cycles), the 64-cycle clearing of the
+  partial-output SRAMs and the core-ready crossing (up to 6 ``clk`` cycles) take at most 73
+  cycles, against the 100 cycles after which an access must end with OKAY.
+
+Several rules guard the results that leave the unit:
+
+* CTRL resets to load mode. After a core reset alone, no token is taken until software has
+  restored the registers and written run mode. Otherwise a waiting token would be computed with
+  cleared THRESHOLD and SCALE and would leave with correct framing and wrong values.
+* A token without ``tok_last`` exactly on beat 16 is discarded up to and including its
+  ``tok_last``. It sets FRAME_ERR, frees its slot and gives no result, so the cross-unit
+  reduction never receives a partial or misaligned token. A core reset in mid-token is the
+  usual cause, since the sender then continues a token that the unit has forgotten.
+* The bridge's address, write data and direction registers are not reset by ``hresetn``. They
+  hold until the ``clk`` half is in reset, so a write cut by a fabric reset lands whole or not
+  at all.
+* A core reset loses every token in flight, including one that is draining.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+Mode ``func`` has ``scan_en`` and ``test_mode`` low. Mode ``shift`` has both high and runs both
+clocks at 10 ns. Clock gates are ICG cells in a wrapper with their test enable on ``scan_en``.
+Each slice has 4 chains and the top has 4 more, 3 on ``clk`` and 1 on ``hclk``, for 20 in all.
+No chain mixes clocks or partitions.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The macro areas come from the abstract SRAM views and the cell count is a planning average, so
+every figure below is an estimate. The first synthesis replaces the cell figures, and the
+outline is fixed from the measured figures at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - figure
+     - derivation
+   * - slice macro area
+     - 8 x 702.2 + 10 x 234.1 = 7,959 um2
+   * - slice cell area (planning figure)
+     - 23,000 cells x 0.16 um2 x 1.35 = 4,970 um2. The factor 1.35 covers scan, clock tree,
+       hold and repair buffers.
+   * - slice core at 47%
+     - (7,959 + 4,970) / 0.47 = 27,500 um2, about 107 x 257 um
+   * - top width
+     - 4 x 107 + 3 channels x 10 + 2 margins x 6 = 470 um
+   * - top height
+     - 257 + 30 strip + 10 channel + 2 margins x 6 = 309 um, an aspect ratio of 1.52
+   * - top strip
+     - about 458 x 30 um = 13,700 um2 for 17,000 cells (about 3,700 um2 at the same factor)
+       and the 361 um2 predictor macro
+
+The strip is sized by routing rather than cells. At the middle cut 256 token wires cross it,
+which fits in about half of the 468 M6 tracks of a 30 um strip. The channels are 10 um against
+the specification's 12 um.
+
+Slice arrangement
+~~~~~~~~~~~~~~~~~
+
+The slices stand in a row under the strip, ``u_slice0`` at the west. Inside a slice:
+
+* The up banks stand in a column of four on the west, mirrored so that their pins (all on the
+  macro's left edge, M4) face east.
+* The down banks stand in a column on the east with their pins facing west.
+* The two MAC datapaths lie between the columns.
+* The hidden SRAMs stand upright above the up banks.
+* The partial-output SRAMs lie in a row along the south edge under the down datapath.
+* The middle of the north edge stays open as the channel from the slice's ports into the
+  datapaths.
+
+A column of four banks is 4 x 42 = 168 um high, which leaves room above it for the 28 um hidden
+SRAMs within the 257 um slice.
+
+Pins
+~~~~
+
+The three streams use 1,555 pins on the north edge, in the adjacent router's order. For each
+quarter q from west to east come ``tok_data[128q+127:128q]``, ``wgt_data[128q+127:128q]`` and
+``res_data[128q+127:128q]``, bits ascending from west to east. The valid, ready, last and
+``wgt_addr`` pins stand between quarters 1 and 2. Each slice thus sits under its own weight and
+result shares. A quarter of 384 data pins has about 114 um, or 2,380 M5 tracks, which is
+about six tracks per pin.
+
+The west edge carries the clocks, the resets, AHB-Lite, ``irq``, the scan ports and
+``test_mode``.
+
+Layers, clock tree and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice routes on M1 to M6. The top routes on M1 to M7 and uses only M7 over the slices.
+
+``clk`` enters on the west at the strip and runs east on a spine to the middle, where it splits
+to the four slice clock pins and the strip's clusters. The top's registers that face a slice
+are balanced to the slice's own insertion delay so that flat timing holds. ``hclk`` serves only
+the small AHB-Lite cluster near the west edge.
+
+Each slice has M5 and M6 straps and its supply pins on M6. The top adds M7 straps over the
+whole block and is fed from them. The drops of the two levels add, so the specification's 3%
+static IR drop is split as 1.5% in a slice and 1.5% in the top, which is 9.45 mV each at
+0.63 V. The macros draw 8 x 1.5 + 10 x 1.0 = 22 mW in each slice and 1.0 mW in the top. These
+are the specification's figures for the abstract SRAMs.
+
+ECOs
+----
+
+Two ECOs follow netlist freeze. Each is proved equivalent to its changed RTL and adds or moves
+at most 400 cells. The clock tree, macros, pins, power grid and outlines stay frozen, and new
+flops join existing clock leaves and scan chains. Spare cells are placed near the picker and
+the register file for them.
+
+* ECO A makes the picker weigh the three oldest entries and pair the oldest with the first
+  that does not collide. The collapsing queue turns this into a change of the head selects,
+  about 80 gates and two flops on the picker loop. The base picker must therefore close with
+  room for one more compare. The results do not depend on issue order, so A's outputs must
+  match the base bit for bit. The workload run reports A's bank-conflict stalls against the
+  base.
+* ECO B adds a sticky, maskable status bit, set when a token's winners exceed CAP. STATUS[3]
+  and IRQ_MASK[3] are reserved for it now and read as zero, and ``irq`` already exists, so no
+  pin changes. B is applied to A's database, so revision B carries both.
