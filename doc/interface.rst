@@ -193,8 +193,8 @@ as zero and ignores writes, with an OKAY response.
      - CAP
      - RW
      - 0x10
-     - [4:0] most neurons listed per token. A write of 0 stores 1, and a write above 16
-       stores 16.
+     - [4:0] most neurons listed per token. The written word is taken whole, so a write of
+       0 stores 1 and a write above 16 (0x20, say) stores 16.
    * - 0x00C
      - STATUS
      - RO, W1C
@@ -215,7 +215,7 @@ as zero and ignores writes, with an OKAY response.
      - CYCLES
      - RW
      - 0x0
-     - ``clk`` cycles spent in run mode
+     - ``clk`` cycles in which CTRL.RUN is 1
    * - 0x028
      - CONFLICT_STALLS
      - RW
@@ -285,7 +285,8 @@ CTRL.RUN selects run mode (1) or load mode (0). After reset the unit is in load 
 
 Switch to load mode (RUN written 0):
   A token being received is completed, up to its ``tok_last``, and ``tok_ready`` is low from
-  the cycle after that beat. ``wgt_ready`` rises once every slot has drained and the pipeline
+  the cycle after that beat. Since ``tok_ready`` is a register, a beat 0 can still be taken in
+  the cycle after the write, and that token is then completed too. ``wgt_ready`` rises once every slot has drained and the pipeline
   is empty. LOAD_ACTIVE rises with it.
 
 Switch to run mode (RUN written 1):
@@ -375,8 +376,8 @@ transfer except ``drn_`` is a single-cycle pulse with no back-pressure.
    * - ``act_valid``, ``act_end``, ``act_pair``, ``act_neuron_a[4:0]``, ``act_neuron_b[4:0]``,
        ``act_value_a[7:0]``, ``act_value_b[7:0]``, ``act_slot[1:0]``
      - in
-     - start a down pass with one or two activations, or (``act_end`` high) mark the end of
-       the slot's token
+     - with ``act_valid`` high, start a down pass with one or two activations, or, with
+       ``act_end`` also high, mark the end of the slot's token
    * - ``drn_valid``, ``drn_ready``, ``drn_last``, ``drn_data[127:0]``
      - out, in, out, out
      - the slice's share of one result beat. Bits [32i+31:32i] are global column 16k + 4s + i.
@@ -397,11 +398,13 @@ Timing inside the unit:
   w of both neurons at edge E + 2 + w, for w = 0 to 31. The top issues at most once every 32
   cycles, and only at even edges of a free-running parity bit that the core reset clears, so
   that every down pass has the same parity.
-* ``ups_valid`` follows ``iss_valid`` by a fixed number of cycles, and ``act_valid`` follows
-  ``ups_valid`` by a fixed number. ``act_`` pulses for one token's passes arrive in issue
+* ``ups_valid`` follows ``iss_valid`` by exactly 38 cycles, and ``act_valid`` follows
+  ``ups_valid`` by a fixed number of cycles that the top sets. ``act_`` pulses for one token's passes arrive in issue
   order, and the token's ``act_end`` pulse comes after its last activation.
-* The down pass reads partial-output group w at a fixed offset after ``act_valid`` and writes
-  it back an even number of cycles later. In every cycle the down pass reads and writes one
+* With ``act_valid`` high in the cycle before edge A, the down pass reads down word w at edge
+  A + 2 + w and partial-output group w at edge A + 3 + w, and writes the group back at edge
+  A + 5 + w, two edges after its read. An ``act_end`` pulse may come in any cycle after the
+  token's last activation. In every cycle the down pass reads and writes one
   set, and the drain uses only the other set.
 * A slot drains after its ``act_end`` has arrived and its last down pass has written back.
   Slots drain in order 0, 1, 2, 3, 0. The drain reads a whole group in one cycle, clears it

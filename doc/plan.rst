@@ -83,7 +83,12 @@ the up pass of the next.
 A slot drains once its end marker has arrived and its last down pass has written back. Every
 token gives 64 result beats, so a token without winners drains a cleared slot as zeros. The
 drain reads a whole 8-column group at once, which is two beats of the slice's share. It
-keeps the group in a buffer of about 384 bits and clears the group in the SRAM later.
+keeps the group in a buffer and clears the group in the SRAM later. The planned buffer of
+three beats (384 bits) does not sustain one beat per cycle while down passes run, because a
+group read takes two edges from decision to capture and reads must fall one or three cycles
+apart. We use four beats plus the output register (640 bits), which gives the full rate. With
+three beats the drain reaches about 85% of the rate, which would still fit the 128-cycle token
+budget.
 
 Weight loading
 ~~~~~~~~~~~~~~
