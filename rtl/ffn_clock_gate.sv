@@ -1,4 +1,4 @@
-// Clock gate, replaced by the kit's ICG cell in the flow.
+// Clock gate, the kit's integrated clock-gating cell.
 module ffn_clock_gate (
   input  logic clk,
   input  logic enable,
@@ -6,14 +6,13 @@ module ffn_clock_gate (
   output logic gated_clk
 );
 
-  logic enable_latched;
-
-  always_latch begin
-    if (!clk) begin
-      enable_latched = enable | test_enable;
-    end
-  end
-
-  assign gated_clk = clk & enable_latched;
+  // The cell is instantiated rather than inferred, so that a zero-delay simulation
+  // clocks the gated flops in the same step as the free-running ones.
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
 
 endmodule
