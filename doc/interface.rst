@@ -98,8 +98,8 @@ has ``tok_last`` set.
 ``tok_last`` must be high on beat 16 and low on beats 0 to 15. A token framed otherwise is
 discarded, up to and including the beat with ``tok_last``. When ``tok_last`` comes on a beat
 before beat 16, that beat ends the discarded token. When beat 16 comes without ``tok_last``,
-beats are discarded until one with ``tok_last``. A discarded token sets STATUS.FRAME_ERR, takes
-no slot and produces no result beats. The next beat after the discarded token's ``tok_last``
+beats are discarded until one with ``tok_last``. A discarded token sets STATUS.FRAME_ERR,
+releases the slot it took at beat 0 and produces no result beats. The next beat after the discarded token's ``tok_last``
 is beat 0 of the next token.
 
 ``tok_ready`` is high in run mode when the unit can store a beat. It is low during a core reset
@@ -198,7 +198,7 @@ as zero and ignores writes, with an OKAY response.
    * - 0x00C
      - STATUS
      - RO, W1C
-     - 0x0
+     - 0x3
      - [0] IDLE (RO), [1] LOAD_ACTIVE (RO), [2] FRAME_ERR (sticky, write 1 to clear),
        [3] reserved for the cap overflow bit, reads 0
    * - 0x010
@@ -232,7 +232,8 @@ as zero and ignores writes, with an OKAY response.
      - 0x0
      - [15:0] unsigned scale of neuron n, n = 0 to 31
 
-IDLE is high when no token slot is held and no token is being received. LOAD_ACTIVE is high
+IDLE is high when no token slot is held and no token is being received, so STATUS reads 0x3
+after the clearing that follows a core reset, and 0x1 when idle in run mode. LOAD_ACTIVE is high
 while load mode is in effect, that is from the point where ``wgt_ready`` may rise until the
 switch back to run mode has taken effect.
 
