@@ -305,8 +305,9 @@ Core reset (``rst_n``):
   ``rst_n`` passes a two-flop synchronizer in ``clk`` (bypassed when ``test_mode`` is high).
   It clears the pipeline, the queue, the token slots, the registers (to the values above), the
   counters and the ``clk`` half of the AHB-Lite bridge. The SRAM contents are kept. After the
-  reset ends, the unit clears the partial-output SRAMs for 64 cycles. During the reset and the
-  clearing all three streams have ready and valid low, and an AHB-Lite access ends with ERROR.
+  reset ends, the unit clears the partial-output SRAMs for 64 cycles. From the third ``clk`` edge
+  after ``rst_n`` falls (the synchronizer and the reset register) until the clearing ends, all
+  three streams have ready and valid low, and an AHB-Lite access ends with ERROR.
   The core reset is also synchronized into ``hclk``, where it resets the ``hclk`` half of the
   bridge. Every token in flight is lost, including one whose result beats were being sent, so
   the result stream may end a token early at a core reset. The minimum length of ``rst_n``

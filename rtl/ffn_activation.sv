@@ -96,9 +96,22 @@ module ffn_activation (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(take_sums && (record_count == 4'd0 || head[13])));
-  assert property (@(posedge clk) disable iff (!reset_n) ups_valid == 4'b0000 || ups_valid == 4'b1111);
-  assert property (@(posedge clk) disable iff (!reset_n) record_count <= 4'(RECORDS));
+  // ASSERTIONS
+  // The checks start two edges after the first reset edge, because the synchronous reset
+  // is random until then and some checks look two edges back. The history is cleared by
+  // its declaration, so a random start cannot arm them, and synthesis drops it.
+  bit [2:0] reset_history = '0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_history[0] || !reset_n};
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_history[2])
+    !(take_sums && (record_count == 4'd0 || head[13])));
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_history[2])
+    ups_valid == 4'b0000 || ups_valid == 4'b1111);
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_history[2])
+    record_count <= 4'(RECORDS));
 
   // STAGE VALIDS
   always_ff @(posedge clk) begin
@@ -197,6 +210,7 @@ module ffn_activation (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(round_valid && round_marker));
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_history[2])
+    !(round_valid && round_marker));
 
 endmodule

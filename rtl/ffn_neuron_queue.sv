@@ -67,6 +67,17 @@ module ffn_neuron_queue (
   // The predictor keeps seven entries free for what is already in its pipeline.
   assign room = !valid[DEPTH-7];
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(push && shifted_valid[DEPTH-1]));
+  // ASSERTIONS
+  // The checks start two edges after the first reset edge, because the synchronous reset
+  // is random until then and some checks look two edges back. The history is cleared by
+  // its declaration, so a random start cannot arm them, and synthesis drops it.
+  bit [2:0] reset_history = '0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_history[0] || !reset_n};
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_history[2])
+    !(push && shifted_valid[DEPTH-1]));
 
 endmodule

@@ -98,6 +98,16 @@ module ffn_picker (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(issue && parity));
+  // ASSERTIONS
+  // The checks start two edges after the first reset edge, because the synchronous reset
+  // is random until then and some checks look two edges back. The history is cleared by
+  // its declaration, so a random start cannot arm them, and synthesis drops it.
+  bit [2:0] reset_history = '0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_history[0] || !reset_n};
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_history[2]) !(issue && parity));
 
 endmodule

@@ -150,7 +150,18 @@ module ffn_predictor (
     .rdata (sram_rdata)
   );
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(row_write && row_issue));
+  // ASSERTIONS
+  // The checks start two edges after the first reset edge, because the synchronous reset
+  // is random until then and some checks look two edges back. The history is cleared by
+  // its declaration, so a random start cannot arm them, and synthesis drops it.
+  bit [2:0] reset_history = '0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_history[0] || !reset_n};
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_history[2])
+    !(row_write && row_issue));
 
   // SCORING PIPELINE
   always_ff @(posedge clk) begin
@@ -245,7 +256,8 @@ module ffn_predictor (
     marker_slot <= score_slot_done;
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(marker_pending && score_valid));
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_history[2])
+    !(marker_pending && score_valid));
 
   assign list_push = winner | marker_pending;
   assign list_neuron = winner;

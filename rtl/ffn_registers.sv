@@ -129,7 +129,13 @@ module ffn_registers (
     if (!reset_n) begin
       scale <= '0;
     end else if (write_strobe && scale_select) begin
-      scale[16 * access_addr[4:0] +: 16] <= access_wdata[15:0];
+      // Write each entry under a constant index. Yosys turns a variable part-select on the
+      // left into a part-select at a negative offset, which Verilator evaluates at offset 0.
+      for (int i = 0; i < 32; i++) begin
+        if (access_addr[4:0] == 5'(i)) begin
+          scale[16 * i +: 16] <= access_wdata[15:0];
+        end
+      end
     end
   end
 

@@ -26,9 +26,20 @@ module ffn_result_stage (
 
   assign transfer = drn_valid[0] & drn_ready;
 
-  assert property (@(posedge clk) disable iff (!reset_n) drn_valid == 4'b0000 || drn_valid == 4'b1111);
-  assert property (@(posedge clk) disable iff (!reset_n) drn_valid == 4'b0000 || drn_last == 4'b0000 ||
-                                                          drn_last == 4'b1111);
+  // ASSERTIONS
+  // The checks start two edges after the first reset edge, because the synchronous reset
+  // is random until then and some checks look two edges back. The history is cleared by
+  // its declaration, so a random start cannot arm them, and synthesis drops it.
+  bit [2:0] reset_history = '0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_history[0] || !reset_n};
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_history[2])
+    drn_valid == 4'b0000 || drn_valid == 4'b1111);
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_history[2])
+    drn_valid == 4'b0000 || drn_last == 4'b0000 || drn_last == 4'b1111);
 
   // SKID STAGE
   // The skid register loads every drain beat while it is empty, so its

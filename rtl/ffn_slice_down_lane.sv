@@ -230,15 +230,24 @@ module ffn_slice_down_lane (
   end
 
   // ASSERTIONS
-  down_pass_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start two edges after the first reset edge, because the synchronous reset
+  // is random until then and some checks look two edges back. The history is cleared by
+  // its declaration, so a random start cannot arm them, and synthesis drops it.
+  bit [2:0] reset_history = '0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_history[0] || !rst_n};
+  end
+
+  down_pass_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !start || !busy || word == 5'd31);
 
-  down_pair_banks_differ: assert property (@(posedge clk) disable iff (!rst_n)
+  down_pair_banks_differ: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !(start && act_pair) || act_neuron_a[1:0] != act_neuron_b[1:0]);
 
   // Write-back comes 2 edges after the read, so a group is written well before the
   // next pass of the slot reads it 32 edges later.
-  down_read_after_write: assert property (@(posedge clk) disable iff (!rst_n)
+  down_read_after_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !(read_valid && write_valid && read_set == write_set && read_addr == write_addr)
     && !(read_valid && stage2_valid && read_set == stage2_word[0]
          && read_addr == {stage2_slot, stage2_word[4:1]}));

@@ -232,13 +232,22 @@ module ffn_slice_drain (
   end
 
   // ASSERTIONS
-  drain_buffer_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start two edges after the first reset edge, because the synchronous reset
+  // is random until then and some checks look two edges back. The history is cleared by
+  // its declaration, so a random start cannot arm them, and synthesis drops it.
+  bit [2:0] reset_history = '0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_history[0] || !rst_n};
+  end
+
+  drain_buffer_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     count + pushed - 3'(pop) <= 3'd4);
 
-  drain_end_once: assert property (@(posedge clk) disable iff (!rst_n)
+  drain_end_once: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !end_valid || !end_pending[end_slot]);
 
-  drain_no_pass_after_end: assert property (@(posedge clk) disable iff (!rst_n)
+  drain_no_pass_after_end: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !pass_start || !end_pending[pass_slot]);
 
 endmodule

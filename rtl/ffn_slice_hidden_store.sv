@@ -59,7 +59,16 @@ module ffn_slice_hidden_store (
   end
 
   // ASSERTIONS
-  hidden_no_read_write_clash: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start two edges after the first reset edge, because the synchronous reset
+  // is random until then and some checks look two edges back. The history is cleared by
+  // its declaration, so a random start cannot arm them, and synthesis drops it.
+  bit [2:0] reset_history = '0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_history[0] || !rst_n};
+  end
+
+  hidden_no_read_write_clash: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !(write_enable && read_enable != 2'b0 && read_addr == write_addr));
 
 endmodule

@@ -98,23 +98,32 @@ module ffn_slice_output_banks (
   end
 
   // ASSERTIONS
-  output_read_port_single: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start two edges after the first reset edge, because the synchronous reset
+  // is random until then and some checks look two edges back. The history is cleared by
+  // its declaration, so a random start cannot arm them, and synthesis drops it.
+  bit [2:0] reset_history = '0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_history[0] || !rst_n};
+  end
+
+  output_read_port_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !(down_read_valid && drain_read_valid && down_read_set == drain_read_set));
 
-  output_write_port_single: assert property (@(posedge clk) disable iff (!rst_n)
+  output_write_port_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !(down_write_valid && drain_clear_valid[down_write_set])
     && !(clearing && (down_write_valid || drain_clear_valid != 2'b0)));
 
-  output_down_sets_equal: assert property (@(posedge clk) disable iff (!rst_n)
+  output_down_sets_equal: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !(down_read_valid && down_write_valid) || down_read_set == down_write_set);
 
-  output_drain_other_set: assert property (@(posedge clk) disable iff (!rst_n)
+  output_drain_other_set: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !(drain_read_valid && down_read_valid && drain_read_set == down_read_set)
     && !(drain_read_valid && down_write_valid && drain_read_set == down_write_set)
     && !(down_read_valid && drain_clear_valid[down_read_set])
     && !(down_write_valid && drain_clear_valid[down_write_set]));
 
-  output_no_read_write_clash: assert property (@(posedge clk) disable iff (!rst_n)
+  output_no_read_write_clash: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !(ren[0] && wen[0] && raddr[0] == waddr[0]) && !(ren[1] && wen[1] && raddr[1] == waddr[1]));
 
 endmodule

@@ -271,13 +271,22 @@ module ffn_slice_up_lane (
   end
 
   // ASSERTIONS
-  up_issue_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start two edges after the first reset edge, because the synchronous reset
+  // is random until then and some checks look two edges back. The history is cleared by
+  // its declaration, so a random start cannot arm them, and synthesis drops it.
+  bit [2:0] reset_history = '0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_history[0] || !rst_n};
+  end
+
+  up_issue_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !iss_valid || !busy || word == 5'd31);
 
-  up_pair_banks_differ: assert property (@(posedge clk) disable iff (!rst_n)
+  up_pair_banks_differ: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !(iss_valid && iss_pair) || iss_neuron_a[1:0] != iss_neuron_b[1:0]);
 
-  up_first_read_two_edges: assert property (@(posedge clk) disable iff (!rst_n)
+  up_first_read_two_edges: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !$past(iss_valid, 2)
     || (bank_ce[$past(iss_neuron_a[1:0], 2)]
         && bank_addr[$past(iss_neuron_a[1:0], 2)] == {$past(iss_neuron_a, 2), 3'd0}

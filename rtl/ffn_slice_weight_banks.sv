@@ -78,7 +78,16 @@ module ffn_slice_weight_banks (
   end
 
   // ASSERTIONS
-  weight_load_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start two edges after the first reset edge, because the synchronous reset
+  // is random until then and some checks look two edges back. The history is cleared by
+  // its declaration, so a random start cannot arm them, and synthesis drops it.
+  bit [2:0] reset_history = '0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_history[0] || !rst_n};
+  end
+
+  weight_load_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     load_ce == 4'b0 || (up_ce == 4'b0 && down_ce == 4'b0));
 
 endmodule

@@ -389,7 +389,18 @@ module ffn_unit (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!core_reset_n) !(latency_late && !iss_valid));
+  // ASSERTIONS
+  // The checks start two edges after the first reset edge, because the synchronous reset
+  // is random until then and some checks look two edges back. The history is cleared by
+  // its declaration, so a random start cannot arm them, and synthesis drops it.
+  bit [2:0] reset_history = '0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_history[0] || !core_reset_n};
+  end
+
+  assert property (@(posedge clk) disable iff (!core_reset_n || !reset_history[2])
+    !(latency_late && !iss_valid));
 
   // SLICES
   ffn_slice u_slice0 (

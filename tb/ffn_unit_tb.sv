@@ -222,6 +222,7 @@ module ffn_unit_tb;
   int result_end = 0;
   int result_last_cycles [0:255];
   int beats_checked = 0;
+  bit judged = 1'b0;        // outputs are not judged until the first core reset has acted
   bit held = 1'b0;
   logic [512:0] held_beat = '0;
   logic [31:0] expected_column;
@@ -237,7 +238,7 @@ module ffn_unit_tb;
       default: res_ready = 1'b0;
     endcase
 
-    if (res_valid === 1'b1 && res_ready) begin
+    if (judged && res_valid === 1'b1 && res_ready) begin
       if (result_next >= result_end)
         fail($sformatf("result beat with none expected (group %s)", group_name));
       if (res_data !== result_memory[result_next]) begin
@@ -259,7 +260,7 @@ module ffn_unit_tb;
       result_next++;
       beats_checked++;
     end
-    held = rst_n && res_valid === 1'b1 && !res_ready;
+    held = judged && rst_n && res_valid === 1'b1 && !res_ready;
     held_beat = {res_last, res_data};
   end
 
@@ -673,8 +674,10 @@ module ffn_unit_tb;
   task automatic start_up();
     rst_n = 1'b0;
     hresetn = 1'b0;
-    wait_clk(RESET_CYCLES + 4);
+    wait_clk(4);
+    judged = 1'b1;
     quiet = 1'b1;
+    wait_clk(RESET_CYCLES);
     fabric_reset_high();
     core_reset_high(-1);
     fork
@@ -1091,7 +1094,9 @@ module ffn_unit_tb;
     // during the core reset, then in the clearing
     rst_n = 1'b0;
     hresetn = 1'b0;
-    wait_clk(RESET_CYCLES);
+    wait_clk(4);
+    judged = 1'b1;
+    wait_clk(RESET_CYCLES - 4);
     fabric_reset_high();
     expect_response(1'b0, CTRL, 3'b010, ERROR, "first access after hresetn, rst_n low");
     expect_response(1'b1, THRESHOLD, 3'b010, ERROR, "write during the core reset");
