@@ -48,6 +48,11 @@ module ffn_activation (
   logic signed [25:0]  total_b;
   logic [15:0]         scale_a;
   logic [15:0]         scale_b;
+  logic                product_valid;
+  logic                product_marker;
+  logic [12:0]         product_record;
+  logic [28:0]         product_a [4];     // relu times one scale nibble
+  logic [28:0]         product_b [4];
   logic                partial_valid;
   logic                partial_marker;
   logic [12:0]         partial_record;
@@ -120,6 +125,8 @@ module ffn_activation (
       input_marker <= 1'b0;
       total_valid <= 1'b0;
       total_marker <= 1'b0;
+      product_valid <= 1'b0;
+      product_marker <= 1'b0;
       partial_valid <= 1'b0;
       partial_marker <= 1'b0;
       round_valid <= 1'b0;
@@ -129,8 +136,10 @@ module ffn_activation (
       input_marker <= take_marker;
       total_valid <= input_valid;
       total_marker <= input_marker;
-      partial_valid <= total_valid;
-      partial_marker <= total_marker;
+      product_valid <= total_valid;
+      product_marker <= total_marker;
+      partial_valid <= product_valid;
+      partial_marker <= product_marker;
       round_valid <= partial_valid;
       round_marker <= partial_marker;
     end
@@ -140,7 +149,8 @@ module ffn_activation (
   ffn_clock_gate u_datapath_gate (
     .clk         (clk),
     .enable      (take_sums || take_marker || input_valid || input_marker || total_valid ||
-                  total_marker || partial_valid || partial_marker),
+                  total_marker || product_valid || product_marker || partial_valid ||
+                  partial_marker),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
@@ -163,16 +173,27 @@ module ffn_activation (
     scale_b <= scale[16 * input_record[6:2] +: 16];
   end
 
-  // ReLU and partial products
+  // ReLU and nibble products
+  // The scale is taken a nibble at a time, because a 25 x 8 product behind the ReLU
+  // did not fit one cycle at SS.
   assign relu_a = total_a[25] ? 25'd0 : total_a[24:0];
   assign relu_b = total_b[25] ? 25'd0 : total_b[24:0];
 
   always_ff @(posedge datapath_clk) begin
-    partial_record <= total_record;
-    low_a <= relu_a * scale_a[7:0];
-    high_a <= relu_a * scale_a[15:8];
-    low_b <= relu_b * scale_b[7:0];
-    high_b <= relu_b * scale_b[15:8];
+    product_record <= total_record;
+    for (int k = 0; k < 4; k++) begin
+      product_a[k] <= relu_a * scale_a[4 * k +: 4];
+      product_b[k] <= relu_b * scale_b[4 * k +: 4];
+    end
+  end
+
+  // Byte products
+  always_ff @(posedge datapath_clk) begin
+    partial_record <= product_record;
+    low_a <= 33'(product_a[0]) + {product_a[1], 4'd0};
+    high_a <= 33'(product_a[2]) + {product_a[3], 4'd0};
+    low_b <= 33'(product_b[0]) + {product_b[1], 4'd0};
+    high_b <= 33'(product_b[2]) + {product_b[3], 4'd0};
   end
 
   // Rounding, a half rounds up
