@@ -26,3 +26,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis and scan_out is tied low in the RTL"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/ffn_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ffn_slice.shift.sdc"]
+
+# PORTS
+# Every slice port faces a register in the top, so each side gets 400 ps of the cycle.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+against = "mean"

@@ -32,3 +32,59 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis and scan_out is tied low in the RTL"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/ffn_unit.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ffn_unit.shift.sdc"]
+
+# PORTS WITHOUT A LOCKED BUDGET
+# Scan ports face the tester through the chain's own clock, and the resets and
+# static inputs need only a driver.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk", "hclk", "rst_n", "scan_en", "test_mode"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.90]
+driver = "BUFx4_ASAP7_75t_R"
+
+# The stream and bus budgets of functional mode hold in shift mode too.
+[[timing.port]]
+name = ["tok_*", "res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "wgt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hwdata*", "hready", "hreadyout", "hresp", "hrdata*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 0.90]
+output_ns = [0.0, 0.90]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

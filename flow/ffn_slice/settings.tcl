@@ -1,0 +1,59 @@
+# FLOORPLAN
+# From the synthesized cells, (7,959 + 1.35 x 3,603) / 0.47 = 27,283 um2 at the plan's aspect
+# ratio of 257 / 107, rounded to 1,974 sites and 948 rows.
+set core_width 106.596
+set core_height 255.96
+
+# The margin keeps the M1 and M2 rails off the die edge, where they would become supply pins.
+set core_margin 0.54
+set utilization_target 47.0
+set utilization_tolerance 2.0
+set site asap7sc7p5t
+
+# MACROS
+# Each group is found by master and instance path and stacked from its anchor, in this order.
+# A column grows north and a row grows east. The orientation turns the pin edge of every bank
+# towards the datapaths.
+set macro_halo 2.16
+set macro_gap 2.16
+set macro_groups {
+    up_banks      {master fakeram_256x64    path *gen_up_bank*     count 4 orient MY anchor west_south  stack column}
+    hidden_banks  {master fakeregfile_64x64 path *u_hidden_store*  count 2 orient MY anchor west_above  stack column}
+    output_banks  {master fakeregfile_64x64 path *u_output_banks*  count 8 orient R0 anchor east_south  stack row}
+    down_banks    {master fakeram_256x64    path *gen_down_bank*   count 4 orient R0 anchor east_above  stack column}
+}
+
+# PINS
+# Every signal pin is on the north edge, under the top's strip. Groups run west to east in the
+# order of the top's stream quarters, with the control pins in the open middle channel.
+set pin_layer M5
+set pin_pitch_tracks 3
+set pin_edge_margin 4.0
+set pin_groups {
+    {hid_data*}
+    {hid_valid hid_slot* hid_beat* iss_* ups_*}
+    {clk rst_n scan_en scan_in* scan_out*}
+    {wld_data*}
+    {wld_valid wld_neuron* wld_word* act_* drn_valid drn_ready drn_last}
+    {drn_data*}
+}
+
+# TAPS
+# Row pieces shorter than two strap pitches can miss every VSS strap, so they are removed.
+set tap_distance 25
+set row_min_width 10.8
+
+# POWER GRID
+set supply_pin_layer M6
+set strap_pitch 5.4
+
+# SCAN
+set scan_swaps {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# PLACEMENT
+# The cells fill about a quarter of the free rows. A target density of 0.55 keeps the adder
+# trees compact between the bank columns and leaves room for the tree, hold and repair buffers.
+set place_density 0.55
+set flow_free_ports {scan_en}
+set signal_layers M2-M6
+set clock_layers M4-M6

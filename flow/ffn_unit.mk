@@ -1,0 +1,88 @@
+# TOP SYNTHESIS
+TOP := build/ffn_unit
+TOP_CONFIG := flow/ffn_unit/config.mk
+TOP_SDC := flow/ffn_unit.func.sdc flow/ffn_unit.shift.sdc flow/ffn_unit.common.sdc
+
+# The slice's abstract from its placed database. Another one can be named on
+# make's command line.
+SLICE_ABSTRACT_DIR ?= $(CURDIR)/$(SLICE)/abstract
+TOP_SLICE_VIEWS = $(SLICE_ABSTRACT_DIR)/ffn_slice.lef $(SLICE_ABSTRACT_DIR)/ffn_slice_SS.lib
+
+TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(TOP)/orfs FLOW_VARIANT=base \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+	SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR)
+TOP_RESULTS := $(TOP)/orfs/results/asap7/ffn_unit/base
+
+top_orfs_var = $(shell $(TOP_ORFS) -s print-$(1) 2>/dev/null | sed 's/^$(1): //')
+TOP_RTL = $(call top_orfs_var,VERILOG_FILES)
+
+$(TOP)/1_synth.inputs: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_CONFIG) flow/ffn_slice/clock_gate.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.inputs
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+	cp $@ $(TOP)/synth.v
+	cp $(TOP)/orfs/reports/asap7/ffn_unit/base/synth_stat.txt $(TOP)/synth_stat.txt
+
+$(TOP)/flow.env: $(TOP)/1_synth.inputs
+	@echo 'export FFN_TECH_LEF="$(call top_orfs_var,TECH_LEF)"' > $@
+	@echo 'export FFN_LEFS="$(call top_orfs_var,SC_LEF) $(call top_orfs_var,ADDITIONAL_LEFS)"' >> $@
+	@echo 'export FFN_LIBS="$(call top_orfs_var,LIB_FILES)"' >> $@
+	@echo 'export FFN_TAP_CELL="$(call top_orfs_var,TAP_CELL_NAME)"' >> $@
+	@echo 'export FFN_DONT_USE="$(SLICE_DONT_USE)"' >> $@
+
+.PHONY: top-synth
+top-synth: $(TOP)/1_synth.v
+
+# TOP STAGES
+TOP_COMMON := $(TOP_CONFIG) flow/ffn_unit/settings.tcl flow/scripts/load.tcl $(TOP_SDC) \
+	$(TOP)/flow.env $(TOP_SLICE_VIEWS)
+
+top_run = cd $(CURDIR) && . $(TOP)/flow.env && \
+	FFN_LEVEL=ffn_unit FFN_BUILD=$(TOP) FFN_CONFIG=flow/ffn_unit/settings.tcl \
+	FFN_SDC=flow/ffn_unit.func.sdc FFN_IN=$(1) FFN_OUT=$(2) \
+	$(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(TOP)/logs/$(3).log; \
+	test $${PIPESTATUS[0]} -eq 0 && test -f $(2)
+
+define top_stage
+$(TOP)/$(1)_$(2).inputs: FORCE $(TOP)/$(3) $(TOP)/flow.env
+	$$(call stamp,$(TOP)/$(3) flow/scripts/$(4).tcl $(TOP_COMMON))
+
+$(TOP)/$(1)_$(2).odb: $(TOP)/$(1)_$(2).inputs $(TOP)/$(3)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$$(call top_run,$(TOP)/$(3),$$@,$(4))
+
+.PHONY: top-$(2)
+top-$(2): $(TOP)/$(1)_$(2).odb
+endef
+
+$(eval $(call top_stage,2,floorplan,1_synth.v,top_floorplan))
+$(eval $(call top_stage,3,pins,2_floorplan.odb,top_pins))
+$(eval $(call top_stage,4,tapcell,3_pins.odb,tapcell))
+$(eval $(call top_stage,5,pdn,4_tapcell.odb,top_pdn))
+$(eval $(call top_stage,6,scan,5_pdn.odb,scan))
+$(eval $(call top_stage,7,global_place,6_scan.odb,global_place))
+$(eval $(call top_stage,8,spares,7_global_place.odb,top_spares))
+$(eval $(call top_stage,9,place,8_spares.odb,place))
+
+# REPORTS AND CHECKS
+$(TOP)/reports/top_paths.inputs: FORCE $(TOP)/9_place.odb
+	$(call stamp,$(TOP)/9_place.odb flow/scripts/top_report.tcl $(TOP_COMMON))
+
+$(TOP)/reports/top_paths.rpt: $(TOP)/reports/top_paths.inputs
+	$(call top_run,$(TOP)/9_place.odb,$@,top_report)
+
+# The top is not placed in CI, so its early check reads the synthesized netlist.
+.PHONY: top-early-synth
+top-early-synth: $(TOP)/1_synth.v
+	signoff run signoff/ffn_unit.toml --early $(TOP)/1_synth.v --out build/ci/ffn_unit.early
+
+.PHONY: top-report top-early
+top-report: $(TOP)/reports/top_paths.rpt
+
+top-early: $(TOP)/9_place.odb
+	signoff run signoff/ffn_unit.toml --early $(TOP)/9_place.odb

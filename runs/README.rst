@@ -1,0 +1,134 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS (0.63 V, 100 C) with the 5% derates
+and the clock uncertainty, after detailed placement, with ideal clocks and placement
+parasitics. Overflow is the global placer's routing estimate (overflowed tiles), since no run
+has been routed yet. Area is the placed design area (macros, taps and cells), taken from the
+reported utilization of the 26,989 um2 core. The SRAM views are abstract and typical-only, so every figure that
+includes them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - utilization
+   * - Scan enable in the slice placement, first
+     - ffn_slice
+     - placed
+     - -52.6
+     - -866
+     - -7.5
+     - 2.6%
+     - not routed
+     - 32,559
+     - 11,980
+     - 44.4%
+   * - Scan enable in the slice placement, enable free
+     - ffn_slice
+     - placed
+     - -131.7
+     - -117,048
+     - -7.5
+     - not kept
+     - not routed
+     - 32,765
+     - 12,040
+     - 44.6%
+   * - Scan enable in the slice placement, freed for repair only
+     - ffn_slice
+     - placed
+     - -54.0
+     - -826
+     - -7.5
+     - 2.6%
+     - not routed
+     - 32,845
+     - 12,040
+     - 44.6%
+   * - Adders in the slice synthesis
+     - ffn_slice
+     - placed
+     - -14.4
+     - -59
+     - -7.5
+     - 2.6%
+     - not routed
+     - 33,347
+     - 12,120
+     - 44.9%
+   * - Slice outline
+     - ffn_slice
+     - placed
+     - -19.4
+     - -87
+     - -7.5
+     - 2.5%
+     - not routed
+     - 32,687
+     - 12,110
+     - 44.4%
+   * - Supply pins of repair buffers
+     - ffn_slice
+     - placed
+     - -15.8
+     - -111
+     - -7.5
+     - 2.5%
+     - not routed
+     - 32,791
+     - 12,110
+     - 44.4%
+   * - Top on a slice view that carries its clock net
+     - ffn_unit
+     - global placement, before repair
+     - -1,233.2
+     - -791,683
+     - not read
+     - not kept
+     - not routed
+     - not kept
+     - not kept
+     - not kept
+   * - Top on the slice view without its clock net, first slice outline
+     - ffn_unit
+     - placed
+     - -31.3
+     - -276
+     - -7.4
+     - 1.00 (weighted)
+     - not routed
+     - 38,003
+     - 115,240
+     - 80.0%
+   * - Top on the current slice view
+     - ffn_unit
+     - placed
+     - -105.8
+     - -2,154
+     - -7.4
+     - 1.02 (weighted)
+     - not routed
+     - 38,327
+     - 116,460
+     - 79.9%
+   * - Setup margin in the slice placement
+     - ffn_slice
+     - placed
+     - -11.9
+     - -22
+     - -7.5
+     - 2.5%
+     - not routed
+     - 32,851
+     - 12,140
+     - 44.5%
