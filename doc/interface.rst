@@ -405,7 +405,7 @@ Timing inside the unit:
   order, and the token's ``act_end`` pulse comes after its last activation.
 * With ``act_valid`` high in the cycle before edge A, the down pass reads down word w at edge
   A + 2 + w and partial-output group w at edge A + 3 + w, and writes the group back at edge
-  A + 5 + w, two edges after its read. An ``act_end`` pulse may come in any cycle after the
+  A + 7 + w, four edges after its read. An ``act_end`` pulse may come in any cycle after the
   token's last activation. In every cycle the down pass reads and writes one
   set, and the drain uses only the other set.
 * A slot drains after its ``act_end`` has arrived and its last down pass has written back.

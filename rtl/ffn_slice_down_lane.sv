@@ -188,14 +188,22 @@ module ffn_slice_down_lane (
     end
   end
 
-  assign write_valid = stage3_valid;
-  assign write_set = stage3_word[0];
-  assign write_addr = {stage3_slot, stage3_word[4:1]};
-
   // PRODUCT STAGE
-  logic signed [7:0][16:0] column_sum;
-  logic [255:0]            partial;
-  logic                    product_clk;
+  logic              stage4_valid;
+  logic [4:0]        stage4_word;
+  logic [1:0]        stage4_slot;
+  logic [7:0][15:0]  product_a;
+  logic [7:0][15:0]  product_b;
+  logic [255:0]      partial;
+  logic              product_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
+    end
+  end
 
   ffn_clock_gate u_product_gate (
     .clk         (clk),
@@ -205,17 +213,66 @@ module ffn_slice_down_lane (
   );
 
   always_ff @(posedge product_clk) begin
+    stage4_word <= stage3_word;
+    stage4_slot <= stage3_slot;
     for (int i = 0; i < 8; i++) begin
-      column_sum[i] <= $signed(weight_a[8*i +: 8]) * $signed(scale_a)
-                     + $signed(weight_b[8*i +: 8]) * $signed(scale_b);
+      product_a[i] <= 16'($signed(weight_a[8*i +: 8]) * $signed(scale_a));
+      product_b[i] <= 16'($signed(weight_b[8*i +: 8]) * $signed(scale_b));
     end
     partial <= partial_rdata[stage3_word[0]];
   end
 
-  // WRITE-BACK
-  always_comb begin
+  // COLUMN SUM STAGE
+  // The partial outputs wait here for one edge, so the write-back comes four edges after
+  // the read. An odd distance would put the read and the write of one edge in different sets.
+  logic              stage5_valid;
+  logic [4:0]        stage5_word;
+  logic [1:0]        stage5_slot;
+  logic [7:0][16:0]  column_sum;
+  logic [255:0]      partial_delay;
+  logic              sum_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage5_valid <= 1'b0;
+    end else begin
+      stage5_valid <= stage4_valid;
+    end
+  end
+
+  ffn_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (stage4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    stage5_word <= stage4_word;
+    stage5_slot <= stage4_slot;
     for (int i = 0; i < 8; i++) begin
-      write_data[32*i +: 32] = partial[32*i +: 32] + 32'($signed(column_sum[i]));
+      column_sum[i] <= 17'($signed(product_a[i])) + 17'($signed(product_b[i]));
+    end
+    partial_delay <= partial;
+  end
+
+  assign write_valid = stage5_valid;
+  assign write_set = stage5_word[0];
+  assign write_addr = {stage5_slot, stage5_word[4:1]};
+
+  // WRITE-BACK STAGE
+  logic write_clk;
+
+  ffn_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (stage5_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      write_data[32*i +: 32] <= partial_delay[32*i +: 32] + 32'($signed(column_sum[i]));
     end
   end
 
@@ -225,7 +282,9 @@ module ffn_slice_down_lane (
       slot_busy[k] = (busy && slot == 2'(k))
                   || (stage1_valid && stage1_slot == 2'(k))
                   || (stage2_valid && stage2_slot == 2'(k))
-                  || (stage3_valid && stage3_slot == 2'(k));
+                  || (stage3_valid && stage3_slot == 2'(k))
+                  || (stage4_valid && stage4_slot == 2'(k))
+                  || (stage5_valid && stage5_slot == 2'(k));
     end
   end
 
@@ -245,11 +304,12 @@ module ffn_slice_down_lane (
   down_pair_banks_differ: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
     !(start && act_pair) || act_neuron_a[1:0] != act_neuron_b[1:0]);
 
-  // Write-back comes 2 edges after the read, so a group is written well before the
+  // Write-back comes 4 edges after the read, so a group is written well before the
   // next pass of the slot reads it 32 edges later.
   down_read_after_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_history[2])
-    !(read_valid && write_valid && read_set == write_set && read_addr == write_addr)
-    && !(read_valid && stage2_valid && read_set == stage2_word[0]
-         && read_addr == {stage2_slot, stage2_word[4:1]}));
+    !(read_valid && stage2_valid && {stage2_slot, stage2_word} == {stage1_slot, stage1_word})
+    && !(read_valid && stage3_valid && {stage3_slot, stage3_word} == {stage1_slot, stage1_word})
+    && !(read_valid && stage4_valid && {stage4_slot, stage4_word} == {stage1_slot, stage1_word})
+    && !(read_valid && stage5_valid && {stage5_slot, stage5_word} == {stage1_slot, stage1_word}));
 
 endmodule
