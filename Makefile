@@ -87,16 +87,106 @@ $(eval $(call slice_stage,7,scan,6_pdn.odb))
 $(eval $(call slice_stage,8,global_place,7_scan.odb))
 $(eval $(call slice_stage,9,place,8_global_place.odb))
 
+# SLICE CLOCK TREE AND ROUTING
+# From the clock tree on, every stage loads the SS and FF views together. Detailed routing may
+# take more threads than the others (ROUTE_THREADS=8 on a quiet machine).
+ROUTE_THREADS ?= 4
+SLICE_LATE_COMMON := $(SLICE_COMMON) flow/scripts/load_corners.tcl
+
+define slice_late_stage
+$(SLICE)/$(1)_$(2).inputs: FORCE $(SLICE)/$(3) $(SLICE)/flow.env
+	$$(call stamp,$(SLICE)/$(3) flow/scripts/$(2).tcl $(SLICE_LATE_COMMON))
+
+$(SLICE)/$(1)_$(2).odb: $(SLICE)/$(1)_$(2).inputs $(SLICE)/$(3)
+	@mkdir -p $(SLICE)/logs $(SLICE)/reports
+	$$(call slice_run,$(SLICE)/$(3),$$@,$(2))
+
+.PHONY: slice-$(4)
+slice-$(4): $(SLICE)/$(1)_$(2).odb
+endef
+
+$(eval $(call slice_stage,10,scan_chains,9_place.odb))
+$(eval $(call slice_late_stage,11,cts,10_scan_chains.odb,cts))
+$(eval $(call slice_late_stage,12,global_route,11_cts.odb,global-route))
+$(SLICE)/13_route.odb: export FFN_THREADS = $(ROUTE_THREADS)
+$(eval $(call slice_late_stage,13,route,12_global_route.odb,route))
+$(eval $(call slice_late_stage,14,fill,13_route.odb,fill))
+
+# FINAL DATABASE AND GDS
+# The GDS is streamed by KLayout from the DEF with the platform's layer map. Its technology file
+# names the LEFs relative to the DEF's folder, so both are written in the build folder. The
+# SRAM models have no layout, so their cells are allowed to stay empty.
+SLICE_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(SLICE)/final.inputs: FORCE $(SLICE)/14_fill.odb
+	$(call stamp,$(SLICE)/14_fill.odb flow/scripts/final.tcl $(SLICE_LATE_COMMON))
+
+$(SLICE)/final.odb: $(SLICE)/final.inputs
+	$(call slice_run,$(SLICE)/14_fill.odb,$@,final)
+
+$(SLICE)/final.gds: $(SLICE)/final.odb
+	. $(SLICE)/flow.env && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(SLICE)/klayout.lyt \
+		--lef-files $$FFN_TECH_LEF $$FFN_LEFS \
+		--reference-dir $(SLICE)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ffn_slice \
+		-rd in_def=$(SLICE)/final.def \
+		-rd in_files="$(SLICE_GDS_FILES)" \
+		-rd seal_file="" \
+		-rd out_file=$@ \
+		-rd tech_file=$(SLICE)/klayout.lyt \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE)/logs/gds.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: slice-final slice-gds
+slice-final: $(SLICE)/final.odb
+slice-gds: $(SLICE)/final.gds
+
+# LAYOUT PICTURE
+doc/images/ffn_slice.png: $(SLICE)/final.gds scripts/layout_image.py
+	@mkdir -p doc/images
+	klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@ \
+		-r scripts/layout_image.py
+
+.PHONY: slice-image
+slice-image: doc/images/ffn_slice.png
+
 # SLICE VIEWS FOR THE TOP
-$(SLICE)/abstract.inputs: FORCE $(SLICE)/9_place.odb
+# The placed views let the top start before the slice is routed. They have a folder of their
+# own, so that they never replace the routed views that the top reads by default.
+$(SLICE)/abstract_placed.inputs: FORCE $(SLICE)/9_place.odb
 	$(call stamp,$(SLICE)/9_place.odb flow/scripts/abstract.tcl $(SLICE_COMMON))
 
-$(SLICE)/abstract/ffn_slice.lef $(SLICE)/abstract/ffn_slice_SS.lib &: $(SLICE)/abstract.inputs
-	@mkdir -p $(SLICE)/logs
-	$(call slice_run,$(SLICE)/9_place.odb,$(SLICE)/abstract,abstract)
+SLICE_PLACED_VIEWS := $(SLICE)/abstract_placed/ffn_slice.lef \
+	$(foreach corner,SS TT FF,$(SLICE)/abstract_placed/ffn_slice_$(corner).lib)
+
+$(SLICE_PLACED_VIEWS) &: $(SLICE)/abstract_placed.inputs
+	@mkdir -p $(SLICE)/logs $(SLICE)/abstract_placed
+	for corner in SS TT FF; do \
+		export FFN_CORNER=$$corner; \
+		$(call slice_run,$(SLICE)/9_place.odb,$(SLICE)/abstract_placed/ffn_slice_$$corner.lib,abstract) || exit 1; \
+	done
+
+.PHONY: slice-abstract-placed
+slice-abstract-placed: $(SLICE_PLACED_VIEWS)
+
+# Each corner's timing view is written in a session that holds that corner alone.
+SLICE_VIEWS := $(SLICE)/abstract/ffn_slice.lef $(foreach corner,SS TT FF,$(SLICE)/abstract/ffn_slice_$(corner).lib)
+
+$(SLICE)/abstract.inputs: FORCE $(SLICE)/final.odb
+	$(call stamp,$(SLICE)/final.odb $(SLICE)/final.spef flow/scripts/views.tcl $(SLICE_COMMON))
+
+$(SLICE_VIEWS) &: $(SLICE)/abstract.inputs
+	@mkdir -p $(SLICE)/abstract
+	for corner in SS TT FF; do \
+		export FFN_CORNER=$$corner; $(call slice_run,$(SLICE)/final.odb,$(SLICE)/abstract/ffn_slice_$$corner.lib,views) || exit 1; \
+	done
 
 .PHONY: slice-abstract
-slice-abstract: $(SLICE)/abstract/ffn_slice.lef $(SLICE)/abstract/ffn_slice_SS.lib
+slice-abstract: $(SLICE_VIEWS)
 
 # CHECKS
 .PHONY: slice-check-floorplan slice-early check-floorplan-fails ci-flow ci-signoff ci
@@ -115,7 +205,9 @@ check-floorplan-fails: $(SLICE)/flow.env
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "bad floorplan rejected"; else echo "bad floorplan passed (exit $$status)"; exit 1; fi
 
-ci-flow: slice-check-floorplan check-floorplan-fails slice-early top-early-synth
+# CI does not route the slice, so the top's synthesis and early check take the placed views.
+ci-flow: slice-check-floorplan check-floorplan-fails slice-early
+	$(MAKE) top-early-synth SLICE_ABSTRACT_DIR=$(CURDIR)/$(SLICE)/abstract_placed
 
 ci-signoff:
 	signoff run signoff/ffn_unit.toml --only lock,design,bench,coverage,mutants --out build/ci/ffn_unit -j 8

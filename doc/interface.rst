@@ -76,7 +76,8 @@ Top-level ports
      - per chain
      - scan chains, chains 4s to 4s+3 in slice s, 16 to 18 on ``clk`` and 19 on ``hclk`` in the top
 
-Every output is driven from a register. Every stream input is registered in the first stage
+Every output is driven from a register. The value of a data output while its valid is low is
+not specified. Every stream input is registered in the first stage
 behind its pin. ``scan_out`` is tied low in the RTL and connected when the chains are stitched.
 
 Token stream
@@ -319,8 +320,8 @@ Fabric reset (``hresetn``):
   ``hresetn`` is used directly in ``hclk`` and resets the AHB-Lite slave and the ``hclk`` half
   of the bridge. It is synchronized into ``clk`` and resets the ``clk`` half of the bridge. The
   core keeps computing with its registers. The bridge's address, write data and direction
-  registers are not reset, so a write that is cut by ``hresetn`` either takes effect with its
-  own address and data or does not take effect at all. The minimum length of ``hresetn`` low
+  registers are not reset, so a write that is cut by ``hresetn`` takes effect once with its
+  own address and data, or not at all. The minimum length of ``hresetn`` low
   is 4 ``hclk`` cycles. An access in the first cycle after ``hresetn`` rises is taken.
 
 Both together:

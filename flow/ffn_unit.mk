@@ -18,6 +18,14 @@ TOP_RESULTS := $(TOP)/orfs/results/asap7/ffn_unit/base
 top_orfs_var = $(shell $(TOP_ORFS) -s print-$(1) 2>/dev/null | sed 's/^$(1): //')
 TOP_RTL = $(call top_orfs_var,VERILOG_FILES)
 
+# Make builds the slice's views from its own stages first.
+ifeq ($(SLICE_ABSTRACT_DIR),$(CURDIR)/$(SLICE)/abstract)
+$(TOP)/1_synth.inputs: $(SLICE_VIEWS)
+endif
+ifeq ($(SLICE_ABSTRACT_DIR),$(CURDIR)/$(SLICE)/abstract_placed)
+$(TOP)/1_synth.inputs: $(SLICE_PLACED_VIEWS)
+endif
+
 $(TOP)/1_synth.inputs: FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_CONFIG) flow/ffn_slice/clock_gate.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS))
 
@@ -79,7 +87,8 @@ $(TOP)/reports/top_paths.rpt: $(TOP)/reports/top_paths.inputs
 # The top is not placed in CI, so its early check reads the synthesized netlist.
 .PHONY: top-early-synth
 top-early-synth: $(TOP)/1_synth.v
-	signoff run signoff/ffn_unit.toml --early $(TOP)/1_synth.v --out build/ci/ffn_unit.early
+	signoff run signoff/ffn_unit.toml --early $(TOP)/1_synth.v --out build/ci/ffn_unit.early \
+		-D slice_views=$(patsubst $(CURDIR)/%,%,$(SLICE_ABSTRACT_DIR))
 
 .PHONY: top-report top-early
 top-report: $(TOP)/reports/top_paths.rpt

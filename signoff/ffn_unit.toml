@@ -1,6 +1,10 @@
 include = "signoff/ffn_unit.limits.toml"
 design = "design.json"
 
+# The routed slice's views. CI names the placed slice's views instead.
+[vars]
+slice_views = "build/ffn_slice/abstract"
+
 [files]
 synth = "build/ffn_unit/synth.v"
 odb = "build/ffn_unit/final.odb"
@@ -22,9 +26,9 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 # The slice is hardened once and placed four times.
 [[macro]]
 name = "ffn_slice"
-lef = "build/ffn_slice/abstract/ffn_slice.lef"
+lef = "$slice_views/ffn_slice.lef"
 gds = "build/ffn_slice/final.gds"
-lib = { slow = "build/ffn_slice/abstract/ffn_slice_SS.lib", typical = "build/ffn_slice/abstract/ffn_slice_TT.lib", fast = "build/ffn_slice/abstract/ffn_slice_FF.lib" }
+lib = { slow = "$slice_views/ffn_slice_SS.lib", typical = "$slice_views/ffn_slice_TT.lib", fast = "$slice_views/ffn_slice_FF.lib" }
 
 # SCAN
 [[inserted]]

@@ -1203,6 +1203,20 @@ module ffn_unit_tb;
       fail("irq high with IRQ_MASK clear");
     write_register(IRQ_MASK, 32'h4);
     expect_irq(1'b1, "with FRAME_ERR unmasked");
+
+    // every address, with FRAME_ERR set and no register at its reset value
+    write_register(THRESHOLD, 32'h000A_BCDE);
+    write_register(CAP, 32'h5);
+    write_register(CTRL, 32'h0);
+    wait_for_weights(4000);
+    token_closed = 1'b1;
+    expect_register(STATUS, 32'h7, "STATUS in load mode with FRAME_ERR set");
+    sweep_addresses();
+    if (wgt_ready !== 1'b1)
+      fail("wgt_ready low after the address sweep");
+    token_closed = 1'b0;
+    write_register(CTRL, 32'h1);
+
     write_register(STATUS, 32'h4);
     expect_irq(1'b0, "after FRAME_ERR is cleared");
     expect_register(STATUS, 32'h1, "STATUS after clearing FRAME_ERR");
@@ -1222,6 +1236,49 @@ module ffn_unit_tb;
     expect_tokens(0, group_tokens());
     wait_results(30000);
     close_group(1'b1);
+  endtask
+
+  // ADDRESS SWEEP
+
+  function automatic bit mapped_word(input logic [9:0] word);
+    return word <= 10'h004 || (word >= 10'h008 && word <= 10'h00B) ||
+           (word >= 10'h040 && word <= 10'h05F);
+  endfunction
+
+  // Every register keeps its value, so the unit must be idle in load mode. Unlisted addresses
+  // one bit away from a listed one are written, to show up a decoder that aliases them.
+  task automatic sweep_addresses();
+    logic [31:0] snapshot [0:95];
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [9:0] alias_word;
+    int writes = 0;
+
+    for (int word = 0; word < 96; word++)
+      if (mapped_word(10'(word)))
+        read_register(12'(4 * word), snapshot[word]);
+
+    for (int word = 0; word < 1024; word++) begin
+      expected = mapped_word(10'(word)) ? snapshot[word] : 32'h0;
+      read_register(12'(4 * word), data);
+      if (data !== expected)
+        fail($sformatf("sweep: 0x%03h reads 0x%08h, expected 0x%08h", 4 * word, data, expected));
+    end
+
+    for (int word = 0; word < 96; word++)
+      if (mapped_word(10'(word)))
+        for (int k = 0; k < 10; k++) begin
+          alias_word = 10'(word) ^ (10'd1 << k);
+          if (!mapped_word(alias_word)) begin
+            write_register({alias_word, 2'b00}, 32'h8765_4325);
+            writes++;
+          end
+        end
+
+    for (int word = 0; word < 96; word++)
+      if (mapped_word(10'(word)))
+        expect_register(12'(4 * word), snapshot[word],
+                        $sformatf("after %0d writes of unlisted addresses", writes));
   endtask
 
   // MAIN
