@@ -213,6 +213,16 @@ ci-signoff:
 	signoff run signoff/ffn_unit.toml --only lock,design,bench,coverage,mutants --out build/ci/ffn_unit -j 8
 	signoff run signoff/ffn_slice.toml --only lock,design,bench --out build/ci/ffn_slice -j 8
 
-ci: ci-signoff ci-flow
+# The sign-off bench is built without assertions, so the RTL's assertions get runs of their own.
+# The deliberate fault must make them fail, so that a run that checks nothing is noticed.
+.PHONY: assertions assertions-fail
+assertions:
+	python3 scripts/bench_assertions.py --out build/assertions
+
+assertions-fail:
+	if python3 scripts/bench_assertions.py --out build/assertions_fail --patch tests/faults/assertion_fires.patch; \
+	then echo "the planted assertion fault was not caught"; exit 1; else echo "planted assertion fault caught"; fi
+
+ci: ci-signoff assertions assertions-fail ci-flow
 
 -include flow/ffn_unit.mk

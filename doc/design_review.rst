@@ -32,7 +32,7 @@ or flow step that covers each fault. Their results are kept with the runs.
        it, and clears it in a cycle of the same parity. The down pass's read-to-write latency
        is even.
      - assertion of one access per port per cycle in the SRAM models, ``workload`` and
-       ``stalls``
+       ``backpressure``
    * - R3
      - Toggle handshakes break when one side alone is reset. A fabric reset after an odd
        number of accesses makes a phantom access, and a core reset mid-access returns stale
@@ -41,20 +41,20 @@ or flow step that covers each fault. Their results are kept with the runs.
      - Four-phase request and acknowledge. Each reset is synchronized into the other domain
        and resets both halves of the bridge. A core-ready level crosses to ``hclk`` and the
        slave answers ERROR while it is low.
-     - ``reset_core``, ``reset_fabric``, ``reset_both``
+     - ``core_reset``, ``fabric_reset``, ``both_resets``
    * - R4
      - The first access after ``hresetn`` is lost when ``hresetn`` passes a synchronizer in
        ``hclk``, because the slave is still in reset at that edge.
      - moderate
      - ``hresetn`` is used directly in ``hclk`` and synchronized only into ``clk``.
-     - ``reset_fabric`` (access in the first cycle after the reset)
+     - ``fabric_reset`` (access in the first cycle after the reset)
    * - R5
      - A switch to load mode in mid-token deadlocks if weights wait for the token, or makes
        weight writes meet predictor and bank reads if they do not.
      - moderate
      - The switch takes effect after the token's ``tok_last`` and ``wgt_ready`` rises once
        every slot has drained. The switch back waits for the last weight write.
-     - ``modes`` (switch at every beat of a token, and back)
+     - ``mode`` (switch at every beat of a token, and back)
    * - R6
      - The 8-cycle score-to-weight bound cannot hold under load. At 8 winners both lanes are
        busy for all 128 cycles, so a neuron listed during a pass waits up to about 200 cycles.
@@ -85,7 +85,7 @@ or flow step that covers each fault. Their results are kept with the runs.
        negative, so the strongest neuron is dropped.
      - minor
      - Score and THRESHOLD are 21 bits.
-     - ``extremes``
+     - ``selection``
    * - R11
      - ``irq`` was an OR of several ``clk`` flops ahead of its synchronizer, which can glitch
        when one bit sets as another clears.
@@ -100,20 +100,20 @@ or flow step that covers each fault. Their results are kept with the runs.
      - Picks happen only at even cycles of a free-running parity bit, so every down pass has
        the same parity. The drain uses only the set that the down pass neither reads nor
        writes.
-     - RTL assertions on the sets, ``stalls`` (gaps between tokens)
+     - RTL assertions on the sets, ``backpressure`` (gaps between tokens)
    * - S2
      - A fabric reset during a write can corrupt a core register when the bridge's held
        address or data are cleared while the ``clk`` half performs the write.
      - serious
      - The bridge's address, data and direction registers are not reset by ``hresetn``, so a
        cut write lands whole or not at all.
-     - ``reset_fabric`` (``hresetn`` in every cycle of a transfer)
+     - ``fabric_reset`` (``hresetn`` in every cycle of a transfer)
    * - S3
      - After a core reset alone, tokens waiting at the port are computed with cleared
        settings and leave with correct framing and wrong values.
      - serious
      - CTRL resets to load mode, so no token is taken until software writes run mode.
-     - ``reset_core`` (``tok_ready`` stays low until run mode is written)
+     - ``core_reset`` (``tok_ready`` stays low until run mode is written)
    * - S4
      - Recovery from a misframed token was undefined, and a core reset in mid-token causes one
        when the sender continues the old token.
@@ -126,4 +126,4 @@ or flow step that covers each fault. Their results are kept with the runs.
        the last bit.
      - moderate
      - 16 fraction bits, a half rounded up, with a worked example in the specification.
-     - reference model, scale cases of ``extremes``
+     - reference model, scale cases of ``selection``
