@@ -404,6 +404,16 @@ outline is fixed from the measured figures at RTL freeze.
      - about 458 x 30 um = 13,700 um2 for 17,000 cells (about 3,700 um2 at the same factor)
        and the 361 um2 predictor macro
 
+The first synthesis replaced the planning figures. The slice has 29,882 cells (18 macros
+included) with 3,603 um2 of cell area, so its core is (7,959 + 1.35 x 3,603) / 0.47 = 27,283
+um2, drawn as 106.6 x 256.0 um. The top has 36,900 cells. Both are above the planning counts
+of 23,000 and 17,000, so the unit holds about 157,000 cells rather than 109,000. The extra
+cells are registers of the pipelined datapaths, the four-beat drain buffer and the
+per-slot code store, and their buffering. No function was added or removed to reach a size.
+LANES stays at 32, the only value in the accepted range that can be built nearer the plan.
+The top's outline follows the slice at 473.9 x 311.0 um with 10.26 um channels. These figures
+come from the synthesis and placement runs recorded under runs/.
+
 The strip is sized by routing rather than cells. At the middle cut 256 token wires cross it,
 which fits in about half of the 468 M6 tracks of a 30 um strip. The channels are 10 um against
 the specification's 12 um.
