@@ -10,14 +10,16 @@ a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. Th
 
 ![routed slice](doc/images/ffn_slice.png)
 
-The design is **not signed off**. It is placed at both levels; the clock tree, routing, GDS and
-the full sign-off run are the next work (see "Open items").
+The design is **not signed off**. The slice is routed to GDS; the top is placed on the routed
+slice's views. The top's clock tree, routing and GDS and the full sign-off runs are the next
+work (see "Open items").
 
 ## Targets and measured results
 
-Timing figures are at SS (0.63 V, 100 C) with 5% OCV and the clock uncertainty, after detailed
-placement with ideal clocks. Every figure that includes the SRAMs rests on their abstract,
-typical-only views and is an estimate.
+Timing figures are at SS (0.63 V, 100 C) or FF with 5% OCV and the clock uncertainty. The
+slice's are from its routed and extracted database, the top's from detailed placement with
+ideal clocks. Every figure that includes the SRAMs rests on their abstract, typical-only views
+and is an estimate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -26,17 +28,18 @@ typical-only views and is an estimate.
 | bank-conflict and lone-issue cycles, random winners | reported | 384 and 288 (model: 384 and 288; ECO A model: 256 and 352) | bench `workload`, 425c526 |
 | mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 16 of 20; slice 27 of 30 and 16 of 20 | `signoff --only mutants`, 3a4b9d7 |
 | coverage | 90% lines and branches | top 100% and 99.1%; slice 100% and 100% | `signoff --only coverage`, 3a4b9d7 |
-| core clock | 1.0 GHz, setup uncertainty 30 ps | slice WNS -11.9 ps (TNS -22 ps); top WNS -105.8 ps before the activation fix | runs/setup-margin-slice-place.rst, runs/abstract-top-place.rst |
+| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | routed: setup WNS +20.9 ps at SS, hold +3.7 ps at FF (placed +24.7 ps) | runs/sram-clock-slice-route.rst |
+| core clock, top | 1.0 GHz | placed: WNS -20.2 ps, TNS -32 ps (three endpoints behind one scale bit) | runs/routed-views-top-place.rst |
 | fabric clock | 500 MHz, 60 ps | no failing path at placement | runs/abstract-top-place.rst |
-| picker loop | one cycle, room for one more compare | +196 ps slack | runs/abstract-top-place.rst |
-| score to first weight word | at most 8 cycles, lanes free | 6, or 7 when waiting for an even pick cycle (RTL assertions) | bench on RTL, 425c526 |
-| partition utilization | 47% | 44.5% placed (47.0% projected at the 1.35 growth allowance) | runs/setup-margin-slice-place.rst |
+| picker loop | one cycle, room for one more compare | +180 ps slack | runs/routed-views-top-place.rst |
+| score to first weight word | at most 8 cycles, lanes free | 6, or 7 when waiting for an even pick cycle; held by RTL assertions over all ten runs | `make assertions` |
+| partition utilization | 47% | 46.7% after routing | runs/sram-clock-slice-route.rst |
 | channels between partitions | at most 12 um | 10.26 um | runs/abstract-top-place.rst |
 | SLVT share | at most 28% per level | 0% at both levels | placement reports |
 | layers | slice M1-M6, top M1-M7 | slice signals M2-M6, supply pins M6 (floorplan check) | `make slice-check-floorplan` |
-| hold, ideal clocks | 8 ps uncertainty | -7.5 ps at the input ports only | placement reports |
+| hold | 8 ps uncertainty | slice routed: +14.0 ps at SS, +3.7 ps at FF; top not yet built with a tree | runs/sram-clock-slice-route.rst |
 | static IR drop | 3% per rail, 1.5% per level | not measured yet | |
-| size | slice about 23,000 cells, top about 17,000 | slice 29,882 after synthesis (32,851 placed), top 36,900 after synthesis | synthesis reports, 425c526 |
+| size | slice about 23,000 cells, top about 17,000 | slice 29,882 after synthesis, top 36,900 after synthesis | synthesis reports |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
 group is one 64-bit word, and 48 would issue three neurons at a time and pays off only above 8
@@ -53,8 +56,9 @@ results and is not committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of the top, the slice's bench, the slice through placement with the floorplan checks, and the early sign-off of both levels |
-| `make slice-place`, `make top-place` | each level through detailed placement, stage by stage |
+| `make ci` | the test command: bench, coverage and mutants of the top, the slice's bench, the RTL assertions over every run, the slice through placement with the floorplan checks, and the early sign-off of both levels |
+| `make slice-gds`, `make slice-abstract` | the slice to GDS and its views for the top, stage by stage |
+| `make top-place` | the top through detailed placement on the slice's views |
 | `python3 tests/make_cases.py --check` | regenerates the bench's cases and compares them with the committed ones |
 
 `.ci/run` installs what it needs and runs `make ci`.
@@ -69,9 +73,8 @@ results and is not committed.
 
 ## Open items
 
-- Clock tree, routing, GDS and the full sign-off run of both levels. Until then no layout,
-  timing-with-parasitics, IR-drop, DRC or LVS figure exists.
-- The top's placed WNS was measured before the activation's scale product was split. It has not
-  been placed again.
+- The top's clock tree, routing and GDS, and the full sign-off run of both levels. No IR-drop,
+  DRC or LVS figure exists yet for the top.
+- The top misses setup by 20 ps at placement, behind the fan-out of one scale bit.
 - The RTL is not frozen. The outlines follow the measured size and are fixed at RTL freeze.
 - ECO A and ECO B are not started.
