@@ -2,11 +2,13 @@ Runs
 ====
 
 Each row is a run that decided something. Timing is at SS (0.63 V, 100 C) with the 5% derates
-and the clock uncertainty, after detailed placement, with ideal clocks and placement
-parasitics. Overflow is the global placer's routing estimate (overflowed tiles), since no run
-has been routed yet. Area is the placed design area (macros, taps and cells), taken from the
-reported utilization of the 26,989 um2 core. The SRAM views are abstract and typical-only, so every figure that
-includes them is an estimate.
+and the clock uncertainty. Placed rows have ideal clocks and placement parasitics, and their
+overflow is the global placer's routing estimate (overflowed tiles). Rows that reach the clock
+tree or beyond have propagated clocks, and their hold figure is at FF. Routed rows give the
+global router's overflow and the detailed router's violation count. Area is the placed design
+area (macros, taps and cells), taken from the reported utilization of the 26,989 um2 core.
+The SRAM views are abstract and typical-only, so every figure that includes them is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +134,25 @@ includes them is an estimate.
      - 32,851
      - 12,140
      - 44.5%
+   * - SRAM clocks in the slice clock tree, hung on register-tree buffers
+     - ffn_slice
+     - clock tree, hold repair stopped
+     - -313.4
+     - -57,717
+     - -366.7
+     - not routed
+     - not routed
+     - 34,747 instances
+     - 12,327
+     - 45.2%
+   * - Ideal clocks after the slice clock tree
+     - ffn_slice
+     - GDS, sign-off
+     - -52.9
+     - -2,903
+     - -37.5
+     - 0
+     - 0
+     - 37,361
+     - 12,751
+     - 46.7%

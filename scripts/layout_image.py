@@ -4,16 +4,16 @@ WIDTH = 420
 HEIGHT = 960
 
 view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
+view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(gds, True)
 view.load_layer_props(layers)
 view.max_hier()
 
-# Only M3 to M6 with their vias and the cell outlines are drawn. The rails, fill and device
-# layers would hide the placement at this scale.
-shown = set(range(30, 61)) | {100}
+# Only M3 to M6 are drawn. The rails, fill and device layers would hide the routing at this
+# scale.
+shown = {30, 40, 50, 60}
 layer_iterator = view.begin_layers()
 while not layer_iterator.at_end():
     properties = layer_iterator.current()

@@ -1,3 +1,4 @@
+set ::clock_tree_built 0
 source flow/scripts/load_corners.tcl
 
 # CLOCK TREE
@@ -6,7 +7,7 @@ source flow/scripts/load_corners.tcl
 # are few and far from the SRAM rows, and hold repair then ran out of buffers.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-    -balance_levels -repair_clock_nets
+    -repair_clock_nets
 
 set ::clock_tree_built 1
 read_sdc $::env(FFN_SDC)
@@ -14,10 +15,12 @@ estimate_parasitics -placement
 report_corners cts_unrepaired
 
 # ELECTRICAL REPAIR
-# As at placement, the scan enable is freed so that its net gets buffered.
+# Every input gets a buffer at its pin, so that the top's driver never sees the slice's logic
+# directly. As at placement, the scan enable is freed so that its net gets buffered.
 foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]
 }
+buffer_ports -inputs
 repair_design
 foreach port $flow_free_ports {
     set_case_analysis 0 [get_ports $port]

@@ -10,6 +10,11 @@ foreach lib $::env(FFN_LIBS) {
     read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
 
+# Every stage after the clock tree times propagated clocks. The clock tree stage clears this
+# before it loads the placed design.
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 1
+}
 read_db $::env(FFN_IN)
 read_sdc $::env(FFN_SDC)
 

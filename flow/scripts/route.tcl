@@ -1,8 +1,7 @@
 source flow/scripts/load_corners.tcl
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-    -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
     -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
