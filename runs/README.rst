@@ -156,3 +156,14 @@ estimate.
      - 37,361
      - 12,751
      - 46.7%
+   * - Top on the routed slice's views
+     - ffn_unit
+     - placed
+     - -20.2
+     - -32
+     - -7.4
+     - not routed
+     - not routed
+     - 37,675
+     - 116,460
+     - 79.9%
