@@ -167,3 +167,14 @@ estimate.
      - 37,675
      - 116,460
      - 79.9%
+   * - Routed slice
+     - ffn_slice
+     - GDS, sign-off
+     - -29.2
+     - -107
+     - -12.2
+     - 0
+     - 0
+     - 38,497
+     - 12,839
+     - 47.1%

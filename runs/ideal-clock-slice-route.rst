@@ -68,4 +68,4 @@ Fix
      - propagated
 
 The same sign-off run also failed on the clock tree, the static drop and a missing record row,
-which the second run did not change (see Routed slice).
+which the second run did not clear (see Routed slice).
