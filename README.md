@@ -10,9 +10,9 @@ a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. Th
 
 ![routed slice](doc/images/ffn_slice.png)
 
-The design is **not signed off**. The slice is routed to GDS and its first full sign-off run
-fails slack, clocks, electrical and IR drop (signoff/pending lists each); the top is placed on
-the routed slice's views. The top's clock tree, routing and GDS and the full sign-off runs are the next
+The design is **not signed off**. The slice is routed to GDS with no router violation and
+passes 23 sign-off checks, DRC and LVS among them, while slack, clocks and IR drop stay open
+(signoff/pending lists each). The top is placed on the routed slice's views. The top's clock tree, routing and GDS and the full sign-off runs are the next
 work (see "Open items").
 
 ## Targets and measured results
@@ -29,7 +29,7 @@ and is an estimate.
 | bank-conflict and lone-issue cycles, random winners | reported | 384 and 288 (model: 384 and 288; ECO A model: 256 and 352) | bench `workload`, 425c526 |
 | mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 16 of 20; slice 27 of 30 and 16 of 20 | `signoff --only mutants`, 3a4b9d7 |
 | coverage | 90% lines and branches | top 100% and 99.1%; slice 100% and 100% | `signoff --only coverage`, 3a4b9d7 |
-| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | sign-off of the first routed run: setup -52.9 ps at SS, hold -37 ps; second routed run, flow's report with propagated clocks: setup -29.2 ps at SS, hold -12.2 ps at FF (placed +24.7 ps) | runs/ideal-clock-slice-route.rst |
+| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | routed and extracted (second routed run, sign-off): setup -29.2 ps at SS, hold -12.2 ps at FF; placed +24.7 ps | runs/routed-slice-route.rst |
 | core clock, top | 1.0 GHz | placed: WNS -20.2 ps, TNS -32 ps (three endpoints behind one scale bit) | runs/routed-views-top-place.rst |
 | fabric clock | 500 MHz, 60 ps | no failing path at placement | runs/abstract-top-place.rst |
 | picker loop | one cycle, room for one more compare | +180 ps slack | runs/routed-views-top-place.rst |
@@ -39,7 +39,7 @@ and is an estimate.
 | SLVT share | at most 28% per level | 0% at both levels | placement reports |
 | layers | slice M1-M6, top M1-M7 | slice signals M2-M6, supply pins M6 (floorplan check) | `make slice-check-floorplan` |
 | hold | 8 ps uncertainty | see the slice's core clock row; the top has no tree yet | runs/ideal-clock-slice-route.rst |
-| static IR drop | 3% per rail, 1.5% per level | slice, first routed run: 1.87% VDD, 1.76% VSS (over its 1.5% share); top not measured | slice sign-off run |
+| static IR drop | 3% per rail, 1.5% per level | slice, second routed run: 1.87% VDD, 1.76% VSS (over its 1.5% share); top not measured | runs/routed-slice-route.rst |
 | size | slice about 23,000 cells, top about 17,000 | slice 29,882 after synthesis, top 36,900 after synthesis | synthesis reports |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
