@@ -179,11 +179,12 @@ SLICE_VIEWS := $(SLICE)/abstract/ffn_slice.lef $(foreach corner,SS TT FF,$(SLICE
 $(SLICE)/abstract.inputs: FORCE $(SLICE)/final.odb
 	$(call stamp,$(SLICE)/final.odb $(SLICE)/final.spef flow/scripts/views.tcl $(SLICE_COMMON))
 
-$(SLICE_VIEWS) &: $(SLICE)/abstract.inputs
+$(SLICE_VIEWS) &: $(SLICE)/abstract.inputs $(SLICE)/final.gds
 	@mkdir -p $(SLICE)/abstract
 	for corner in SS TT FF; do \
 		export FFN_CORNER=$$corner; $(call slice_run,$(SLICE)/final.odb,$(SLICE)/abstract/ffn_slice_$$corner.lib,views) || exit 1; \
 	done
+	cp $(SLICE)/final.gds $(SLICE)/abstract/ffn_slice.gds
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_VIEWS)
@@ -226,3 +227,5 @@ assertions-fail:
 ci: ci-signoff assertions assertions-fail ci-flow
 
 -include flow/ffn_unit.mk
+-include flow/checks.mk
+-include flow/targets.mk

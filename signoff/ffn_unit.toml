@@ -27,7 +27,7 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "ffn_slice"
 lef = "$slice_views/ffn_slice.lef"
-gds = "build/ffn_slice/final.gds"
+gds = "$slice_views/ffn_slice.gds"
 lib = { slow = "$slice_views/ffn_slice_SS.lib", typical = "$slice_views/ffn_slice_TT.lib", fast = "$slice_views/ffn_slice_FF.lib" }
 
 # SCAN
