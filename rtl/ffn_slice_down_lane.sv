@@ -153,8 +153,8 @@ module ffn_slice_down_lane (
   logic [1:0]  stage3_slot;
   logic [63:0] weight_a;
   logic [63:0] weight_b;
-  logic [7:0]  scale_a;
-  logic [7:0]  scale_b;
+  logic [7:0][7:0] scale_a;            // one copy per column
+  logic [7:0][7:0] scale_b;
   logic        data_clk;
 
   always_ff @(posedge clk) begin
@@ -180,11 +180,16 @@ module ffn_slice_down_lane (
   end
 
   // The activations are copied at word 0 because the next pass may load its own
-  // while this one still has three words in the multipliers.
+  // while this one still has three words in the multipliers. Each column has its own
+  // copy, kept apart in synthesis, because one register driving all eight multipliers
+  // missed setup at SS after routing.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (stage2_valid && stage2_word == 5'd0) begin
-      scale_a <= value_a;
-      scale_b <= value_b;
+      for (int i = 0; i < 8; i++) begin
+        scale_a[i] <= value_a;
+        scale_b[i] <= value_b;
+      end
     end
   end
 
@@ -216,8 +221,8 @@ module ffn_slice_down_lane (
     stage4_word <= stage3_word;
     stage4_slot <= stage3_slot;
     for (int i = 0; i < 8; i++) begin
-      product_a[i] <= 16'($signed(weight_a[8*i +: 8]) * $signed(scale_a));
-      product_b[i] <= 16'($signed(weight_b[8*i +: 8]) * $signed(scale_b));
+      product_a[i] <= 16'($signed(weight_a[8*i +: 8]) * $signed(scale_a[i]));
+      product_b[i] <= 16'($signed(weight_b[8*i +: 8]) * $signed(scale_b[i]));
     end
     partial <= partial_rdata[stage3_word[0]];
   end
