@@ -57,3 +57,16 @@ set place_density 0.55
 set flow_free_ports {scan_en}
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# CLOCK TREE
+# Leaves whose registers see more than clock_leaf_slew at SS on placement parasitics are split.
+# The gates and leaves are then delayed towards the arrival that clock_target_quantile of the
+# leaves reach.
+set clock_balance_clock clk
+set clock_leaf_slew 45
+set clock_leaf_size 8
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_macro_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_target_quantile 0.9
+set clock_leaf_tolerance 15
