@@ -229,3 +229,4 @@ ci: ci-signoff assertions assertions-fail four-state four-state-fails ci-flow
 -include flow/ffn_unit.mk
 -include flow/checks.mk
 -include flow/targets.mk
+-include flow/flat_timing.mk
