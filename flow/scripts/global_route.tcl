@@ -1,8 +1,13 @@
 source flow/scripts/load_corners.tcl
 
 # GLOBAL ROUTE
-# The platform's adjustment of 0.25 on every layer left no overflow in the placed slice.
+# The platform's adjustment of 0.25 on every layer left no overflow in the second routed run.
+# The SRAMs' own M5 straps then took vertical tracks over the output banks, where the partial
+# sums climb to the adder trees, and 1,859 M5 and 245 M3 gcells overflowed by one track. Those
+# two layers keep less in reserve.
 set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M5 0.10
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners global_route_unrepaired

@@ -21,7 +21,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # MACRO GRID
 # The SRAM supply pins are thin M4 bars across the macro. With only the core's M5 straps over
 # them, the bars carried the current up to 4 um to a via and the register files read 1.9% of
-# static drop, so the macros get M5 straps of their own at a fifth of the core's pitch.
+# static drop, so the macros get M5 straps of their own at half the core's pitch. At a fifth of
+# the pitch the straps took a quarter of the vertical M5 tracks over the output banks, and 1,859
+# gcells there overflowed in global routing.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -31,7 +33,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 5}] -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
