@@ -91,7 +91,7 @@ $(eval $(call slice_stage,9,place,8_global_place.odb))
 # From the clock tree on, every stage loads the SS and FF views together. Detailed routing may
 # take more threads than the others (ROUTE_THREADS=8 on a quiet machine).
 ROUTE_THREADS ?= 4
-SLICE_LATE_COMMON := $(SLICE_COMMON) flow/scripts/load_corners.tcl
+SLICE_LATE_COMMON := $(SLICE_COMMON) flow/scripts/load_corners.tcl flow/scripts/clock_balance.tcl
 
 define slice_late_stage
 $(SLICE)/$(1)_$(2).inputs: FORCE $(SLICE)/$(3) $(SLICE)/flow.env
@@ -188,6 +188,25 @@ $(SLICE_VIEWS) &: $(SLICE)/abstract.inputs $(SLICE)/final.gds
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_VIEWS)
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the sign-off command on each, and the project's own checks.
+# It takes hours and runs outside CI. A failing part does not stop the others.
+.PHONY: signoff signoff-slice signoff-top signoff-checks
+signoff-slice: $(SLICE_VIEWS) $(SLICE)/final.gds
+	signoff run signoff/ffn_slice.toml --out build/signoff/ffn_slice -j 8
+
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/ffn_unit.toml --out build/signoff/ffn_unit -j 8
+
+signoff-checks: $(TOP)/final.gds
+	$(MAKE) -k scan-shift scan-shift-fails four-state four-state-fails flat-timing \
+		flat-timing-fails targets targets-fails
+
+signoff:
+	$(MAKE) THREADS=8 ROUTE_THREADS=8 slice-abstract
+	$(MAKE) THREADS=8 top-gds
+	$(MAKE) -k signoff-slice signoff-top signoff-checks
 
 # CHECKS
 .PHONY: slice-check-floorplan slice-early check-floorplan-fails ci-flow ci-signoff ci

@@ -141,23 +141,27 @@ puts "split $split_leaves clock leaves, buffered $split_macros macros"
 # chain of buffers ahead of its clock pin, sized from the measured delay of one buffer.
 set leaves [clock_leaves]
 set means [lsort -real [lmap {net pins} $leaves {mean_arrival $pins}]]
-set target [lindex $means [expr {int([llength $means] * $clock_target_quantile)}]]
+set target [lindex $means [expr {int(([llength $means] - 1) * $clock_target_quantile)}]]
 puts [format "clock target %.1f ps, leaf means %.1f to %.1f ps" $target [lindex $means 0] [lindex $means end]]
+
+proc leaf_gate {net} {
+    set cell [leaf_driver $net]
+    while {$cell ne "" && ![string match ICG* [get_property $cell ref_name]]} {
+        set input [driver_input $cell]
+        if {$input eq ""} {
+            return ""
+        }
+        set cell [leaf_driver [get_nets -of_objects $input]]
+    }
+    return $cell
+}
 
 proc gate_groups {leaves} {
     set groups {}
     dict for {net pins} $leaves {
-        set cell [leaf_driver $net]
-        while {$cell ne "" && ![string match ICG* [get_property $cell ref_name]]} {
-            set input [driver_input $cell]
-            if {$input eq ""} {
-                set cell ""
-                break
-            }
-            set cell [leaf_driver [get_nets -of_objects $input]]
-        }
-        if {$cell ne ""} {
-            dict lappend groups $cell {*}$pins
+        set gate [leaf_gate $net]
+        if {$gate ne ""} {
+            dict lappend groups $gate {*}$pins
         }
     }
     return $groups
@@ -177,8 +181,18 @@ estimate_parasitics -placement
 set buffer_delay [expr {[mean_arrival [dict get [gate_groups [clock_leaves]] $probe]] - $before}]
 puts [format "clock delay buffer %s: %.1f ps" $clock_delay_buffer $buffer_delay]
 
-dict for {gate pins} [gate_groups [clock_leaves]] {
-    set count [expr {int(floor(($target - [mean_arrival $pins]) / $buffer_delay))}]
+# A gate is delayed by what its latest leaf lacks, so that no leaf behind it passes the target.
+set latest {}
+dict for {net pins} [clock_leaves] {
+    set gate [leaf_gate $net]
+    if {$gate eq ""} continue
+    set mean [mean_arrival $pins]
+    if {![dict exists $latest $gate] || $mean > [dict get $latest $gate]} {
+        dict set latest $gate $mean
+    }
+}
+dict for {gate mean} $latest {
+    set count [expr {int(floor(($target - $mean) / $buffer_delay))}]
     if {$count > 0} {
         delay_pin [driver_input $gate] $count $clock_delay_buffer clock_delay
     }

@@ -46,6 +46,10 @@ read_sdc $::env(FFN_SDC)
 estimate_parasitics -placement
 report_corners cts_tree
 source flow/scripts/clock_balance.tcl
+
+# The port budgets count from the registers' mean arrival, which the SDC reads when it is
+# loaded, so it is read again on the balanced tree.
+read_sdc $::env(FFN_SDC)
 report_corners cts_unrepaired
 
 # ELECTRICAL REPAIR

@@ -10,6 +10,7 @@ set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M5 0.10
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_sdc $::env(FFN_SDC)
 report_corners global_route_unrepaired
 
 # REPAIR ON ROUTED WIRES

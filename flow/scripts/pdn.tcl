@@ -31,8 +31,12 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend macro_masters [$master getName]
     }
 }
+# The macro grid's halo stops half a row short of the placement halo. With both equal, the
+# first rail above the output banks lay on the grid's edge, got no via from either grid, and
+# read 268 mV of static drop on VSS at sign-off.
+set grid_halo [expr {$macro_halo - 0.135}]
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
