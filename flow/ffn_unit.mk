@@ -95,3 +95,60 @@ top-report: $(TOP)/reports/top_paths.rpt
 
 top-early: $(TOP)/9_place.odb
 	signoff run signoff/ffn_unit.toml --early $(TOP)/9_place.odb
+
+# TOP SCAN CHAINS
+$(eval $(call top_stage,10,scan_chains,9_place.odb,top_scan_chains))
+
+# TOP CLOCK TREE AND ROUTING
+# From the clock tree on, every stage loads the SS and FF views together, the
+# slice's own included.
+TOP_LATE_COMMON = $(TOP_COMMON) flow/scripts/top_load_corners.tcl $(SLICE_ABSTRACT_DIR)/ffn_slice_FF.lib \
+	flow/scripts/clock_balance.tcl
+
+define top_late_stage
+$(TOP)/$(1)_$(2).inputs: FORCE $(TOP)/$(3) $(TOP)/flow.env
+	$$(call stamp,$(TOP)/$(3) flow/scripts/$(4).tcl $(TOP_LATE_COMMON))
+
+$(TOP)/$(1)_$(2).odb: export FFN_THREADS = $(THREADS)
+$(TOP)/$(1)_$(2).odb: $(TOP)/$(1)_$(2).inputs $(TOP)/$(3)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$$(call top_run,$(TOP)/$(3),$$@,$(4))
+
+.PHONY: top-$(5)
+top-$(5): $(TOP)/$(1)_$(2).odb
+endef
+
+$(eval $(call top_late_stage,11,cts,10_scan_chains.odb,top_cts,cts))
+$(eval $(call top_late_stage,12,global_route,11_cts.odb,top_global_route,global-route))
+$(eval $(call top_late_stage,13,route,12_global_route.odb,top_route,route))
+$(eval $(call top_late_stage,14,fill,13_route.odb,top_fill,fill))
+
+# TOP FINAL DATABASE AND GDS
+# The slice's layout comes from its views' folder. The SRAM models have no
+# layout, so their cells are allowed to stay empty.
+$(TOP)/final.inputs: FORCE $(TOP)/14_fill.odb
+	$(call stamp,$(TOP)/14_fill.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
+
+$(TOP)/final.odb: export FFN_THREADS = $(THREADS)
+$(TOP)/final.odb: $(TOP)/final.inputs
+	$(call top_run,$(TOP)/14_fill.odb,$@,top_final)
+
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
+	. $(TOP)/flow.env && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(TOP)/klayout.lyt \
+		--lef-files $$FFN_TECH_LEF $$FFN_LEFS \
+		--reference-dir $(TOP)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ffn_unit \
+		-rd in_def=$(TOP)/final.def \
+		-rd in_files="$(SLICE_GDS_FILES) $(SLICE_ABSTRACT_DIR)/ffn_slice.gds" \
+		-rd seal_file="" \
+		-rd out_file=$@ \
+		-rd tech_file=$(TOP)/klayout.lyt \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/gds.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: top-final top-gds
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds

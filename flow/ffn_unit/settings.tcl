@@ -11,7 +11,9 @@ set slice_channel 10.0
 set channel_limit 12.0
 set side_margin 6.0
 set south_margin 10.0
-set strip_height 30.0
+# A 30 um strip held the top's cells at 80% of its rows, and global placement ended with a
+# weighted congestion of 1.01 and global routing with overflow after 76 extra iterations.
+set strip_height 40.0
 set pin_band 12.0
 # The rows stop short of the die edge, so that the outer rails keep their vias.
 set core_inset 1.08
@@ -51,11 +53,37 @@ set v6_cut_pitch {0.34 0.08}
 
 # SCAN
 set scan_swaps {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# The slices' chains use scan_in and scan_out 0 to 15.
+set clk_scan_chains {16 17 18}
+set hclk_scan_chain 19
+set column_width 2.16
+set sync_first_stage {*_sync/meta*}
 
 # PLACEMENT
 set place_density 0.55
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 16
+set clock_cluster_diameter 30
+# The predictor SRAM is clocked ahead of the registers that feed it, so that
+# its 50 ps hold needs no buffers. The tap must lie within reach of its pin.
+set sram_clock_lead 50
+set sram_tap_reach 60
+set sram_tap_tolerance 25
+# buffer_ports skips ports under case analysis.
+set buffered_test_ports {scan_en test_mode}
+
+# REPAIR
+set cts_setup_margin 20
+set global_route_setup_margin 10
+set hold_margin 10
+
+# GLOBAL ROUTE
+set route_adjustment 0.25
 
 # REPORTS
 set picker_loop_cells {u_picker/* u_neuron_queue/*}
@@ -65,3 +93,19 @@ set picker_loop_cells {u_picker/* u_neuron_queue/*}
 # register file. Inputs are tied low and no spare is a flop.
 set spare_anchors {picker *u_picker* registers *u_registers*}
 set spare_mix {NAND2x1 6 NOR2x1 6 INVx1 6 BUFx2 4 AND2x2 2 OR2x2 2 AOI21x1 2 XOR2x1 2}
+
+# CLOCK BALANCE
+# Leaves whose registers see more than clock_leaf_slew at SS on placement parasitics are split.
+# The gates and leaves of clk are then delayed towards the arrival that clock_target_quantile
+# of its leaves reach.
+set clock_balance_clock clk
+set clock_leaf_slew 45
+set clock_leaf_size 8
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_macro_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+# The latest leaf sets the target, because the stream registers under the north pins form the
+# late leaves, and at the 90th percentile they stayed 50 ps after the mean, which cost 8,500
+# hold buffers on the weight inputs.
+set clock_target_quantile 1.0
+set clock_leaf_tolerance 15

@@ -1,0 +1,45 @@
+source flow/scripts/top_load_corners.tcl
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_sdc $::env(FFN_SDC)
+report_corners global_route_unrepaired
+
+# REPAIR ON ROUTED WIRES
+free_test_ports
+repair_design
+hold_test_ports
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin $global_route_setup_margin
+free_test_ports
+# With the stock cap of 20% new buffers, hold repair at the tree stage gave up at -83 ps, mostly
+# on scan paths between leaves that the balance chains skew at FF. With a cap of 60% the same
+# database repaired to +8 ps.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+hold_test_ports
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules, so both commands are expected to find nothing.
+repair_antennas -iterations 5
+check_antennas -report_file $reports/global_route_antennas.rpt
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 20 -digits 1 > $reports/global_route_setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $reports/global_route_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.rpt
+report_slice_balance global_route
+report_corners global_route
+
+global_connect
+write_db $::env(FFN_OUT)

@@ -1,0 +1,126 @@
+source $::env(FFN_CONFIG)
+set_thread_count $::env(FFN_THREADS)
+
+# CORNERS
+# From the clock tree on, repair sees SS and FF together. The FF views are the SS list with the
+# corner renamed, the slice's own view included. The predictor SRAM has one typical view, which
+# serves both corners.
+define_corners slow fast
+foreach lib $::env(FFN_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_ _SS.lib _FF.lib} $lib]
+}
+
+# Every stage after the clock tree times propagated clocks. The clock tree stage clears this
+# before it loads the placed design.
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 1
+}
+read_db $::env(FFN_IN)
+read_sdc $::env(FFN_SDC)
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(FFN_DONT_USE)
+set reports $::env(FFN_BUILD)/reports
+
+# Frees the test ports for repair, which skips nets that case analysis holds.
+proc free_test_ports {} {
+    foreach port $::flow_free_ports {
+        unset_case_analysis [get_ports $port]
+    }
+}
+
+proc hold_test_ports {} {
+    foreach port $::flow_free_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
+}
+
+# Clock arrival at SS at the clock pin of a register, or at a buffer's output.
+proc clock_arrival {cell} {
+    switch -glob [get_property $cell ref_name] {
+        SDFH* { set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] }
+        ffn_slice { set pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"] }
+        default { set pin [get_pins -of_objects $cell -filter "direction == output"] }
+    }
+    return [get_property [lindex $pin 0] arrival_max_rise]
+}
+
+# Clock arrival at each slice's clk pin against the registers of the top that
+# launch into the slice or capture from it. The slice's own registers follow
+# its pin by the insertion delay of its view.
+proc report_slice_balance {stage} {
+    set lines {}
+    set insertion none
+    foreach lib $::env(FFN_LIBS) {
+        if {[string match *ffn_slice_SS.lib $lib]} {
+            set handle [open $lib]
+            regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $handle] -> insertion
+            close $handle
+        }
+    }
+    lappend lines [format "slice insertion delay at SS (max_clock_tree_path, rise): %s ps" $insertion]
+    lappend lines [format "%-10s %8s %8s %22s %22s" slice "clk pin" "+insert" "launching min/mean/max" "capturing min/mean/max"]
+    foreach slice [get_cells -filter "ref_name == ffn_slice" *] {
+        set pin_arrival [clock_arrival $slice]
+        set inputs [get_pins -of_objects $slice -filter "direction == input && lib_pin_name != clk"]
+        set outputs [get_pins -of_objects $slice -filter "direction == output"]
+        set columns {}
+        foreach cells [list [get_fanin -flat -to $inputs -startpoints_only -only_cells] \
+                [get_fanout -flat -from $outputs -endpoints_only -only_cells]] {
+            set arrivals {}
+            foreach cell $cells {
+                if {[string match SDFH* [get_property $cell ref_name]]} {
+                    lappend arrivals [clock_arrival $cell]
+                }
+            }
+            if {![llength $arrivals]} {
+                lappend columns none
+                continue
+            }
+            set arrivals [lsort -real $arrivals]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            lappend columns [format "%d at %.0f/%.0f/%.0f" [llength $arrivals] \
+                [lindex $arrivals 0] $mean [lindex $arrivals end]]
+        }
+        lappend lines [format "%-10s %8.1f %8.1f %22s %22s" [get_full_name $slice] $pin_arrival \
+            [expr {$insertion eq "none" ? 0 : $pin_arrival + $insertion}] {*}$columns]
+    }
+    set handle [open $::reports/${stage}_slice_balance.txt w]
+    foreach line $lines {
+        puts $line
+        puts $handle $line
+    }
+    close $handle
+}
+
+proc report_corners {stage} {
+    set lines {}
+    foreach corner {slow fast} {
+        lappend lines [format "%s %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" \
+            $stage $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]
+    }
+    set area 0.0
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+        incr cells
+    }
+    lappend lines [format "%s: utilization %.1f%%, top cell area %.0f um2, %d cells" $stage \
+        [expr {[rsz::utilization] * 100}] $area $cells]
+    set handle [open $::reports/${stage}_summary.txt w]
+    foreach line $lines {
+        puts $line
+        puts $handle $line
+    }
+    close $handle
+}
