@@ -94,7 +94,8 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # hresetn also reaches the clk domain, through its own two-stage synchronizer only. Its input
-# delay is the bus's 900 ps after the mean hclk arrival, which leaves that crossing no room
-# under the clk-period bound once the tree is built, so the crossing is not timed. Its paths
-# inside the hclk domain stay timed against the bus budget.
-set_false_path -from [get_ports hresetn] -to [get_clocks clk]
+# delay is the bus's 900 ps after the mean hclk arrival, which the clk-period bound would leave
+# no room for once the tree is built, so that crossing is bounded to the input delay plus a clk
+# period. The wire from the pin to the synchronizer then gets a clk period, as every other
+# crossing does.
+set_max_delay [expr {900 + $clk_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

@@ -213,6 +213,19 @@ proc load_count {name} {
         set net [get_nets -quiet -of_objects $pin]
     } elseif {[get_ports -quiet $pattern] ne ""} {
         set net [get_nets -quiet $pattern]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        # A bit of a bus port is found by its plain name, never by the escaped one.
+        set net [get_nets -quiet $name]
+        if {$net in {"" NULL}} {
+            return 0
+        }
+        sta::redirect_string_begin
+        report_net $name
+        set text [sta::redirect_string_end]
+        if {![regexp {Number of loads: (\d+)} $text -> loads]} {
+            give_up "unreadable report_net for $name"
+        }
+        return $loads
     } else {
         return -1
     }
