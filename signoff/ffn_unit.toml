@@ -37,6 +37,48 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis and scan_out is tied low in the RTL"
 
+# UNUSED INPUTS
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot"]
+reason = "the AHB-Lite slave does not use the burst and protection attributes (Interface specification, section Top-level ports)"
+
+# CROSSINGS
+# The AHB-Lite bridge crosses by a four-phase request and acknowledge, with the address, write
+# data and direction held while the request is high (Design plan, section Crossings).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_bridge_core.ack", "u_registers.irq_core", "u_reset.core_ready"]
+reason = "the bridge's request and acknowledge, core-ready and the registered irq OR, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_rst_sync.meta"]
+reason = "the core reset input, synchronized into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset.u_hresetn_sync.meta"]
+reason = "the fabric reset, synchronized into clk for the core's half of the bridge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_reset_n"]
+reason = "the core reset, synchronized into hclk for the slave's half of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.access_wdata", "u_ahb_slave.access_addr", "u_ahb_slave.access_write"]
+reason = "held while the request is high and sampled in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.read_data"]
+to = ["u_ahb_slave.hrdata"]
+reason = "held while the acknowledge is high and sampled in hclk only after the synchronized acknowledge"
+
 # MODES
 [[mode]]
 name = "func"

@@ -55,6 +55,8 @@ foreach {group pattern} $spare_anchors {
             incr index
         }
     }
+    # global_connect skips dont_touch cells, so their supply pins are tied first.
+    global_connect
     foreach inst $untouchable {
         $inst setDoNotTouch 1
     }
