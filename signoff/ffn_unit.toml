@@ -40,8 +40,8 @@ reason = "scan chains are stitched after synthesis and scan_out is tied low in t
 # UNUSED INPUTS
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot"]
-reason = "the AHB-Lite slave does not use the burst and protection attributes (Interface specification, section Top-level ports)"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the AHB-Lite slave takes single accesses only: a transfer starts on htrans[1], and the burst and protection attributes are not used (Interface specification, section Top-level ports)"
 
 # CROSSINGS
 # The AHB-Lite bridge crosses by a four-phase request and acknowledge, with the address, write
