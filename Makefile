@@ -231,7 +231,7 @@ ci-flow: slice-check-floorplan check-floorplan-fails slice-early
 
 ci-signoff:
 	signoff run signoff/ffn_unit.toml --only lock,design,bench,coverage,mutants --out build/ci/ffn_unit -j 8
-	signoff run signoff/ffn_slice.toml --only lock,design,bench --out build/ci/ffn_slice -j 8
+	signoff run signoff/ffn_slice.toml --only lock,design,bench,coverage --out build/ci/ffn_slice -j 8
 
 # The sign-off bench is built without assertions, so the RTL's assertions get runs of their own.
 # The deliberate fault must make them fail, so that a run that checks nothing is noticed.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The sparse FFN unit ``ffn_unit`` is a hard block of about 470 x 309 um in ASAP7. It contains
+The sparse FFN unit ``ffn_unit`` is a hard block of 473.904 x 321.840 um in ASAP7. It contains
 four placed copies of the ``ffn_slice`` partition under a strip of top logic. It takes tokens
 and weights on two 512-bit valid/ready streams, returns partial outputs on a third, and is
 configured over a 32-bit AHB-Lite slave. The port list, formats and registers are in the

@@ -404,19 +404,42 @@ outline is fixed from the measured figures at RTL freeze.
      - about 458 x 30 um = 13,700 um2 for 17,000 cells (about 3,700 um2 at the same factor)
        and the 361 um2 predictor macro
 
-The first synthesis replaced the planning figures. The slice has 29,882 cells (18 macros
-included) with 3,603 um2 of cell area, so its core is (7,959 + 1.35 x 3,603) / 0.47 = 27,283
-um2, drawn as 106.6 x 256.0 um. The top has 36,900 cells. Both are above the planning counts
-of 23,000 and 17,000, so the unit holds about 157,000 cells rather than 109,000. The extra
-cells are registers of the pipelined datapaths, the four-beat drain buffer and the
-per-slot code store, and their buffering. No function was added or removed to reach a size.
-LANES stays at 32, the only value in the accepted range that can be built nearer the plan.
-The top's outline follows the slice at 473.9 x 311.0 um with 10.26 um channels. These figures
-come from the synthesis and placement runs recorded under runs/.
+The first synthesis replaced the planning figures, and the outlines below were fixed at RTL
+freeze from the third routed slice and the top placed on its views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - figure
+     - derivation
+   * - slice cell area, routed
+     - 5,118 um2 of standard cells (31,108 cells after synthesis, 41,883 after routing with the
+       tree, hold and repair buffers) and 7,959 um2 of macros
+   * - slice core at 47%
+     - (7,959 + 5,118) / 0.47 = 27,823 um2. The core is drawn at 106.6 x 256.0 um = 27,284 um2,
+       which holds the routed slice at 48.2%, inside the flow's band of 47 +- 2%
+   * - slice outline
+     - 107.676 x 257.040 um with the 0.54 um margin
+   * - top width
+     - 2 x 6.05 + 4 x 107.676 + 3 x 10.26 = 473.904 um, snapped to the 0.432 um grid
+   * - top height
+     - 10.8 + 257.04 + 40 strip + 12 pin band = 319.84, snapped up to 321.840 um
+   * - top outline
+     - 473.904 x 321.840 um, landscape, aspect ratio 1.47
+
+The strip was 30 um until the top's first clock tree and global route. The top's cells filled
+80% of its rows, global placement ended with a weighted congestion of 1.01, and global routing
+still overflowed after 76 extra iterations. At 40 um it routed without overflow. The unit holds
+about 157,000 cells rather than the planned 109,000. The extra cells are registers of the
+pipelined datapaths, the four-beat drain buffer and the per-slot code store, and their
+buffering. No function was added or removed to reach a size. LANES stays at 32, the only value
+in the accepted range that can be built nearer the plan. The SRAM areas come from their
+abstract views, so these sizes are estimates.
 
 The strip is sized by routing rather than cells. At the middle cut 256 token wires cross it,
-which fits in about half of the 468 M6 tracks of a 30 um strip. The channels are 10 um against
-the specification's 12 um.
+which fits in about a third of the 625 M6 tracks of the 40 um strip. The channels are 10.26 um
+against the specification's 12 um.
 
 Slice arrangement
 ~~~~~~~~~~~~~~~~~

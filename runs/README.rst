@@ -178,3 +178,80 @@ estimate.
      - 38,497
      - 12,839
      - 47.1%
+   * - Slice clock tree as built, third netlist
+     - ffn_slice
+     - clock tree, repaired
+     - -45.0
+     - -517
+     - -95.9
+     - not routed
+     - not routed
+     - 44,832
+     - 13,168
+     - 48.3%
+   * - Balanced slice tree, SRAM straps at a fifth of the pitch
+     - ffn_slice
+     - global route, failed
+     - -76.7
+     - -2,973
+     - +17.4
+     - 2,181 (after 100 extra iterations)
+     - not routed
+     - 42,753
+     - 13,010
+     - 47.7%
+   * - Third routed slice
+     - ffn_slice
+     - GDS, sign-off
+     - -37.1
+     - -440
+     - -13.5
+     - 0 (6 extra iterations)
+     - 0
+     - 44,599
+     - 13,155
+     - 48.2%
+   * - Top on slice clock-tree views, 30 um strip
+     - ffn_unit
+     - global route, stopped
+     - not kept
+     - not kept
+     - not kept
+     - still over after 76 extra iterations
+     - not routed
+     - 52,466
+     - not kept
+     - 80.0%
+   * - Top on slice clock-tree views, 40 um strip
+     - ffn_unit
+     - global route
+     - -131.8 (before repair)
+     - -54,100
+     - -85.1
+     - 0
+     - not routed
+     - 55,030
+     - not kept
+     - 78.0%
+   * - First routed top, on the third slice run's views
+     - ffn_unit
+     - GDS, sign-off
+     - -123.4
+     - -7,916
+     - -17.5
+     - 0 (5 extra iterations)
+     - 0
+     - 56,228
+     - 6,679 (top cells)
+     - 78.1%
+   * - Fourth routed slice, grid edge off the rail
+     - ffn_slice
+     - GDS, sign-off
+     - -40.9
+     - -376
+     - -8.2
+     - 0 (6 extra iterations)
+     - 0
+     - 42,387
+     - 13,119
+     - 48.4%

@@ -112,3 +112,24 @@ port paths of this run were repaired against a stale reference (557 ps in the tr
 report, against a register mean of 534 ps after repair). The top's scripts read the SDC again
 after balancing and after the global route estimate. The slice's scripts do not yet. The SRAM views are abstract and typical-only, so every figure
 here is an estimate.
+
+Fourth routed run
+-----------------
+
+Sign-off of the third run (commit 44b393b) passed 24 checks. VDD drop fell to 0.87% and clock
+slew to 41.5 ps, but one VSS rail read 268 mV::
+
+    fail drop/VSS: 42.601 % (at most 1.5), 268 mV at clkload111 (87.372, 30.78)
+
+All 148 nodes over the limit lay on the rail at y = 30.78 um, the first rail above the output
+banks and exactly on the edge of the macro grid's halo, where neither grid put a via. The
+macro grid's halo now stops half a row short of the placement halo. The same run also reads
+the SDC again after the balance step and delays each clock gate by what its latest leaf
+lacks. The fourth run (commit 3789a8c, 7 threads; tree 6 minutes, global route 8, detailed
+route 23) gave SIGNOFF FAIL only because the IR row in signoff/pending no longer matched a
+miss. Both rails pass (VDD 0.86%, VSS 0.83%), clock slew is 44.2 ps, setup is -40.9 ps at
+SS (32 endpoints, -376 ps in all), hold -8.2 ps at FF (2 endpoints) and port-register skew
+65.5 ps at SS. The balance step still aims at the 90th percentile of the leaves, which leaves
+the latest tenth up to 50 ps late, and those leaves hold the port registers that fail the
+skew check. The top's run aims at the latest leaf instead. That has not been tried in the
+slice.

@@ -8,45 +8,66 @@ columns. Tokens, weights and results move on three 512-bit valid/ready streams, 
 a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. The core clock is
 1.0 GHz in ASAP7, with 73 SRAM macros (18 in each slice, one in the top).
 
-![routed slice](doc/images/ffn_slice.png)
+![routed top](doc/images/ffn_unit.png) ![routed slice](doc/images/ffn_slice.png)
 
-The design is **not signed off**. The slice is routed to GDS with no router violation and
-passes 23 sign-off checks, DRC and LVS among them, while slack, clocks and IR drop stay open
-(signoff/pending lists each). The top is placed on the routed slice's views. The top's clock tree, routing and GDS and the full sign-off runs are the next
-work (see "Open items").
+The design is **not signed off**. The RTL is frozen at commit 30d52b8 (see "RTL freeze").
+Both levels have been taken through the whole flow to GDS and through every check of the
+sign-off command. The slice's third routed run (commit 44b393b) gives SIGNOFF OPEN with 24
+checks passing, DRC and LVS among them, and slack, port skew, VSS drop and the sign-off record
+open. The top's first routed run (commit bb925a3), on that slice run's views, reaches GDS
+with no router violation and fails setup, hold, data and clock slew, and three checks whose
+configuration or script was mended after the run (TOP_VERDICT). The fourth routed slice run (commit
+3789a8c) mends the VSS rail and is signed off alone; the top has not yet been rebuilt on its
+views. signoff/pending lists each miss with its figure and cause.
 
 ## Targets and measured results
 
-Timing figures are at SS (0.63 V, 100 C) or FF with 5% OCV and the clock uncertainty. The
-slice's are from its routed and extracted database, the top's from detailed placement with
-ideal clocks. Every figure that includes the SRAMs rests on their abstract, typical-only views
-and is an estimate.
+Timing figures are at SS (0.63 V, 100 C) or FF with 5% OCV and the clock uncertainty, from
+the sign-off command on the routed and extracted databases unless a row says otherwise. Every
+figure that includes the SRAMs rests on their abstract, typical-only views and is an estimate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bench on RTL | every run passes | 10 of 10 runs pass, results bit exact against the model | `signoff --only design,bench`, 425c526 |
-| throughput, 8 winners, no conflict | at most 128 cycles per token | 127.91 | bench `workload`, 425c526 |
-| bank-conflict and lone-issue cycles, random winners | reported | 384 and 288 (model: 384 and 288; ECO A model: 256 and 352) | bench `workload`, 425c526 |
-| mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 16 of 20; slice 27 of 30 and 16 of 20 | `signoff --only mutants`, 3a4b9d7 |
-| coverage | 90% lines and branches | top 100% and 99.1%; slice 100% and 100% | `signoff --only coverage`, 3a4b9d7 |
-| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | routed and extracted (second routed run, sign-off): setup -29.2 ps at SS, hold -12.2 ps at FF; placed +24.7 ps | runs/routed-slice-route.rst |
-| core clock, top | 1.0 GHz | placed: WNS -20.2 ps, TNS -32 ps (three endpoints behind one scale bit) | runs/routed-views-top-place.rst |
-| fabric clock | 500 MHz, 60 ps | no failing path at placement | runs/abstract-top-place.rst |
-| picker loop | one cycle, room for one more compare | +180 ps slack | runs/routed-views-top-place.rst |
-| score to first weight word | at most 8 cycles, lanes free | 6, or 7 when waiting for an even pick cycle; held by RTL assertions over all ten runs | `make assertions` |
-| partition utilization | 47% | 47.1% after routing | runs/ideal-clock-slice-route.rst |
-| channels between partitions | at most 12 um | 10.26 um | runs/abstract-top-place.rst |
-| SLVT share | at most 28% per level | 0% at both levels | placement reports |
-| layers | slice M1-M6, top M1-M7 | slice signals M2-M6, supply pins M6 (floorplan check) | `make slice-check-floorplan` |
-| hold | 8 ps uncertainty | see the slice's core clock row; the top has no tree yet | runs/ideal-clock-slice-route.rst |
-| static IR drop | 3% per rail, 1.5% per level | slice, second routed run: 1.87% VDD, 1.76% VSS (over its 1.5% share); top not measured | runs/routed-slice-route.rst |
-| size | slice about 23,000 cells, top about 17,000 | slice 29,882 after synthesis, top 36,900 after synthesis | synthesis reports |
+| function, bench on RTL and netlists | every run passes | slice: bench, gate-level and equivalence pass | slice sign-off, 44b393b |
+| throughput, 8 winners, no conflict | at most 128 cycles per token | 127.91 | bench `workload`, slice sign-off, 44b393b |
+| bank-conflict and lone-issue cycles, random winners | reported | 384 and 288 (model: 384 and 288; ECO A model: 256 and 352) | bench `workload`, 44b393b |
+| mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 16 of 20 (3a4b9d7); slice passes (44b393b) | `signoff --only mutants` |
+| coverage | 90% lines and branches | top 100% and 99.1% (3a4b9d7); slice passes (44b393b) | `signoff --only coverage` |
+| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | setup -37.1 ps at SS (41 endpoints), +109.8 ps at TT | slice sign-off, 44b393b |
+| hold, slice | 8 ps uncertainty | -13.5 ps at FF (9 endpoints), +0.9 ps at TT, +11.4 ps at SS | slice sign-off, 44b393b |
+| port-register skew, slice | at most 50 ps | 60.2 ps at SS, 58.1 ps at TT, 58.4 ps at FF | slice sign-off, 44b393b |
+| clock slew, slice | at most 60 ps at TT | 41.5 ps | slice sign-off, 44b393b |
+| flat timing, slice alone | no negative slack | setup -38.3 ps at SS, hold -15.5 ps at FF (func), -7.5 ps at FF (shift) | `make flat-timing FLAT_LEVEL=ffn_slice`, 44b393b |
+| core clock, top | 1.0 GHz | setup -123.4 ps at SS (356 endpoints, the result stage's clock gate and registers behind res_ready) | top sign-off, bb925a3 |
+| hold, top | 8 ps uncertainty | -17.5 ps at FF, -16.6 ps at SS, -16.3 ps at TT (scan paths) | top sign-off, bb925a3 |
+| port-register skew, top | at most 50 ps | passes | top sign-off, bb925a3 |
+| clock slew, top | at most 60 ps at TT | 77.3 ps on 8 result-stage register pins | top sign-off, bb925a3 |
+| flat timing, top with four slices | no negative slack | func setup -100.9 ps at SS; hold -16.6 ps at SS, -18.4 ps at TT, -17.2 ps at FF; 1 unconstrained endpoint in func, 67 in shift | `make flat-timing`, bb925a3 |
+| picker loop | one cycle | +121.7 ps at SS on the routed top (flow extraction) | `make targets`, bb925a3 |
+| score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets-latency`, 66c7eaf |
+| partition utilization | 47% | 48.2% (band 45% to 49%) | `make targets`, 44b393b |
+| channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets`, bb925a3 |
+| SLVT share | at most 28% per level | slice 0% (0 of 41,883 cells); top 0% (0 of 53,664 cells) | `make targets`, 44b393b and bb925a3 |
+| layers | slice M1-M6, top M1-M7 | slice signals M2-M6, supply pins M6; routing check passes | slice sign-off, 44b393b |
+| static IR drop, slice | 1.5% per rail | VDD 0.87%, VSS 42.6% on one rail on the macro grid's edge | slice sign-off, 44b393b |
+| static IR drop, both levels | 3% per rail | TOP_IR | `make targets` |
+| power | reported | slice 113.7 mW; TOP_POWER | sign-off `power` |
+| scan | every chain shifts | slice: 4 chains, 3,186 flops; top with four slices: 20 chains, 18,845 flops; no mismatch | `make scan-shift`, 44b393b and bb925a3 |
+| reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state`, c80e1ac |
+| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,883 routed; TOP_SIZE | sign-off and flow reports |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
 group is one 64-bit word, and 48 would issue three neurons at a time and pays off only above 8
 winners, so 32 is the value nearest the planned size. The measured cells are above the plan's
 estimate because the registered datapaths and the four-beat drain buffer take more flops than
-planned. The limits' cell counts (46,000 for the slice, 34,000 for the top) are met at 1.5 times.
+planned.
+
+## RTL freeze
+
+The RTL is frozen at commit 30d52b8, which gave each down-lane column its own copy of the
+activation. The outlines follow from it (doc/plan.rst, section Sizes): the slice is 107.676 x
+257.040 um and the top 473.904 x 321.840 um. A later RTL change needs a reason from a report, a
+review or a failing test, written in its commit.
 
 ## Building and testing
 
@@ -57,10 +78,18 @@ results and is not committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of the top, the slice's bench, the RTL assertions over every run, the slice through placement with the floorplan checks, and the early sign-off of both levels |
+| `make ci` | the test command: bench, coverage and mutants of the top, the slice's bench and coverage, the RTL assertions over every run, the four-state reset run, the slice through placement with the floorplan checks, and the early sign-off of both levels |
 | `make slice-gds`, `make slice-abstract` | the slice to GDS and its views for the top, stage by stage |
-| `make top-place` | the top through detailed placement on the slice's views |
+| `make top-gds` | the top to GDS on the slice's views (`SLICE_ABSTRACT_DIR` names another set) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; it takes hours and runs outside CI |
+| `make scan-shift`, `make scan-shift-fails` | shifts every chain of both final netlists in Verilator, and shows that a swapped or cut scan input is caught |
+| `make four-state`, `make four-state-fails` | the RTL after reset in Icarus, with every control output checked for X and Z |
+| `make flat-timing`, `make flat-timing-fails` | both levels' final netlists and every copy's SPEF in sta, in both modes at SS, TT and FF |
+| `make targets`, `make targets-fails` | the targets that the sign-off command does not measure: utilization, channels, SLVT share, both levels' IR drop, the picker loop and the score-to-weight latency |
 | `python3 tests/make_cases.py --check` | regenerates the bench's cases and compares them with the committed ones |
+
+Each project check fails when it cannot run (a missing netlist, listing or report), and each
+`-fails` target passes only when the check fails on its bad input.
 
 `.ci/run` installs what it needs and runs `make ci`.
 
@@ -74,8 +103,21 @@ results and is not committed.
 
 ## Open items
 
-- The top's clock tree, routing and GDS, and the full sign-off run of both levels. No IR-drop,
-  DRC or LVS figure exists yet for the top.
-- The top misses setup by 20 ps at placement, behind the fan-out of one scale bit.
-- The RTL is not frozen. The outlines follow the measured size and are fixed at RTL freeze.
+- Slice: setup at SS misses inside the down lane's multiplier and on the enable paths from
+  `drn_ready` into the drain's clock gate, which is clocked about 200 ps before its
+  registers. Port-register skew misses by 15 ps, because the tree's balance step aims at the
+  90th percentile of the leaves; the top's run aims at the latest leaf, which the slice has
+  not tried.
+- Top: the result stage's clock gate is clocked 346 ps before its 512 registers, so the
+  enable path from `res_ready` misses setup by 123 ps. Splitting the gate per leaf or
+  registering `res_ready` first is the next change, and the second needs an RTL reason.
+- Top: data slew at SS in the activation, clock slew on 8 result-stage registers, and hold on
+  20 scan paths at FF are open. The spare cells' supply connection, the unread-input entry
+  and the crossing list were mended after the run, and the last two passed a run of those
+  checks alone on the same database.
+- The top was built on the third slice run's views. The fourth slice run mends the VSS rail
+  and has not yet been placed under the top.
+- The own checks ran on the final netlists of these runs. The scan shift of the top used a
+  chain listing of the third slice run rebuilt from its routed database, because the flow's
+  own listing had been overwritten by the fourth run.
 - ECO A and ECO B are not started.
