@@ -2,6 +2,25 @@ source flow/scripts/top_load_corners.tcl
 
 set build $::env(FFN_BUILD)
 
+# SPARE SUPPLIES
+# global_connect skips dont_touch cells, and the first routed top's spares were left with
+# their supply pins on no net, which stopped sign-off's IR analysis. They are tied here.
+set block [ord::get_db_block]
+set tied 0
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    foreach supply {VDD VSS} {
+        set iterm [$inst findITerm $supply]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            $inst setDoNotTouch 0
+            $iterm connect [$block findNet $supply]
+            $inst setDoNotTouch 1
+            incr tied
+        }
+    }
+}
+puts "tied $tied supply pins of dont_touch cells"
+
 # FINAL DATABASE AND NETLIST
 # The database and DEF are written before extraction, which drops the router's patches. The
 # netlist keeps the slices as instances of ffn_slice.
