@@ -83,3 +83,47 @@ output registers. The gate drives the 512 result registers and is clocked 346 ps
 and the input's 550 ps inside the top lose that time. ``wgt_valid`` into the weight loader
 misses in the same way. The SRAM views are abstract and typical-only, so these figures are
 estimates.
+
+Sign-off
+--------
+
+The command ran on every check of the routed top (commit bb925a3, the third slice run's
+views) and gave SIGNOFF FAIL with 21 checks passing, DRC, LVS, equivalence, the bench on RTL
+and netlist, coverage, mutants and port-register skew among them::
+
+    SIGNOFF FAIL ffn_unit (not signed off): 21 passed; failed: structure, crossings, grid, ir,
+    slack, clocks, electrical, record; open: levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause, and what followed
+   * - slack
+     - setup -123.4 ps at SS (356 endpoints, -7.9 ns in all); hold -17.5 ps at FF, -16.6 ps
+       at SS, -16.3 ps at TT (20 endpoints at FF)
+     - the result stage's clock gate against ``res_ready``, as above; scan paths
+   * - electrical
+     - 47 pins over the 320 ps slew limit at SS, worst 476.7 ps in ``u_activation``
+     - left by repair_design
+   * - clocks
+     - clock slew 77.3 ps at TT on 8 result-stage registers (limit 60)
+     - a long leaf under the result stage's gate
+   * - structure
+     - hburst, hprot and htrans[0] unread
+     - intended; listed under ``[[allow]]`` after the run, and a structure-only run passed
+   * - crossings
+     - 8,338 crossings with no entry
+     - the configuration named none; the bridge's entries were added after the run, and a
+       crossings-only run passed
+   * - grid, ir
+     - 124 spare-cell supply pins on no net, so the IR analysis stopped
+     - global_connect skips dont_touch cells; the final stage now ties them, and a grid and
+       IR run on the mended database followed
+   * - levels, record
+     - the slice's own verdict is OPEN, and no run is recorded yet
+     - recorded once both levels pass
+
+The mended database differs from the signed one only in the spares' supply connections. Its
+GDS was not written again, since the geometry is the same.

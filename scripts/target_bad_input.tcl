@@ -36,9 +36,13 @@ switch $::env(FFN_FAULT) {
             set master [$inst getMaster]
             if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} continue
             set twin [[ord::get_db] findMaster ${stem}SL]
+            # The spare cells are dont_touch, which swapMaster refuses.
+            set untouchable [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             if {$twin ne "NULL" && [$inst swapMaster $twin]} {
                 incr swapped
             }
+            $inst setDoNotTouch $untouchable
         }
         puts "swapped $swapped cells to SLVT"
     }

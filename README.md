@@ -15,10 +15,14 @@ Both levels have been taken through the whole flow to GDS and through every chec
 sign-off command. The slice's third routed run (commit 44b393b) gives SIGNOFF OPEN with 24
 checks passing, DRC and LVS among them, and slack, port skew, VSS drop and the sign-off record
 open. The top's first routed run (commit bb925a3), on that slice run's views, reaches GDS
-with no router violation and fails setup, hold, data and clock slew, and three checks whose
-configuration or script was mended after the run (TOP_VERDICT). The fourth routed slice run (commit
-3789a8c) mends the VSS rail and is signed off alone; the top has not yet been rebuilt on its
-views. signoff/pending lists each miss with its figure and cause.
+with no router violation and gives SIGNOFF FAIL with 21 checks passing, DRC, LVS, equivalence
+and the gate-level bench among them. It fails setup, hold, data and clock slew, and four
+checks whose configuration or script was mended after the run (structure, crossings, grid and
+IR drop). The first three then passed in runs of those checks alone, and the IR drop, now
+measured, misses on both rails. The fourth routed slice run (commit
+3789a8c) mends the VSS rail and went through every check alone. Its only failures beyond
+slack, port skew and the record were the stale IR row in signoff/pending, now removed. The top
+has not yet been rebuilt on its views. signoff/pending lists each miss with its figure and cause.
 
 ## Targets and measured results
 
@@ -50,11 +54,12 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | SLVT share | at most 28% per level | slice 0% (0 of 41,883 cells); top 0% (0 of 53,664 cells) | `make targets`, 44b393b and bb925a3 |
 | layers | slice M1-M6, top M1-M7 | slice signals M2-M6, supply pins M6; routing check passes | slice sign-off, 44b393b |
 | static IR drop, slice | 1.5% per rail | VDD 0.87%, VSS 42.6% on one rail on the macro grid's edge | slice sign-off, 44b393b |
-| static IR drop, both levels | 3% per rail | TOP_IR | `make targets` |
-| power | reported | slice 113.7 mW; TOP_POWER | sign-off `power` |
+| static IR drop, top | 1.5% per rail | VDD 2.09% at a slice, VSS 5.17% on the first row above the slices | top grid and IR run, 6ea02cc |
+| static IR drop, both levels | 3% per rail | VDD 2.96% with the third slice run; VSS 44.95% with it, 3.18% with the fourth | `make targets`, 6ea02cc |
+| power | reported | slice 113.7 mW, top 468.3 mW with the four slices (estimates, typical SRAM views) | sign-off `power`, 44b393b and bb925a3 |
 | scan | every chain shifts | slice: 4 chains, 3,186 flops; top with four slices: 20 chains, 18,845 flops; no mismatch | `make scan-shift`, 44b393b and bb925a3 |
 | reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state`, c80e1ac |
-| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,883 routed; TOP_SIZE | sign-off and flow reports |
+| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,883 routed; top 36,874 after synthesis and 53,664 routed | sign-off and flow reports |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
 group is one 64-bit word, and 48 would issue three neurons at a time and pays off only above 8
