@@ -25,3 +25,9 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: 107.676 x 257.040 um
+[[goal]]
+figure = "die_area_um2"
+min = 27676
+max = 27678

@@ -76,3 +76,9 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_cycles_per_token"
 max = 128
+
+# Outline fixed at RTL freeze: 473.904 x 321.840 um
+[[goal]]
+figure = "die_area_um2"
+min = 152520
+max = 152522
