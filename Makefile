@@ -59,7 +59,7 @@ SLICE_COMMON := $(SLICE_CONFIG) flow/ffn_slice/settings.tcl flow/scripts/load.tc
 	flow/ffn_slice.func.sdc flow/ffn_slice.ports.sdc $(SLICE)/flow.env
 
 slice_run = cd $(CURDIR) && . $(SLICE)/flow.env && \
-	FFN_LEVEL=ffn_slice FFN_BUILD=$(SLICE) FFN_CONFIG=flow/ffn_slice/settings.tcl \
+	FFN_LEVEL=ffn_slice FFN_BUILD=$(SLICE) FFN_CONFIG=flow/ffn_slice/settings.tcl FFN_CLOCK_CONFIG=flow/ffn_slice/clock.tcl \
 	FFN_SDC=flow/ffn_slice.func.sdc FFN_IN=$(1) FFN_OUT=$(2) \
 	$(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(SLICE)/logs/$(3).log; \
 	test $${PIPESTATUS[0]} -eq 0 && test -e $(2)
@@ -91,7 +91,8 @@ $(eval $(call slice_stage,9,place,8_global_place.odb))
 # From the clock tree on, every stage loads the SS and FF views together. Detailed routing may
 # take more threads than the others (ROUTE_THREADS=8 on a quiet machine).
 ROUTE_THREADS ?= 4
-SLICE_LATE_COMMON := $(SLICE_COMMON) flow/scripts/load_corners.tcl flow/scripts/clock_balance.tcl
+SLICE_LATE_COMMON := $(SLICE_COMMON) flow/scripts/load_corners.tcl flow/scripts/clock_balance.tcl \
+	flow/scripts/clock_gates.tcl flow/ffn_slice/clock.tcl
 
 define slice_late_stage
 $(SLICE)/$(1)_$(2).inputs: FORCE $(SLICE)/$(3) $(SLICE)/flow.env
@@ -119,11 +120,35 @@ $(eval $(call slice_late_stage,14,fill,13_route.odb,fill))
 SLICE_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
 
-$(SLICE)/final.inputs: FORCE $(SLICE)/14_fill.odb
+$(SLICE)/routed.inputs: FORCE $(SLICE)/14_fill.odb
 	$(call stamp,$(SLICE)/14_fill.odb flow/scripts/final.tcl $(SLICE_LATE_COMMON))
 
-$(SLICE)/final.odb: $(SLICE)/final.inputs
+$(SLICE)/routed.odb: $(SLICE)/routed.inputs
 	$(call slice_run,$(SLICE)/14_fill.odb,$@,final)
+
+# ECO REPAIR
+# The sign-off command extracts and times the routed database, and the repair stage reads its
+# parasitics, mends what fails, routes the changed nets and fills again.
+SLICE_ECO_TIMING := build/signoff/ffn_slice_routed
+
+$(SLICE_ECO_TIMING)/parasitics/FF.spef: $(SLICE)/routed.odb
+	signoff run signoff/ffn_slice.toml --only parasitics,slack -D stage=routed --out $(SLICE_ECO_TIMING) -j 4; \
+	test -f $(SLICE_ECO_TIMING)/parasitics/SS.spef && test -f $@
+
+$(SLICE)/15_eco.inputs: FORCE $(SLICE)/routed.odb
+	$(call stamp,$(SLICE)/routed.odb flow/scripts/eco_repair.tcl flow/ffn_slice/eco.tcl $(SLICE_LATE_COMMON))
+
+$(SLICE)/15_eco.odb: export FFN_THREADS = $(ROUTE_THREADS)
+$(SLICE)/15_eco.odb: $(SLICE)/15_eco.inputs $(SLICE_ECO_TIMING)/parasitics/FF.spef
+	@mkdir -p $(SLICE)/logs $(SLICE)/reports
+	export FFN_LOAD=flow/scripts/load_corners.tcl FFN_ECO_CONFIG=flow/ffn_slice/eco.tcl \
+		FFN_SPEF_DIR=$(SLICE_ECO_TIMING)/parasitics; $(call slice_run,$(SLICE)/routed.odb,$@,eco_repair)
+
+$(SLICE)/final.inputs: FORCE $(SLICE)/15_eco.odb
+	$(call stamp,$(SLICE)/15_eco.odb flow/scripts/final.tcl $(SLICE_LATE_COMMON))
+
+$(SLICE)/final.odb: $(SLICE)/final.inputs
+	$(call slice_run,$(SLICE)/15_eco.odb,$@,final)
 
 $(SLICE)/final.gds: $(SLICE)/final.odb
 	. $(SLICE)/flow.env && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -141,8 +166,10 @@ $(SLICE)/final.gds: $(SLICE)/final.odb
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE)/logs/gds.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: slice-final slice-gds
+.PHONY: slice-final slice-gds slice-routed slice-eco
 slice-final: $(SLICE)/final.odb
+slice-routed: $(SLICE)/routed.odb
+slice-eco: $(SLICE)/15_eco.odb
 slice-gds: $(SLICE)/final.gds
 
 # LAYOUT PICTURE

@@ -1,9 +1,13 @@
 include = "signoff/ffn_slice.limits.toml"
 design = "designs/ffn_slice.json"
 
+# The routed database before the ECO repair is timed as stage = "routed".
+[vars]
+stage = "final"
+
 [files]
 synth = "build/ffn_slice/synth.v"
-odb = "build/ffn_slice/final.odb"
+odb = "build/ffn_slice/$stage.odb"
 gds = "build/ffn_slice/final.gds"
 
 # MACROS

@@ -125,12 +125,17 @@ dict for {net pins} [clock_leaves] {
 # a buffer of its own beside them.
 set split_macros 0
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
-    set pins [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
-    if {![llength $pins] || [worst_slew $pins] <= $clock_leaf_slew} continue
-    incr clock_delay_count
-    insert_buffer -buffer_cell $clock_macro_buffer -load_pins $pins -location [inside_core [centre $pins]] \
-        -buffer_name clock_macro_$clock_delay_count -net_name clock_macro_net_$clock_delay_count
-    incr split_macros
+    set nets {}
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+        dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net pins} $nets {
+        if {[worst_slew $pins] <= $clock_leaf_slew} continue
+        incr clock_delay_count
+        insert_buffer -buffer_cell $clock_macro_buffer -load_pins $pins -location [inside_core [centre $pins]] \
+            -buffer_name clock_macro_$clock_delay_count -net_name clock_macro_net_$clock_delay_count
+        incr split_macros
+    }
 }
 estimate_parasitics -placement
 puts "split $split_leaves clock leaves, buffered $split_macros macros"
@@ -211,6 +216,42 @@ dict for {net pins} [clock_leaves] {
     }
 }
 estimate_parasitics -placement
+
+# PORT REGISTERS
+# The registers on port paths must lie within the specification's port skew of their own mean,
+# and the quantile target leaves the latest tenth of them late. Their leaves are balanced again
+# as a group, towards the latest port leaf.
+if {[info exists clock_port_tolerance]} {
+    set port_registers {}
+    foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
+            [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+        dict set port_registers [get_full_name $cell] 1
+    }
+    set port_leaves {}
+    dict for {net pins} [clock_leaves] {
+        foreach pin $pins {
+            if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+                dict set port_leaves $net $pins
+                break
+            }
+        }
+    }
+    set port_means [lsort -real [lmap {net pins} $port_leaves {mean_arrival $pins}]]
+    set port_target [lindex $port_means end]
+    set port_delays 0
+    dict for {net pins} $port_leaves {
+        set deficit [expr {$port_target - [mean_arrival $pins]}]
+        set count [expr {round($deficit / $buffer_delay)}]
+        set driver [leaf_driver $net]
+        if {$deficit > $clock_port_tolerance && $count > 0 && $driver ne ""} {
+            delay_pin [driver_input $driver] $count $clock_delay_buffer clock_delay
+            incr port_delays $count
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "port leaves: %d of %d, means %.1f to %.1f ps, %d buffers added" \
+        [dict size $port_leaves] [dict size [clock_leaves]] [lindex $port_means 0] $port_target $port_delays]
+}
 
 set means [lsort -real [lmap {net pins} [clock_leaves] {mean_arrival $pins}]]
 puts [format "balanced clock leaves: means %.1f to %.1f ps, %d buffers added" [lindex $means 0] \

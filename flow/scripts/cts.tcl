@@ -1,45 +1,31 @@
 set ::clock_tree_built 0
 source flow/scripts/load_corners.tcl
+source $::env(FFN_CLOCK_CONFIG)
 
-# CLOCK GATES AT THEIR SINKS
-# The placer leaves each clock gate beside its enable logic, so that its gated net crossed the
-# slice: in the second routed run a leaf behind the drain's gate spanned 56 um by 48 um and its
-# sinks saw 147 ps of slew at TT. Each gate is moved to the centre of the cells it clocks before
-# the tree is built, and the tree builder then starts each gated branch where its sinks are.
-set moved_gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {$load eq $inst} continue
-        set box [$load getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr count
-    }
-    if {$count == 0} continue
-    set master [$inst getMaster]
-    $inst setLocation [expr {int($sum_x / $count - [$master getWidth] / 2)}] \
-        [expr {int($sum_y / $count - [$master getHeight] / 2)}]
-    incr moved_gates
-}
-puts "moved $moved_gates clock gates to the centre of their sinks"
-detailed_placement
+source flow/scripts/clock_gates.tcl
 
 # CLOCK TREE
-# The SRAM clock pins stay with the tree builder, which gives them a macro tree of their own.
-# Hanging them on nearby register-tree buffers instead failed here, because the ungated buffers
-# are few and far from the SRAM rows, and hold repair then ran out of buffers. The leaves are
-# smaller than the stock ones, because the routed leaf wires were slower than the M5 estimate
-# that the tree is built on.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+# Only the root net gets a tree. Behind each gate copy the registers hang directly on the gate,
+# so every gated register is one gate delay behind the tree's leaves, and the SRAM clock pins
+# join the same tree. The leaves are smaller than the stock ones, because the routed leaf wires
+# were slower than the M5 estimate that the tree is built on.
+clock_tree_synthesis -clk_nets clk -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 18 \
     -repair_clock_nets
+
+# CLOCK ROOT
+# The port drove the wire to the tree's root at the slice's centre, 150 um away, and that wire
+# took 130 ps at SS. A strong buffer is placed under the pin. It is inserted once the tree is
+# built, since the tree builder finds no clock on a net behind a buffer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 1.0}]
+set clock_loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+insert_buffer -buffer_cell $clock_root_buffer -load_pins $clock_loads \
+    -location [list $root_x $root_y] -buffer_name clock_root_buffer -net_name clock_root
 
 set ::clock_tree_built 1
 read_sdc $::env(FFN_SDC)
