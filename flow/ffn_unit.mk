@@ -51,7 +51,7 @@ TOP_COMMON := $(TOP_CONFIG) flow/ffn_unit/settings.tcl flow/scripts/load.tcl $(T
 	$(TOP)/flow.env $(TOP_SLICE_VIEWS)
 
 top_run = cd $(CURDIR) && . $(TOP)/flow.env && \
-	FFN_LEVEL=ffn_unit FFN_BUILD=$(TOP) FFN_CONFIG=flow/ffn_unit/settings.tcl \
+	FFN_LEVEL=ffn_unit FFN_BUILD=$(TOP) FFN_CONFIG=flow/ffn_unit/settings.tcl FFN_CLOCK_CONFIG=flow/ffn_unit/clock.tcl \
 	FFN_SDC=flow/ffn_unit.func.sdc FFN_IN=$(1) FFN_OUT=$(2) \
 	$(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(TOP)/logs/$(3).log; \
 	test $${PIPESTATUS[0]} -eq 0 && test -f $(2)
@@ -103,7 +103,7 @@ $(eval $(call top_stage,10,scan_chains,9_place.odb,top_scan_chains))
 # From the clock tree on, every stage loads the SS and FF views together, the
 # slice's own included.
 TOP_LATE_COMMON = $(TOP_COMMON) flow/scripts/top_load_corners.tcl $(SLICE_ABSTRACT_DIR)/ffn_slice_FF.lib \
-	flow/scripts/clock_balance.tcl
+	flow/scripts/clock_balance.tcl flow/scripts/clock_gates.tcl flow/ffn_unit/clock.tcl
 
 define top_late_stage
 $(TOP)/$(1)_$(2).inputs: FORCE $(TOP)/$(3) $(TOP)/flow.env
@@ -126,12 +126,37 @@ $(eval $(call top_late_stage,14,fill,13_route.odb,top_fill,fill))
 # TOP FINAL DATABASE AND GDS
 # The slice's layout comes from its views' folder. The SRAM models have no
 # layout, so their cells are allowed to stay empty.
-$(TOP)/final.inputs: FORCE $(TOP)/14_fill.odb
+$(TOP)/routed.inputs: FORCE $(TOP)/14_fill.odb
 	$(call stamp,$(TOP)/14_fill.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
+
+$(TOP)/routed.odb: export FFN_THREADS = $(THREADS)
+$(TOP)/routed.odb: $(TOP)/routed.inputs
+	$(call top_run,$(TOP)/14_fill.odb,$@,top_final)
+
+# TOP ECO REPAIR
+# As at the slice, the repair reads the sign-off command's parasitics of the routed database.
+TOP_ECO_TIMING := build/signoff/ffn_unit_routed
+
+$(TOP_ECO_TIMING)/parasitics/FF.spef: $(TOP)/routed.odb
+	signoff run signoff/ffn_unit.toml --only parasitics,slack -D stage=routed --out $(TOP_ECO_TIMING) -j 4 \
+		-D slice_views=$(patsubst $(CURDIR)/%,%,$(SLICE_ABSTRACT_DIR)); \
+	test -f $(TOP_ECO_TIMING)/parasitics/SS.spef && test -f $@
+
+$(TOP)/15_eco.inputs: FORCE $(TOP)/routed.odb
+	$(call stamp,$(TOP)/routed.odb flow/scripts/eco_repair.tcl flow/ffn_unit/eco.tcl $(TOP_LATE_COMMON))
+
+$(TOP)/15_eco.odb: export FFN_THREADS = $(ROUTE_THREADS)
+$(TOP)/15_eco.odb: $(TOP)/15_eco.inputs $(TOP_ECO_TIMING)/parasitics/FF.spef
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	export FFN_LOAD=flow/scripts/top_load_corners.tcl FFN_ECO_CONFIG=flow/ffn_unit/eco.tcl \
+		FFN_SPEF_DIR=$(TOP_ECO_TIMING)/parasitics; $(call top_run,$(TOP)/routed.odb,$@,eco_repair)
+
+$(TOP)/final.inputs: FORCE $(TOP)/15_eco.odb
+	$(call stamp,$(TOP)/15_eco.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
 
 $(TOP)/final.odb: export FFN_THREADS = $(THREADS)
 $(TOP)/final.odb: $(TOP)/final.inputs
-	$(call top_run,$(TOP)/14_fill.odb,$@,top_final)
+	$(call top_run,$(TOP)/15_eco.odb,$@,top_final)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 	. $(TOP)/flow.env && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -149,6 +174,8 @@ $(TOP)/final.gds: $(TOP)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/gds.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: top-final top-gds
+.PHONY: top-final top-gds top-routed top-eco
 top-final: $(TOP)/final.odb
+top-routed: $(TOP)/routed.odb
+top-eco: $(TOP)/15_eco.odb
 top-gds: $(TOP)/final.gds

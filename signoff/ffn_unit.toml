@@ -2,12 +2,14 @@ include = "signoff/ffn_unit.limits.toml"
 design = "design.json"
 
 # The routed slice's views. CI names the placed slice's views instead.
+# The routed database before the ECO repair is timed as stage = "routed".
 [vars]
 slice_views = "build/ffn_slice/abstract"
+stage = "final"
 
 [files]
 synth = "build/ffn_unit/synth.v"
-odb = "build/ffn_unit/final.odb"
+odb = "build/ffn_unit/$stage.odb"
 gds = "build/ffn_unit/final.gds"
 
 # MACROS

@@ -1,5 +1,6 @@
 set ::clock_tree_built 0
 source flow/scripts/top_load_corners.tcl
+source $::env(FFN_CLOCK_CONFIG)
 
 set block [ord::get_db_block]
 
@@ -27,13 +28,38 @@ set sram_clock_pin [[sta::sta_to_db_inst $sram] findITerm clk]
 set sram_root_net [$sram_clock_pin getNet]
 $sram_clock_pin disconnect
 
+# SLICE CLOCK PINS
+# The slices are taken off clk as well. The tree builder would otherwise balance the top's
+# registers to each slice's pin plus its insertion delay, and with its delay buffers the first
+# routed top clocked its registers about 950 ps after the port. The slices get a spine of their
+# own once the top's tree is balanced.
+set slice_clock_pins {}
+foreach slice [get_cells -filter "ref_name == ffn_slice" *] {
+    set iterm [[sta::sta_to_db_inst $slice] findITerm clk]
+    $iterm disconnect
+    lappend slice_clock_pins $iterm
+}
+
+source flow/scripts/clock_gates.tcl
+
 # CLOCK TREE
-# The slices' Liberty views carry their insertion delay as clock tree path
-# arcs, which the tree builder balances against the top's registers.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# Only the two port nets get a tree, so each gate copy drives its registers directly.
+clock_tree_synthesis -clk_nets {clk hclk} -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets
+
+# CLOCK ROOT
+# A strong buffer under the west pin drives both the tree and the slices' spine, so that the
+# two part there and share no more than the port.
+set dbu [$block getDbUnitsPerMicron]
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {[[$block getCoreArea] xMin] / double($dbu) + 1.0}]
+set root_y [expr {([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2.0 / $dbu}]
+set tree_root_pins [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+insert_buffer -buffer_cell $clock_root_buffer -load_pins $tree_root_pins \
+    -location [list $root_x $root_y] -buffer_name clock_root_buffer -net_name clock_root
+set clock_root_net [$block findNet [get_full_name [get_nets -of_objects [lindex $tree_root_pins 0]]]]
 
 set ::clock_tree_built 1
 read_sdc $::env(FFN_SDC)
@@ -92,33 +118,64 @@ estimate_parasitics -placement
 report_corners cts_tapped
 source flow/scripts/clock_balance.tcl
 
-# SLICE CLOCK PINS
-# The tree builder clocked the top's registers about 115 ps after the slices' own registers,
-# which follow each slice's clock pin by the insertion delay of its view. Each slice pin gets a
-# strong buffer, since the pin's load is the slice's whole clock root, and a chain ahead of it
-# that brings the slice's registers to the mean of the balanced top registers.
+# SLICE SPINE
+# The slice pins lie in a row on the slices' north edge. A chain of strong buffers runs east
+# along it from the clock root, one stage above each pin, and each pin hangs on its own stage.
+# The nearer slices are then delayed to the last one, and the top's tree and the slices'
+# registers are brought to the same arrival, whichever is late getting the delay.
 set handle [open [lsearch -inline $::env(FFN_LIBS) *ffn_slice_SS.lib]]
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $handle] -> slice_insertion
 close $handle
-set top_mean [mean_arrival [concat {*}[dict values [clock_leaves]]]]
-foreach slice [get_cells -filter "ref_name == ffn_slice" *] {
-    set pin [get_pins -of_objects $slice -filter "lib_pin_name == clk"]
-    if {$top_mean - [get_property $pin arrival_max_rise] - $slice_insertion <= $buffer_delay / 2} {
-        puts [format "%s: no delay on the clock pin" [get_full_name $slice]]
-        continue
-    }
-    delay_pin $pin 1 $clock_macro_buffer clock_delay
-    set chain_end [driver_input [leaf_driver [get_nets -of_objects $pin]]]
-    estimate_parasitics -placement
-    set count 0
-    while {$top_mean - [get_property $pin arrival_max_rise] - $slice_insertion > $buffer_delay / 2 && $count < 20} {
-        delay_pin $chain_end 1 $clock_delay_buffer clock_delay
-        estimate_parasitics -placement
-        incr count
-    }
-    puts [format "%s: %d delay buffers on the clock pin, registers at %.1f ps against %.1f ps" \
-        [get_full_name $slice] $count [expr {[get_property $pin arrival_max_rise] + $slice_insertion}] $top_mean]
+
+set slice_pins {}
+foreach iterm $slice_clock_pins {
+    $iterm connect $clock_root_net
+    lassign [[$iterm getInst] getLocation] x y
+    lappend slice_pins [list $x [get_pins [[$iterm getInst] getName]/clk]]
 }
+set slice_pins [lmap entry [lsort -integer -index 0 $slice_pins] {lindex $entry 1}]
+estimate_parasitics -placement
+for {set stage 0} {$stage < [llength $slice_pins]} {incr stage} {
+    lassign [pin_location [lindex $slice_pins $stage]] x y
+    incr clock_delay_count
+    insert_buffer -buffer_cell $clock_spine_buffer -load_pins [lrange $slice_pins $stage end] \
+        -location [list $x [expr {$y + $clock_spine_offset}]] \
+        -buffer_name clock_spine_$stage -net_name clock_spine_net_$stage
+}
+estimate_parasitics -placement
+
+set spine_latest 0.0
+foreach pin $slice_pins {
+    set spine_latest [expr {max($spine_latest, [get_property $pin arrival_max_rise])}]
+}
+foreach pin $slice_pins {
+    set count [expr {round(($spine_latest - [get_property $pin arrival_max_rise]) / $buffer_delay)}]
+    if {$count > 0} {
+        delay_pin $pin $count $clock_delay_buffer clock_delay
+    }
+}
+estimate_parasitics -placement
+
+set top_mean [mean_arrival [concat {*}[dict values [clock_leaves]]]]
+set slice_mean [expr {[mean_arrival $slice_pins] + $slice_insertion}]
+set count [expr {round(abs($slice_mean - $top_mean) / $buffer_delay)}]
+if {$slice_mean > $top_mean} {
+    foreach pin $tree_root_pins {
+        delay_pin $pin $count $clock_delay_buffer clock_delay
+    }
+} else {
+    foreach pin $slice_pins {
+        delay_pin $pin $count $clock_delay_buffer clock_delay
+    }
+}
+estimate_parasitics -placement
+puts [format "slice spine: pins %.1f ps, slice registers %.1f ps, top registers %.1f ps before %d delay buffers on the %s" \
+    [mean_arrival $slice_pins] $slice_mean $top_mean $count [expr {$slice_mean > $top_mean ? "tree root" : "slice pins"}]]
+foreach pin $slice_pins {
+    puts [format "%s: pin %.1f ps, registers %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise] \
+        [expr {[get_property $pin arrival_max_rise] + $slice_insertion}]]
+}
+puts [format "top registers: mean %.1f ps" [mean_arrival [concat {*}[dict values [clock_leaves]]]]]
 
 # The port budgets count from the registers' mean arrival, which the SDC reads when it is
 # loaded, so it is read again on the balanced tree.
