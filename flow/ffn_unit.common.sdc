@@ -29,6 +29,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
 # rst_n is asynchronous and reaches only its synchronizer, or the reset logic
 # through the test-mode bypass, so it is bounded to a clk period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# The input delay only gives the bound a clocked start. Without it OpenSTA counts the
+# synchronizer's D pin as an unconstrained endpoint, though the bound applies.
+set_input_delay 0 -clock clk [get_ports rst_n]
 # The bound replaces the hold check of an asynchronous input.
 set_false_path -hold -from [get_ports rst_n]
 
