@@ -83,6 +83,11 @@ for {set chain 0} {$chain < 20} {incr chain} {
     set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
 }
 
+# scan_en gets the scan inputs' budget, as every slice input has one. Case analysis holds it in
+# both modes, so the budget applies only where that is moved to the scan flops' SE pins.
+set_input_delay {*}$clk_outside -max 300 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+
 # CLOCK CROSSINGS
 # Every clk to hclk path is a synchronizer input (acknowledge, core-ready, core
 # reset, irq) or data held stable behind one, so it is bounded to a clk period.
