@@ -290,16 +290,38 @@ if {[catch {read_sdc $sdc} message]} {
 }
 set_propagated_clock [all_clocks]
 
-# SHIFT MODE CLOCK GATES
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so every register behind
-# a gate would go untimed in shift mode. The scan enable is held at the scan flops' own SE pins
-# instead of at the port, and the gates' SE pins stay free.
+# SCAN CHECKS
+# The scan flops' views carry an unconditional setup and hold check on SI beside the two
+# conditioned on SE, and OpenSTA keeps it while case analysis holds SE at 0. In func mode the
+# SI checks are turned off at every scan flop whose SE is held at 0, so that the scan paths
+# are timed in shift mode only. A scan flop whose SE is not held fails.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set scan_enables {}
+foreach cell $scan_flops {
+    lappend scan_enables {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+}
+if {$mode eq "func"} {
+    set free {}
+    foreach cell $scan_flops pin $scan_enables {
+        if {[sta::pin_sim_logic_value $pin] eq "0"} {
+            set_disable_timing -from CLK -to SI $cell
+        } else {
+            lappend free [get_full_name $pin]
+        }
+    }
+    say "func mode: SI checks off at [expr {[llength $scan_flops] - [llength $free]}] scan flops with SE held at 0"
+    if {[llength $free]} {
+        fail "[llength $free] scan flops with SE not held at 0, such as [join [lrange $free 0 2] {, }]"
+    }
+}
+
+# OpenSTA passes no rising clock edge through an ICG whose SE is held at 1. The view's arc
+# conditioned on ENA or SE then holds, which turns off the unconditional arc, and only that one
+# has a rising edge. Every register behind a gate would go untimed in shift mode, so scan_en is
+# held at the scan flops' own SE pins instead of at the port, and the gates' SE pins are timed
+# from the port's input delay.
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
-    set scan_enables {}
-    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
-        lappend scan_enables {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
-    }
     set_case_analysis 1 $scan_enables
     say "shift mode: scan_en held at [llength $scan_enables] scan flop SE pins, clock gates free"
 }
