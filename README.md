@@ -41,12 +41,12 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | hold, slice | 8 ps uncertainty | -13.5 ps at FF (9 endpoints), +0.9 ps at TT, +11.4 ps at SS | slice sign-off, 44b393b |
 | port-register skew, slice | at most 50 ps | 60.2 ps at SS, 58.1 ps at TT, 58.4 ps at FF | slice sign-off, 44b393b |
 | clock slew, slice | at most 60 ps at TT | 41.5 ps | slice sign-off, 44b393b |
-| flat timing, slice alone | no negative slack | setup -38.3 ps at SS, hold -15.5 ps at FF (func), -7.5 ps at FF (shift) | `make flat-timing FLAT_LEVEL=ffn_slice`, 44b393b |
+| flat timing, slice alone | no negative slack | setup -40.9 ps at SS, hold -9.2 ps at FF (func), -1.0 ps at FF (shift) | `make flat-timing FLAT_LEVEL=ffn_slice` at 1b1595e on the fourth slice run (3789a8c) |
 | core clock, top | 1.0 GHz | setup -123.4 ps at SS (356 endpoints, the result stage's clock gate and registers behind res_ready) | top sign-off, bb925a3 |
 | hold, top | 8 ps uncertainty | -17.5 ps at FF, -16.6 ps at SS, -16.3 ps at TT (scan paths) | top sign-off, bb925a3 |
 | port-register skew, top | at most 50 ps | passes | top sign-off, bb925a3 |
 | clock slew, top | at most 60 ps at TT | 77.3 ps on 8 result-stage register pins | top sign-off, bb925a3 |
-| flat timing, top with four slices | no negative slack | func setup -100.9 ps at SS; hold -16.6 ps at SS, -18.4 ps at TT, -17.2 ps at FF; 1 unconstrained endpoint in func, 67 in shift | `make flat-timing`, bb925a3 |
+| flat timing, top with four slices | no negative slack | func: setup -95.6 ps at SS (`res_ready` into the result stage's clock gate), hold -11.2 ps at SS, -18.4 ps at TT, -12.7 ps at FF (stream inputs into `u_ingress`); shift: hold -16.6 ps at SS, -17.5 ps at TT, -17.2 ps at FF (scan paths); no unconstrained endpoint | `make flat-timing` at 1b1595e on the bb925a3 top and the third slice run |
 | picker loop | one cycle | +121.7 ps at SS on the routed top (flow extraction) | `make targets`, bb925a3 |
 | score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets-latency`, 66c7eaf |
 | partition utilization | 47% | 48.2% (band 45% to 49%) | `make targets`, 44b393b |
