@@ -146,10 +146,17 @@ slice-final: $(SLICE)/final.odb
 slice-gds: $(SLICE)/final.gds
 
 # LAYOUT PICTURE
-doc/images/ffn_slice.png: $(SLICE)/final.gds scripts/layout_image.py
+# The placement density, the SRAMs, the partitions and the signal pins, drawn from the GDS. The
+# SRAM models have no layout, so their outlines come from their LEFs. Another GDS can be named
+# on make's command line.
+IMAGE_MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_64x64.lef fakeram7_128x64.lef)
+layout_image = klayout -zz -rd gds=$(1) -rd lefs="$(IMAGE_MACRO_LEFS)" -rd out=$(2) -rd width=$(3) \
+	-r scripts/layout_image.py
+SLICE_IMAGE_GDS ?= $(SLICE)/final.gds
+
+doc/images/ffn_slice.png: $(SLICE_IMAGE_GDS) scripts/layout_image.py
 	@mkdir -p doc/images
-	klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@ \
-		-r scripts/layout_image.py
+	$(call layout_image,$<,$@,400)
 
 .PHONY: slice-image
 slice-image: doc/images/ffn_slice.png

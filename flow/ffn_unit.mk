@@ -152,3 +152,13 @@ $(TOP)/final.gds: $(TOP)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 .PHONY: top-final top-gds
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
+
+# LAYOUT PICTURE
+TOP_IMAGE_GDS ?= $(TOP)/final.gds
+
+doc/images/ffn_unit.png: $(TOP_IMAGE_GDS) scripts/layout_image.py
+	@mkdir -p doc/images
+	$(call layout_image,$<,$@,1000)
+
+.PHONY: top-image
+top-image: doc/images/ffn_unit.png
