@@ -441,6 +441,176 @@ The strip is sized by routing rather than cells. At the middle cut 256 token wir
 which fits in about a third of the 625 M6 tracks of the 40 um strip. The channels are 10.26 um
 against the specification's 12 um.
 
+Routed size
+~~~~~~~~~~~
+
+``make cell-breakdown`` sorts every cell of a level's synthesized netlist and routed database
+into the classes below, from the masters and from the names that the flow's steps give their
+buffers (scripts/cell_breakdown.tcl). A cell that matches no rule fails the run. The size
+counts every standard cell except fill, decap and taps, which is how the size target counts
+them. Areas are the cells' LEF footprints. The slice figures are the fourth routed slice
+(commit 3789a8c) against its synthesis, and the top figures are the first routed top (commit
+bb925a3, on the third slice run's views) against its synthesis, in which each slice is one
+partition.
+
+.. list-table:: Slice, fourth routed run
+   :header-rows: 1
+
+   * - class
+     - synthesis
+     - routed
+     - routed area (um2)
+   * - logic
+     - 27,897
+     - 25,798
+     - 2,762.8
+   * - flops
+     - 3,186
+     - 3,186
+     - 1,161.3
+   * - clock gates
+     - 14
+     - 14
+     - 3.9
+   * - clock buffers, tree builder
+     - 0
+     - 662
+     - 146.8
+   * - clock buffers, balance step
+     - 0
+     - 1,013
+     - 99.3
+   * - hold buffers
+     - 0
+     - 8,182
+     - 596.5
+   * - repair buffers
+     - 0
+     - 3,199
+     - 366.0
+   * - port buffers
+     - 0
+     - 323
+     - 23.6
+   * - taps and ties
+     - 11
+     - 2,708
+     - 79.1
+   * - spares
+     - 0
+     - 0
+     - 0
+   * - fill and decap
+     - 0
+     - 70,573
+     - 12,084.5
+   * - SRAM macros
+     - 18
+     - 18
+     - 7,958.7
+   * - size
+     - 31,108
+     - 42,387
+     - 5,160.5
+
+.. list-table:: Top, first routed run
+   :header-rows: 1
+
+   * - class
+     - synthesis
+     - routed
+     - routed area (um2)
+   * - logic
+     - 30,762
+     - 27,536
+     - 2,695.2
+   * - flops
+     - 6,101
+     - 6,101
+     - 2,223.8
+   * - clock gates
+     - 9
+     - 9
+     - 2.5
+   * - clock buffers, tree builder
+     - 0
+     - 640
+     - 139.5
+   * - clock buffers, balance step
+     - 0
+     - 956
+     - 75.2
+   * - hold buffers
+     - 0
+     - 13,046
+     - 951.1
+   * - repair buffers
+     - 0
+     - 3,641
+     - 389.7
+   * - port buffers
+     - 0
+     - 1,672
+     - 122.2
+   * - taps and ties
+     - 2
+     - 2,565
+     - 74.8
+   * - spares
+     - 0
+     - 62
+     - 5.2
+   * - fill and decap
+     - 0
+     - 106,679
+     - 20,287.2
+   * - SRAM macros
+     - 1
+     - 1
+     - 361.2
+   * - partitions
+     - 4
+     - 4
+     - 110,708.2
+   * - size
+     - 36,874
+     - 53,664
+     - 6,604.3
+
+The slice grows by 11,279 cells (36%) from synthesis to routing:
+
+* Hold repair adds 8,182 buffers. About 5,750 of them lie on scan paths into SI pins, 1,740 on
+  the slice's inputs and 680 on register paths. The hold of a scan hop does not depend on the
+  shift clock's period, and the flow repairs it in the functional SDC, in which the scan flops'
+  unconditional SI check stays on.
+* Repair adds 3,199 buffers. The timing-driven global placement removes almost every buffer
+  that synthesis made (2,099 of them, which is why logic falls) and inserts 2,127 of its own.
+  Design repair adds 277 for slew and long wires, and setup repair 795 (``rebuffer``,
+  ``split``, ``clone``).
+* The clock tree takes 1,675 buffers: 662 from the tree builder and 1,013 from the balance
+  step (784 delay buffers, 215 leaf splits and 14 SRAM clock buffers).
+* ``buffer_ports`` adds 323 input buffers.
+
+The third routed slice (commit 44b393b) held 41,883 cells, 35% above synthesis. The fourth run
+adds 400 balance buffers, 52 hold buffers and 52 repair buffers to it.
+
+The top grows by 16,790 cells (46%):
+
+* Hold repair adds 13,046 buffers. About 6,200 lie on the inputs, 4,400 on scan paths and
+  2,400 on register paths. The top's registers are clocked about 950 ps after the clock port at
+  SS, and the inputs are timed from the mean arrival, so each stream input needs about 190 ps
+  of hold delay.
+* Repair adds 3,641 buffers, 3,299 of them from the timing-driven global placement, which
+  removes 3,226 of the buffers that synthesis made.
+* The port buffers are 1,101 on inputs and 571 on outputs.
+* The clock tree takes 1,596 buffers, 913 of them delay buffers of the balance step and of the
+  chains ahead of the slices' clock pins.
+* The spares are two groups of 31 cells near the picker and the register file.
+
+Flops keep their count at both levels and grow in area only, because the scan swap replaces
+each DFFHQN with an SDFH. The areas of the SRAMs and partitions come from their abstract
+views, so those rows are estimates.
+
 Slice arrangement
 ~~~~~~~~~~~~~~~~~
 

@@ -42,3 +42,43 @@ four-state:
 four-state-fails:
 	@$(call caught_failure,python3 scripts/four_state.py --out build/checks/four_state_fault \
 		--drop-line rtl/ffn_ahb_slave.sv "hreadyout <= 1'b1;" $(FOUR_STATE_SOURCES),unreset hreadyout)
+
+# CELL BREAKDOWN
+# Each level's routed database and synthesized netlist, by class of cell. The netlist is linked
+# against the LEFs of its level's flow settings. Other inputs can be named on make's command line.
+BREAKDOWN_DIR := build/checks/cell_breakdown
+BREAKDOWN_SLICE_DB ?= $(SLICE)/final.odb
+BREAKDOWN_SLICE_SYNTH ?= $(SLICE)/synth.v
+BREAKDOWN_SLICE_ENV ?= $(SLICE)/flow.env
+BREAKDOWN_TOP_DB ?= $(TOP)/final.odb
+BREAKDOWN_TOP_SYNTH ?= $(TOP)/synth.v
+BREAKDOWN_TOP_ENV ?= $(TOP)/flow.env
+
+# $(1): design, $(2): input, $(3): flow settings or nothing, $(4): report path without extension
+cell_breakdown = ($(if $(3),. $(3) && )FFN_DESIGN=$(1) FFN_IN=$(2) FFN_OUT=$(4).txt \
+	openroad -no_init -no_splash -threads 1 -exit scripts/cell_breakdown.tcl) > $(4).log 2>&1
+
+breakdown_show = if [ -f $(1).txt ]; then cat $(1).txt; \
+	else echo "no report, the end of $(1).log reads:"; tail -n 5 $(1).log; fi; echo
+
+.PHONY: cell-breakdown cell-breakdown-fails
+
+cell-breakdown:
+	@rm -rf $(BREAKDOWN_DIR) && mkdir -p $(BREAKDOWN_DIR) && status=0; \
+	$(call cell_breakdown,ffn_slice,$(BREAKDOWN_SLICE_SYNTH),$(BREAKDOWN_SLICE_ENV),$(BREAKDOWN_DIR)/slice_synth) || status=1; \
+	$(call cell_breakdown,ffn_slice,$(BREAKDOWN_SLICE_DB),,$(BREAKDOWN_DIR)/slice_routed) || status=1; \
+	$(call cell_breakdown,ffn_unit,$(BREAKDOWN_TOP_SYNTH),$(BREAKDOWN_TOP_ENV),$(BREAKDOWN_DIR)/top_synth) || status=1; \
+	$(call cell_breakdown,ffn_unit,$(BREAKDOWN_TOP_DB),,$(BREAKDOWN_DIR)/top_routed) || status=1; \
+	for name in slice_synth slice_routed top_synth top_routed; do $(call breakdown_show,$(BREAKDOWN_DIR)/$$name); done; \
+	exit $$status
+
+# The copy renames one synthesized gate, so that it matches no rule.
+BREAKDOWN_BAD := build/checks/cell_breakdown_bad
+
+cell-breakdown-fails:
+	@rm -rf $(BREAKDOWN_BAD) && mkdir -p $(BREAKDOWN_BAD)
+	@sed '0,/^\( *[ABMNOX][A-Za-z0-9]*_ASAP7_75t_[A-Z]\) _\([0-9]*\)_ (/s//\1 unnamed_\2 (/' \
+		$(BREAKDOWN_SLICE_SYNTH) > $(BREAKDOWN_BAD)/renamed.v
+	@if cmp -s $(BREAKDOWN_SLICE_SYNTH) $(BREAKDOWN_BAD)/renamed.v; then echo "no gate renamed in $(BREAKDOWN_SLICE_SYNTH)"; exit 1; fi
+	@$(call caught_failure,$(call cell_breakdown,ffn_slice,$(BREAKDOWN_BAD)/renamed.v,$(BREAKDOWN_SLICE_ENV),$(BREAKDOWN_BAD)/renamed),renamed gate)
+	@grep FAIL $(BREAKDOWN_BAD)/renamed.txt

@@ -65,7 +65,7 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | power | reported | slice 113.7 mW, top 468.3 mW with the four slices (estimates, typical SRAM views) | sign-off `power`, 44b393b and bb925a3 |
 | scan | every chain shifts | slice: 4 chains, 3,186 flops; top with four slices: 20 chains, 18,845 flops; no mismatch | `make scan-shift`, 44b393b and bb925a3 |
 | reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state`, c80e1ac |
-| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,883 routed; top 36,874 after synthesis and 53,664 routed | sign-off and flow reports |
+| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis, 41,883 routed (44b393b) and 42,387 (3789a8c); top 36,874 after synthesis and 53,664 routed (bb925a3) | `make cell-breakdown`, doc/plan.rst section Routed size |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
 group is one 64-bit word, and 48 would issue three neurons at a time and pays off only above 8
@@ -97,6 +97,7 @@ results and is not committed.
 | `make four-state`, `make four-state-fails` | the RTL after reset in Icarus, with every control output checked for X and Z |
 | `make flat-timing`, `make flat-timing-fails` | both levels' final netlists and every copy's SPEF in sta, in both modes at SS, TT and FF |
 | `make targets`, `make targets-fails` | the targets that the sign-off command does not measure: utilization, channels, SLVT share, both levels' IR drop, the picker loop and the score-to-weight latency |
+| `make cell-breakdown`, `make cell-breakdown-fails` | both levels' synthesized netlists and routed databases by class of cell (logic, flops, clock gates, clock, hold, repair and port buffers, taps and ties, spares, fill, macros), failing on any cell that fits no class |
 | `python3 tests/make_cases.py --check` | regenerates the bench's cases and compares them with the committed ones |
 
 Each project check fails when it cannot run (a missing netlist, listing or report), and each
