@@ -208,7 +208,7 @@ signoff-top: $(TOP)/final.gds
 
 signoff-checks: $(TOP)/final.gds
 	$(MAKE) -k scan-shift scan-shift-fails four-state four-state-fails flat-timing \
-		flat-timing-fails targets targets-fails
+		flat-timing-fails targets targets-fails cell-breakdown cell-breakdown-fails
 
 signoff:
 	$(MAKE) THREADS=8 ROUTE_THREADS=8 slice-abstract
