@@ -18,6 +18,7 @@ endef
 
 # SLICE SYNTHESIS
 SLICE := build/ffn_slice
+TOP := build/ffn_unit
 SLICE_CONFIG := flow/ffn_slice/config.mk
 
 # DFFHQx4 is the only flop with a Q output, and it has no scan twin: keep it out so that

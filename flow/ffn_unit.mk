@@ -1,5 +1,4 @@
 # TOP SYNTHESIS
-TOP := build/ffn_unit
 TOP_CONFIG := flow/ffn_unit/config.mk
 TOP_SDC := flow/ffn_unit.func.sdc flow/ffn_unit.shift.sdc flow/ffn_unit.common.sdc
 
