@@ -8,7 +8,7 @@ columns. Tokens, weights and results move on three 512-bit valid/ready streams, 
 a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. The core clock is
 1.0 GHz in ASAP7, with 73 SRAM macros (18 in each slice, one in the top).
 
-<img src="doc/images/ffn_unit.png" alt="routed top" width="480"> <img src="doc/images/ffn_slice.png" alt="routed slice" width="96">
+<img src="doc/images/ffn_unit.png" alt="routed top" width="480"> <img src="doc/images/ffn_slice.png" alt="routed slice" width="136">
 
 The pictures show the first routed top (commit bb925a3, with the third slice run inside) and the
 fourth routed slice (commit 3789a8c). They are drawn from each level's GDS by
