@@ -29,6 +29,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
 # rst_n is asynchronous and reaches only its synchronizer, or the reset logic
 # through the test-mode bypass, so it is bounded to a clk period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# The input delay only gives the bound a clocked start. Without it OpenSTA counts the
+# synchronizer's D pin as an unconstrained endpoint, though the bound applies.
+set_input_delay 0 -clock clk [get_ports rst_n]
 # The bound replaces the hold check of an asynchronous input.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -79,6 +82,11 @@ for {set chain 0} {$chain < 20} {incr chain} {
     set_output_delay {*}$outside -max 300 [get_ports scan_out[$chain]]
     set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
 }
+
+# scan_en gets the scan inputs' budget, as every slice input has one. Case analysis holds it in
+# both modes, so the budget applies only where that is moved to the scan flops' SE pins.
+set_input_delay {*}$clk_outside -max 300 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 
 # CLOCK CROSSINGS
 # Every clk to hclk path is a synchronizer input (acknowledge, core-ready, core

@@ -1,5 +1,4 @@
 # TOP SYNTHESIS
-TOP := build/ffn_unit
 TOP_CONFIG := flow/ffn_unit/config.mk
 TOP_SDC := flow/ffn_unit.func.sdc flow/ffn_unit.shift.sdc flow/ffn_unit.common.sdc
 
@@ -179,3 +178,13 @@ top-final: $(TOP)/final.odb
 top-routed: $(TOP)/routed.odb
 top-eco: $(TOP)/15_eco.odb
 top-gds: $(TOP)/final.gds
+
+# LAYOUT PICTURE
+TOP_IMAGE_GDS ?= $(TOP)/final.gds
+
+doc/images/ffn_unit.png: $(TOP_IMAGE_GDS) scripts/layout_image.py
+	@mkdir -p doc/images
+	$(call layout_image,$<,$@,1000)
+
+.PHONY: top-image
+top-image: doc/images/ffn_unit.png

@@ -8,7 +8,13 @@ columns. Tokens, weights and results move on three 512-bit valid/ready streams, 
 a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. The core clock is
 1.0 GHz in ASAP7, with 73 SRAM macros (18 in each slice, one in the top).
 
-![routed top](doc/images/ffn_unit.png) ![routed slice](doc/images/ffn_slice.png)
+<img src="doc/images/ffn_unit.png" alt="routed top" width="480"> <img src="doc/images/ffn_slice.png" alt="routed slice" width="136">
+
+The pictures show the first routed top (commit bb925a3, with the third slice run inside) and the
+fourth routed slice (commit 3789a8c). They are drawn from each level's GDS by
+scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing left out.
+Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black the
+partitions and red the signal pins.
 
 The design is **not signed off**. The RTL is frozen at commit 30d52b8 (see "RTL freeze").
 Both levels have been taken through the whole flow to GDS and through every check of the
@@ -41,12 +47,12 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | hold, slice | 8 ps uncertainty | -13.5 ps at FF (9 endpoints), +0.9 ps at TT, +11.4 ps at SS | slice sign-off, 44b393b |
 | port-register skew, slice | at most 50 ps | 60.2 ps at SS, 58.1 ps at TT, 58.4 ps at FF | slice sign-off, 44b393b |
 | clock slew, slice | at most 60 ps at TT | 41.5 ps | slice sign-off, 44b393b |
-| flat timing, slice alone | no negative slack | setup -38.3 ps at SS, hold -15.5 ps at FF (func), -7.5 ps at FF (shift) | `make flat-timing FLAT_LEVEL=ffn_slice`, 44b393b |
+| flat timing, slice alone | no negative slack | setup -40.9 ps at SS, hold -9.2 ps at FF (func), -1.0 ps at FF (shift) | `make flat-timing FLAT_LEVEL=ffn_slice` at 1b1595e on the fourth slice run (3789a8c) |
 | core clock, top | 1.0 GHz | setup -123.4 ps at SS (356 endpoints, the result stage's clock gate and registers behind res_ready) | top sign-off, bb925a3 |
 | hold, top | 8 ps uncertainty | -17.5 ps at FF, -16.6 ps at SS, -16.3 ps at TT (scan paths) | top sign-off, bb925a3 |
 | port-register skew, top | at most 50 ps | passes | top sign-off, bb925a3 |
 | clock slew, top | at most 60 ps at TT | 77.3 ps on 8 result-stage register pins | top sign-off, bb925a3 |
-| flat timing, top with four slices | no negative slack | func setup -100.9 ps at SS; hold -16.6 ps at SS, -18.4 ps at TT, -17.2 ps at FF; 1 unconstrained endpoint in func, 67 in shift | `make flat-timing`, bb925a3 |
+| flat timing, top with four slices | no negative slack | func: setup -95.6 ps at SS (`res_ready` into the result stage's clock gate), hold -11.2 ps at SS, -18.4 ps at TT, -12.7 ps at FF (stream inputs into `u_ingress`); shift: hold -16.6 ps at SS, -17.5 ps at TT, -17.2 ps at FF (scan paths); no unconstrained endpoint | `make flat-timing` at 1b1595e on the bb925a3 top and the third slice run |
 | picker loop | one cycle | +121.7 ps at SS on the routed top (flow extraction) | `make targets`, bb925a3 |
 | score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets-latency`, 66c7eaf |
 | partition utilization | 47% | 48.2% (band 45% to 49%) | `make targets`, 44b393b |
@@ -59,7 +65,7 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | power | reported | slice 113.7 mW, top 468.3 mW with the four slices (estimates, typical SRAM views) | sign-off `power`, 44b393b and bb925a3 |
 | scan | every chain shifts | slice: 4 chains, 3,186 flops; top with four slices: 20 chains, 18,845 flops; no mismatch | `make scan-shift`, 44b393b and bb925a3 |
 | reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state`, c80e1ac |
-| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,883 routed; top 36,874 after synthesis and 53,664 routed | sign-off and flow reports |
+| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis, 41,883 routed (44b393b) and 42,387 (3789a8c); top 36,874 after synthesis and 53,664 routed (bb925a3) | `make cell-breakdown`, doc/plan.rst section Routed size |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
 group is one 64-bit word, and 48 would issue three neurons at a time and pays off only above 8
@@ -91,6 +97,7 @@ results and is not committed.
 | `make four-state`, `make four-state-fails` | the RTL after reset in Icarus, with every control output checked for X and Z |
 | `make flat-timing`, `make flat-timing-fails` | both levels' final netlists and every copy's SPEF in sta, in both modes at SS, TT and FF |
 | `make targets`, `make targets-fails` | the targets that the sign-off command does not measure: utilization, channels, SLVT share, both levels' IR drop, the picker loop and the score-to-weight latency |
+| `make cell-breakdown`, `make cell-breakdown-fails` | both levels' synthesized netlists and routed databases by class of cell (logic, flops, clock gates, clock, hold, repair and port buffers, taps and ties, spares, fill, macros), failing on any cell that fits no class |
 | `python3 tests/make_cases.py --check` | regenerates the bench's cases and compares them with the committed ones |
 
 Each project check fails when it cannot run (a missing netlist, listing or report), and each
