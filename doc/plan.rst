@@ -646,10 +646,49 @@ Layers, clock tree and power grid
 
 A slice routes on M1 to M6. The top routes on M1 to M7 and uses only M7 over the slices.
 
-``clk`` enters on the west at the strip and runs east on a spine to the middle, where it splits
-to the four slice clock pins and the strip's clusters. The top's registers that face a slice
-are balanced to the slice's own insertion delay so that flat timing holds. ``hclk`` serves only
-the small AHB-Lite cluster near the west edge.
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock is built for low latency, because every picosecond of it costs hold time at the
+ports. A port's budget counts from the registers' mean clock arrival, and sign-off takes that
+reference early and the capturing register late, so each input needs about 10% of the latency
+as hold delay (5% early and 5% late derate). At 950 ps this came to about 95 ps of buffering on
+every stream input, and the first routed top carried 12,488 hold buffers.
+
+In a slice:
+
+* A BUFx16f stands under the ``clk`` pin on the north edge and drives the tree's root, so that
+  the pin sees one buffer and the 150 um run to the slice's centre is driven from inside.
+* Every clock gate is copied once for each placed cluster of 12 of its registers, and each copy
+  stands at its cluster's centre and drives it directly (ICGx4). The 14 gates of the RTL
+  become 326 copies. The enable net is shared by the copies and buffered by repair.
+* Only ``clk`` gets a tree. Its sinks are the ungated registers, the gate copies and the SRAM
+  clock pins, so a gated register is one gate delay behind a leaf and no gated branch has a
+  tree of its own.
+* The balance step delays early leaves towards the arrival that 90% of the leaves reach. The
+  registers on port paths (1,104 of 3,186) are then balanced as a group of their own, to
+  within 10 ps of the latest port leaf, so that they stay within the specification's 50 ps of
+  their mean.
+
+At the top:
+
+* A BUFx16f under the west ``clk`` pin drives the top's own tree and the slices' spine, so
+  the two share only the pin and that buffer.
+* The nine gates are copied per cluster of 12 registers as in the slice.
+* The slices are taken off ``clk`` before the tree is built, so that the tree builder does not
+  balance the top's registers to each slice pin plus the slice's insertion delay.
+* The spine is a chain of BUFx16f stages along the slices' north edge, one stage above each
+  slice pin, and each pin has a BUFx16f tap of its own. The nearer slices are delayed to the
+  last one ahead of their taps.
+* The top's tree root is then delayed until the top's registers meet the slices' registers,
+  which follow their pin by the insertion delay of the slice's view.
+
+The latency of the top is therefore the spine's delay to the east slice plus the slice's
+insertion delay. The spine runs about 400 um from the west pin, so it is the larger part that
+the floorplan fixes. ``hclk`` serves only the small AHB-Lite cluster near the west edge.
+
+Power grid
+~~~~~~~~~~
 
 Each slice has M5 and M6 straps and its supply pins on M6. The top adds M7 straps over the
 whole block and is fed from them. The drops of the two levels add, so the specification's 3%

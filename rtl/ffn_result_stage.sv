@@ -16,13 +16,14 @@ module ffn_result_stage (
 );
 
   logic         transfer;
-  logic         output_load;
+  logic         pop;
   logic         skid_valid;
   logic         skid_valid_next;
-  logic         skid_last;
-  logic [511:0] skid_data;
-  logic         skid_clk;
-  logic         output_clk;
+  logic         write_entry;                // entry the next drain beat goes to
+  logic         read_entry;                 // entry on res_data
+  logic [1:0]   entry_last;
+  logic [511:0] entry_data [2];
+  logic [1:0]   entry_clk;
 
   assign transfer = drn_valid[0] & drn_ready;
 
@@ -41,46 +42,28 @@ module ffn_result_stage (
   assert property (@(posedge clk) disable iff (!reset_n || !reset_history[2])
     drn_valid == 4'b0000 || drn_last == 4'b0000 || drn_last == 4'b1111);
 
-  // SKID STAGE
-  // The skid register loads every drain beat while it is empty, so its
-  // enable does not wait for the late res_ready.
-  ffn_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (transfer && !skid_valid),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= drn_data;
-    skid_last <= drn_last[0];
-  end
-
+  // ENTRIES
+  // The stage holds two entries and res_data is the selected one, so res_ready only steers
+  // the read pointer and a few flags beside the pins. With an output register, res_ready
+  // gated all 512 output registers across the die, and the path missed setup by 140 ps.
+  assign pop = res_valid && res_ready;
   assign skid_valid_next = res_valid && !res_ready && (skid_valid || transfer);
 
-  // OUTPUT REGISTER
-  assign output_load = (!res_valid || res_ready) && (skid_valid || transfer);
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    ffn_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (transfer && write_entry == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
 
-  ffn_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load || !reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    if (!reset_n) begin
-      res_last <= 1'b0;
-    end else if (output_load) begin
-      res_last <= skid_valid ? skid_last : drn_last[0];
+    always_ff @(posedge entry_clk[e]) begin
+      entry_data[e] <= drn_data;
     end
   end
 
-  always_ff @(posedge output_clk) begin
-    if (output_load) begin
-      res_data <= skid_valid ? skid_data : drn_data;
-    end
-  end
+  assign res_data = entry_data[read_entry];
+  assign res_last = entry_last[read_entry];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -88,11 +71,21 @@ module ffn_result_stage (
       skid_valid <= 1'b0;
       drn_ready <= 1'b0;
       token_done <= 1'b0;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
+      entry_last <= 2'b00;
     end else begin
       res_valid <= skid_valid || transfer || (res_valid && !res_ready);
       skid_valid <= skid_valid_next;
       drn_ready <= core_ready && !skid_valid_next;
-      token_done <= res_valid && res_ready && res_last;
+      token_done <= pop && res_last;
+      if (transfer) begin
+        write_entry <= !write_entry;
+        entry_last[write_entry] <= drn_last[0];
+      end
+      if (pop) begin
+        read_entry <= !read_entry;
+      end
     end
   end
 

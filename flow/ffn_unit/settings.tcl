@@ -47,7 +47,9 @@ set row_min_width 10.8
 set supply_pin_layer M7
 set strap_pitch 5.4
 set top_strap_width 0.544
-set top_strap_pitch 10.8
+# At a pitch of 10.8 um the first routed top read 2.1% of VDD drop at the slices, while M7 carried
+# 0.2% of the global router's demand, so the straps stand twice as dense.
+set top_strap_pitch 5.4
 # V6 cuts at pdngen's default pitch break the spacing rule of the via deck.
 set v6_cut_pitch {0.34 0.08}
 

@@ -60,6 +60,9 @@ set tree_root_pins [get_pins -of_objects [get_nets clk] -filter "direction == in
 insert_buffer -buffer_cell $clock_root_buffer -load_pins $tree_root_pins \
     -location [list $root_x $root_y] -buffer_name clock_root_buffer -net_name clock_root
 set clock_root_net [$block findNet [get_full_name [get_nets -of_objects [lindex $tree_root_pins 0]]]]
+if {[llength $tree_root_pins] != 1} {
+    error "the tree has [llength $tree_root_pins] roots on clk, and the root delay needs one"
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(FFN_SDC)
@@ -135,40 +138,77 @@ foreach iterm $slice_clock_pins {
 }
 set slice_pins [lmap entry [lsort -integer -index 0 $slice_pins] {lindex $entry 1}]
 estimate_parasitics -placement
-for {set stage 0} {$stage < [llength $slice_pins]} {incr stage} {
-    lassign [pin_location [lindex $slice_pins $stage]] x y
-    incr clock_delay_count
-    insert_buffer -buffer_cell $clock_spine_buffer -load_pins [lrange $slice_pins $stage end] \
+
+# A stage also stands midway between two pins, so that the spine's delay is mostly cells, as is
+# that of the top's tree, and the two scale alike from SS to FF.
+set stages {}
+set previous ""
+foreach pin $slice_pins {
+    lassign [pin_location $pin] x y
+    if {$previous ne ""} {
+        lappend stages [expr {($previous + $x) / 2.0}]
+    }
+    lappend stages $x
+    set previous $x
+}
+set stage 0
+foreach x $stages {
+    set loads {}
+    foreach pin $slice_pins {
+        if {[lindex [pin_location $pin] 0] >= $x - 1.0} {
+            lappend loads $pin
+        }
+    }
+    insert_buffer -buffer_cell $clock_spine_buffer -load_pins $loads \
         -location [list $x [expr {$y + $clock_spine_offset}]] \
         -buffer_name clock_spine_$stage -net_name clock_spine_net_$stage
+    incr stage
+}
+
+# Each pin gets a strong tap of its own, so that its delay chain sits ahead of the tap and never
+# drives the pin.
+set slice_taps {}
+foreach pin $slice_pins {
+    lassign [pin_location $pin] x y
+    incr clock_delay_count
+    insert_buffer -buffer_cell $clock_spine_buffer -load_pins $pin \
+        -location [list $x [expr {$y + $clock_spine_offset}]] \
+        -buffer_name clock_tap_$clock_delay_count -net_name clock_tap_net_$clock_delay_count
+    lappend slice_taps [driver_input [leaf_driver [get_nets -of_objects $pin]]]
 }
 estimate_parasitics -placement
+
+# Delay chains are grown one buffer at a time, since the last buffer of a chain drives a long
+# wire and its delay differs from the probe's.
+proc grow_chain {chain_end pins target limit} {
+    set count 0
+    while {[mean_arrival $pins] < $target - $::buffer_delay / 2 && $count < $limit} {
+        delay_pin $chain_end 1 $::clock_delay_buffer clock_delay
+        estimate_parasitics -placement
+        incr count
+    }
+    return $count
+}
 
 set spine_latest 0.0
 foreach pin $slice_pins {
     set spine_latest [expr {max($spine_latest, [get_property $pin arrival_max_rise])}]
 }
-foreach pin $slice_pins {
-    set count [expr {round(($spine_latest - [get_property $pin arrival_max_rise]) / $buffer_delay)}]
-    if {$count > 0} {
-        delay_pin $pin $count $clock_delay_buffer clock_delay
-    }
+foreach pin $slice_pins tap $slice_taps {
+    grow_chain $tap [list $pin] $spine_latest 20
 }
-estimate_parasitics -placement
 
-set top_mean [mean_arrival [concat {*}[dict values [clock_leaves]]]]
+set top_pins [concat {*}[dict values [clock_leaves]]]
+set top_mean [mean_arrival $top_pins]
 set slice_mean [expr {[mean_arrival $slice_pins] + $slice_insertion}]
-set count [expr {round(abs($slice_mean - $top_mean) / $buffer_delay)}]
 if {$slice_mean > $top_mean} {
-    foreach pin $tree_root_pins {
-        delay_pin $pin $count $clock_delay_buffer clock_delay
-    }
+    set count [grow_chain [lindex $tree_root_pins 0] $top_pins $slice_mean 30]
 } else {
-    foreach pin $slice_pins {
-        delay_pin $pin $count $clock_delay_buffer clock_delay
+    set count 0
+    foreach pin $slice_pins tap $slice_taps {
+        incr count [grow_chain $tap [list $pin] [expr {$top_mean - $slice_insertion}] 20]
     }
 }
-estimate_parasitics -placement
 puts [format "slice spine: pins %.1f ps, slice registers %.1f ps, top registers %.1f ps before %d delay buffers on the %s" \
     [mean_arrival $slice_pins] $slice_mean $top_mean $count [expr {$slice_mean > $top_mean ? "tree root" : "slice pins"}]]
 foreach pin $slice_pins {
@@ -182,6 +222,49 @@ puts [format "top registers: mean %.1f ps" [mean_arrival [concat {*}[dict values
 estimate_parasitics -placement
 read_sdc $::env(FFN_SDC)
 report_corners cts_unrepaired
+
+# GATE ENABLES
+# The copies of a gate share its enable, which now reaches copies across the whole strip. Left
+# to repair, res_ready reached the result stage's far copies through a chain of seven buffers
+# and missed setup by 159 ps. Each shared enable gets a tree of its own instead, with a buffer
+# at the centre of every group of clock_enable_fanout loads.
+proc enable_tree {pins level} {
+    global clock_delay_count clock_enable_fanout clock_enable_buffer
+    if {[llength $pins] <= $clock_enable_fanout} {
+        return
+    }
+    set inputs {}
+    foreach group [split_pins $pins $clock_enable_fanout] {
+        incr clock_delay_count
+        insert_buffer -buffer_cell $clock_enable_buffer -load_pins $group -location [inside_core [centre $group]] \
+            -buffer_name clock_enable_$clock_delay_count -net_name clock_enable_net_$clock_delay_count
+        lappend inputs [driver_input [leaf_driver [get_nets -of_objects [lindex $group 0]]]]
+    }
+    enable_tree $inputs [expr {$level + 1}]
+}
+
+set enable_nets {}
+foreach pin [get_pins -hierarchical */ENA] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    dict lappend enable_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+# The placer left each enable's last gate beside the gate it drove before the split, which
+# for res_ready lay 100 um east of the pin while the copies span the strip. A combinational
+# driver is moved to the centre of the copies first.
+set enable_trees 0
+dict for {net pins} $enable_nets {
+    if {[llength $pins] <= $clock_enable_fanout} continue
+    set driver [leaf_driver [get_nets $net]]
+    if {$driver ne "" && ![string match {*DF*} [get_property $driver ref_name]] && ![string match ICG* [get_property $driver ref_name]]} {
+        set inst [sta::sta_to_db_inst $driver]
+        lassign [inside_core [centre $pins]] x y
+        $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    }
+    enable_tree $pins 0
+    incr enable_trees
+}
+estimate_parasitics -placement
+puts "enable trees on $enable_trees gate enables"
 
 # ELECTRICAL REPAIR
 # Every port gets a buffer at its pin. buffer_ports skips ports under case

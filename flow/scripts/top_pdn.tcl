@@ -22,16 +22,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # SLICE GRID
-# Each slice brings its own M6 supply pins, which the M7 straps pick up.
+# Each slice brings its own M6 supply pins, which the M7 straps pick up. The macro grids' halo
+# stops half a row short of the placement halo, as in the slice. With both equal, the first
+# rail above the slices lay on the grid's edge, got no via from either grid, and read 5.2% of
+# static drop on VSS in the first routed top.
+set grid_halo [expr {$macro_halo - 0.135}]
 define_pdn_grid -name slices -macro -cells ffn_slice -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # SRAM GRID
 # The predictor SRAM's supply pins are M4 bars across the macro, picked up by
 # the M5 straps above them.
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
