@@ -144,8 +144,10 @@ module ffn_unit_tb;
   int loaded_weights = -1;
   string group_name = "";
 
+  string case_folder = "tests/cases";
+
   function automatic string case_path(input string name);
-    return {"tests/cases/", name, ".hex"};
+    return {case_folder, "/", name, ".hex"};
   endfunction
 
   task automatic read_case(input string name, input int kind);
@@ -223,6 +225,7 @@ module ffn_unit_tb;
   int result_last_cycles [0:255];
   int beats_checked = 0;
   bit judged = 1'b0;        // outputs are not judged until the first core reset has acted
+  bit print_results = 1'b0;
   bit held = 1'b0;
   logic [512:0] held_beat = '0;
   logic [31:0] expected_column;
@@ -239,6 +242,8 @@ module ffn_unit_tb;
     endcase
 
     if (judged && res_valid === 1'b1 && res_ready) begin
+      if (print_results)
+        $display("RESULT %s %0d %b %h", group_name, result_next, res_last, res_data);
       if (result_next >= result_end)
         fail($sformatf("result beat with none expected (group %s)", group_name));
       if (res_data !== result_memory[result_next]) begin
@@ -1287,6 +1292,8 @@ module ffn_unit_tb;
     int limit_us;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("picker=%s", picker));
+    void'($value$plusargs("cases=%s", case_folder));
+    print_results = $test$plusargs("print_results");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     limit_us = 400;
