@@ -249,3 +249,4 @@ ci: ci-signoff assertions assertions-fail four-state four-state-fails ci-flow
 -include flow/checks.mk
 -include flow/targets.mk
 -include flow/flat_timing.mk
+-include flow/eco.mk

@@ -1,14 +1,11 @@
-include = "signoff/ffn_unit.limits.toml"
-design = "design.json"
+include = ["signoff/ffn_unit.limits.toml", "signoff/ffn_unit.$variant.toml"]
+name = "ffn_unit-$variant"
 
-# The routed slice's views. CI names the placed slice's views instead.
+# The revision (base, eco_a or eco_b) names its design file, databases and own targets. The
+# routed slice's views serve every revision, and CI names the placed slice's views instead.
 [vars]
+variant = "base"
 slice_views = "build/ffn_slice/abstract"
-
-[files]
-synth = "build/ffn_unit/synth.v"
-odb = "build/ffn_unit/final.odb"
-gds = "build/ffn_unit/final.gds"
 
 # MACROS
 [[macro]]

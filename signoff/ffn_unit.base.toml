@@ -1,0 +1,6 @@
+design = "design.json"
+
+[files]
+synth = "build/ffn_unit/synth.v"
+odb = "build/ffn_unit/final.odb"
+gds = "build/ffn_unit/final.gds"
