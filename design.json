@@ -76,7 +76,8 @@
       "+test=fabric_reset",
       "+test=both_resets +seed=1",
       "+test=both_resets +seed=2",
-      "+test=registers"
+      "+test=registers",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

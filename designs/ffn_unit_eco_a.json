@@ -76,7 +76,8 @@
       "+test=fabric_reset +picker=eco_a +cases=build/eco_a/src/tests/cases",
       "+test=both_resets +seed=1 +picker=eco_a +cases=build/eco_a/src/tests/cases",
       "+test=both_resets +seed=2 +picker=eco_a +cases=build/eco_a/src/tests/cases",
-      "+test=registers +picker=eco_a +cases=build/eco_a/src/tests/cases"
+      "+test=registers +picker=eco_a +cases=build/eco_a/src/tests/cases",
+      "+test=counters +picker=eco_a +cases=build/eco_a/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

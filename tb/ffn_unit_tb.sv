@@ -1243,6 +1243,26 @@ module ffn_unit_tb;
     close_group(1'b1);
   endtask
 
+  // LONG COUNT
+
+  // CYCLES is read after more than 2^21 cycles in run mode, since the read path of its upper
+  // bits is seen only then. Every other counter must still read zero.
+  localparam int LONG_COUNT_CYCLES = 2_200_000;
+
+  task automatic test_counters();
+    logic [31:0] data;
+
+    enter_run_mode();
+    write_register(CYCLES, 32'h0);
+    #(LONG_COUNT_CYCLES * clk_period);
+    read_register(CYCLES, data);
+    if (data < LONG_COUNT_CYCLES || data > LONG_COUNT_CYCLES + 100)
+      fail($sformatf("CYCLES reads %0d after %0d cycles in run mode", data, LONG_COUNT_CYCLES));
+    expect_register(TOKENS, 32'h0, "TOKENS after the long count");
+    expect_register(CONFLICT_STALLS, 32'h0, "CONFLICT_STALLS after the long count");
+    expect_register(LONE_ISSUES, 32'h0, "LONE_ISSUES after the long count");
+  endtask
+
   // ADDRESS SWEEP
 
   function automatic bit mapped_word(input logic [9:0] word);
@@ -1296,7 +1316,7 @@ module ffn_unit_tb;
     print_results = $test$plusargs("print_results");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    limit_us = 400;
+    limit_us = test_name == "counters" ? 2600 : 400;
 
     fork
       begin
@@ -1317,6 +1337,7 @@ module ffn_unit_tb;
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
       "registers": test_registers();
+      "counters": test_counters();
       default: fail({"unknown test ", test_name});
     endcase
 
