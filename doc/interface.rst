@@ -161,8 +161,8 @@ token with hidden vector h[0..1023] and code c[0..31]:
 5. Down product. ``y[j] = sum over listed n of a[n] * D[n][j]`` for every global column j, as
    INT32 (wrapping, although no input can overflow it).
 
-The result of a token is y[0..1023]. It does not depend on the order of issue, so the base and
-the ECO A pickers give the same results bit for bit.
+The result of a token is y[0..1023]. It does not depend on the order of issue, so every
+revision gives the same results bit for bit.
 
 Registers
 ---------
@@ -201,12 +201,12 @@ as zero and ignores writes, with an OKAY response.
      - RO, W1C
      - 0x3
      - [0] IDLE (RO), [1] LOAD_ACTIVE (RO), [2] FRAME_ERR (sticky, write 1 to clear),
-       [3] reserved for the cap overflow bit, reads 0
+       [3] CAP_OVERFLOW (revision B, sticky, write 1 to clear)
    * - 0x010
      - IRQ_MASK
      - RW
      - 0x0
-     - [2] FRAME_ERR enable, [3] reserved, reads 0
+     - [2] FRAME_ERR enable, [3] CAP_OVERFLOW enable (revision B)
    * - 0x020
      - TOKENS
      - RW
@@ -246,13 +246,39 @@ The four counters count up and wrap at 2^32. A write of any value clears the cou
 write and an increment fall on one ``clk`` edge, the write wins. A set event of FRAME_ERR and a
 write of 1 to it on one edge leave it set.
 
+In the base and in revision A, STATUS[3] and IRQ_MASK[3] are reserved. They read as zero and
+ignore writes.
+
+Cap overflow
+~~~~~~~~~~~~
+
+In revision B, CAP_OVERFLOW (STATUS[3]) records that a token had more winners than CAP. The
+winners are counted before the cap is applied, as every neuron with ``score[n] > THRESHOLD``
+among all 32, with THRESHOLD and CAP as sampled when the token's scoring starts. A token with
+exactly CAP winners leaves the bit as it is, and a discarded token is never scored.
+
+* Set. Each winner beyond the first CAP winners of its token (in increasing n) is a set event.
+  The bit is set at the second ``clk`` edge after the edge that registers that neuron's complete
+  score. This falls within the token's scoring, so the bit is set before the token's first
+  result beat is on the result stream.
+* Clear. As for FRAME_ERR, a write with bit 3 set clears it, and a write with bit 3 clear
+  leaves it as it is. The two bits are cleared independently.
+* Collision. A set event and a write of 1 to bit 3 on one ``clk`` edge leave the bit set.
+* Resets. A core reset clears CAP_OVERFLOW and IRQ_MASK[3]. A fabric reset leaves both as they
+  are, since the core keeps its registers, and ``irq`` stays as it was.
+
+IRQ_MASK[3] enables CAP_OVERFLOW onto ``irq`` by the rule above.
+
 Counter rules
 ~~~~~~~~~~~~~
 
 Each issue that uses one lane of the pair adds 32 to exactly one of CONFLICT_STALLS and
 LONE_ISSUES. It adds to CONFLICT_STALLS when the queue entry after the issued neuron is a
 neuron of the same token in the same bank (equal neuron number mod 4), and to LONE_ISSUES
-otherwise (no second entry yet, or an end marker). A pair issue adds to neither.
+otherwise (no second entry yet, or an end marker). A pair issue adds to neither. In
+revisions A and B an issue with such a colliding second entry pairs with the third entry when
+that is a neuron of the same token in another bank, so it adds to CONFLICT_STALLS only when
+the third entry cannot pair.
 
 AHB-Lite
 --------
@@ -341,6 +367,42 @@ Throughput
 
 With 8 listed neurons per token in four conflict-free pairs, a continuous token stream and
 ``res_ready`` high, the unit takes one token per 128 cycles in steady state.
+
+Revisions
+---------
+
+The unit is built in three revisions. The base is the design at RTL freeze. Revision A, for
+the B0 stepping, changes the picker, and revision B adds the cap overflow bit to A. Ports,
+beat formats, results, latency and throughput are the same in all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * -
+     - base
+     - A
+     - B
+   * - picker
+     - pairs entry 0 with entry 1 when they use different banks
+     - pairs entry 0 with the first of entries 1 and 2 of its token that uses another bank
+     - as A
+   * - CONFLICT_STALLS
+     - entry 1 collides
+     - entry 1 collides and entry 2 cannot pair
+     - as A
+   * - STATUS[3]
+     - reserved, reads 0
+     - reserved, reads 0
+     - CAP_OVERFLOW
+   * - IRQ_MASK[3]
+     - reserved, reads 0
+     - reserved, reads 0
+     - CAP_OVERFLOW enable
+   * - bits that can raise ``irq``
+     - FRAME_ERR
+     - FRAME_ERR
+     - FRAME_ERR, CAP_OVERFLOW
 
 Slice interface
 ---------------
