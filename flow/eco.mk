@@ -43,17 +43,26 @@ eco-patch-fails:
 # The function checks need only the patched sources. The rest of each revision's sign-off
 # reads the databases of the physical ECO (build/ffn_unit_eco_a, build/ffn_unit_eco_b).
 ECO_FUNCTION_CHECKS ?= lock,design,bench
+ECO_SIGNOFF_OUT ?= build/signoff
 
 .PHONY: eco-signoff-a eco-signoff-b eco-signoff-function
 eco-signoff-a: build/eco_a/src.done
 	signoff run signoff/ffn_unit.toml -D variant=eco_a --only $(ECO_FUNCTION_CHECKS) \
-		--out build/signoff/eco_a -j $(THREADS)
+		--out $(ECO_SIGNOFF_OUT)/eco_a -j $(THREADS)
 
 eco-signoff-b: build/eco_b/src.done
 	signoff run signoff/ffn_unit.toml -D variant=eco_b --only $(ECO_FUNCTION_CHECKS) \
-		--out build/signoff/eco_b -j $(THREADS)
+		--out $(ECO_SIGNOFF_OUT)/eco_b -j $(THREADS)
 
 eco-signoff-function: eco-signoff-a eco-signoff-b
+
+# The revisions' benches take about two minutes together, so every landing runs them with
+# the patch check.
+.PHONY: ci-eco
+ci-eco: eco-patch-fails
+	$(MAKE) -k eco-signoff-function ECO_SIGNOFF_OUT=build/ci
+
+ci: ci-eco
 
 # WORKLOAD OF BASE AND A
 # RTL by default. Netlists are named on make's command line, for example

@@ -34,8 +34,8 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 |---|---|---|---|
 | function, bench on RTL and netlists | every run passes | slice: bench, gate-level and equivalence pass | slice sign-off, 44b393b |
 | throughput, 8 winners, no conflict | at most 128 cycles per token | 127.91 | bench `workload`, slice sign-off, 44b393b |
-| bank-conflict and lone-issue cycles, random winners | reported | 384 and 288 (model: 384 and 288; ECO A model: 256 and 352) | bench `workload`, 44b393b |
-| mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 16 of 20 (3a4b9d7); slice passes (44b393b) | `signoff --only mutants` |
+| bank-conflict and lone-issue cycles, random winners | reported | base 384 and 288, ECO A 256 and 352 on RTL with identical results (both as the model predicts) | `make eco-workload`, 57f26b2 |
+| mutants caught | 26 of 30, 14 of 20 control | top 28 of 30 and 16 of 20 (9d025ef); slice passes (44b393b) | `signoff --only mutants` |
 | coverage | 90% lines and branches | top 100% and 99.1% (3a4b9d7); slice passes (44b393b) | `signoff --only coverage` |
 | core clock, slice | 1.0 GHz, setup uncertainty 30 ps | setup -37.1 ps at SS (41 endpoints), +109.8 ps at TT | slice sign-off, 44b393b |
 | hold, slice | 8 ps uncertainty | -13.5 ps at FF (9 endpoints), +0.9 ps at TT, +11.4 ps at SS | slice sign-off, 44b393b |
@@ -70,7 +70,8 @@ planned.
 ## RTL freeze
 
 The RTL is frozen at commit 30d52b8, which gave each down-lane column its own copy of the
-activation. The outlines follow from it (doc/plan.rst, section Sizes): the slice is 107.676 x
+activation. The two ECOs after netlist freeze are patches in eco/ that make applies to a copy
+of the sources (doc/plan.rst, section Revisions), so rtl/ stays the base. The outlines follow from it (doc/plan.rst, section Sizes): the slice is 107.676 x
 257.040 um and the top 473.904 x 321.840 um. A later RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
 
@@ -83,7 +84,7 @@ results and is not committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of the top, the slice's bench and coverage, the RTL assertions over every run, the four-state reset run, the slice through placement with the floorplan checks, and the early sign-off of both levels |
+| `make ci` | the test command: bench, coverage and mutants of the top, the slice's bench and coverage, the RTL assertions over every run, the four-state reset run, the slice through placement with the floorplan checks, the early sign-off of both levels, and the benches of ECO A and B with the patch check |
 | `make slice-gds`, `make slice-abstract` | the slice to GDS and its views for the top, stage by stage |
 | `make top-gds` | the top to GDS on the slice's views (`SLICE_ABSTRACT_DIR` names another set) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; it takes hours and runs outside CI |
@@ -91,6 +92,10 @@ results and is not committed.
 | `make four-state`, `make four-state-fails` | the RTL after reset in Icarus, with every control output checked for X and Z |
 | `make flat-timing`, `make flat-timing-fails` | both levels' final netlists and every copy's SPEF in sta, in both modes at SS, TT and FF |
 | `make targets`, `make targets-fails` | the targets that the sign-off command does not measure: utilization, channels, SLVT share, both levels' IR drop, the picker loop and the score-to-weight latency |
+| `make eco-a`, `make eco-b` | the ECO revisions' sources in build/eco_a/src and build/eco_b/src, from the patches in eco/ |
+| `make eco-signoff-a`, `make eco-signoff-b` | the sign-off command's lock, design and bench checks on revision A or B |
+| `make eco-workload`, `make eco-workload-fails` | the workload on the base and ECO A with their result streams compared, and the same with one result bit flipped |
+| `make eco-patch-fails` | shows that a patch whose context has changed is refused |
 | `python3 tests/make_cases.py --check` | regenerates the bench's cases and compares them with the committed ones |
 
 Each project check fails when it cannot run (a missing netlist, listing or report), and each
@@ -125,4 +130,6 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 - The own checks ran on the final netlists of these runs. The scan shift of the top used a
   chain listing of the third slice run rebuilt from its routed database, because the flow's
   own listing had been overwritten by the fourth run.
-- ECO A and ECO B are not started.
+- ECO A and ECO B exist as patches with their benches, design files and sign-off variants.
+  Their benches pass on RTL. Their physical ECO has not been run, so neither has a netlist,
+  and nothing past the bench, coverage and mutants has been checked on them.
