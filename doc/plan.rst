@@ -504,3 +504,61 @@ the register file for them.
 * ECO B adds a sticky, maskable status bit, set when a token's winners exceed CAP. STATUS[3]
   and IRQ_MASK[3] are reserved for it now and read as zero, and ``irq`` already exists, so no
   pin changes. B is applied to A's database, so revision B carries both.
+
+Revisions
+~~~~~~~~~
+
+We keep three revisions of the unit: the base at RTL freeze, A (the B0 stepping) and B, which
+is A with the cap overflow bit. The base's RTL, testbench, cases and model stay as they are, so
+``make`` still rebuilds and tests it. Each ECO's changes to them are a patch in eco/, which make
+applies to a copy of the base's sources in build/. B's patch applies to A's copy. A patch
+that does not apply without fuzz stops make (``make eco-patch-fails`` shows it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sources
+     - design file
+     - sign-off
+   * - base
+     - rtl/, tb/, tests/, model/
+     - design.json
+     - signoff/ffn_unit.toml (variant base)
+   * - A
+     - build/eco_a/src, made by ``make eco-a`` from eco/eco_a.patch
+     - designs/ffn_unit_eco_a.json
+     - ``-D variant=eco_a``
+   * - B
+     - build/eco_b/src, made by ``make eco-b`` from eco/eco_b.patch on A's copy
+     - designs/ffn_unit_eco_b.json
+     - ``-D variant=eco_b``
+
+The sign-off configuration holds what the revisions share. Each revision's own file
+(signoff/ffn_unit.base.toml, .eco_a.toml, .eco_b.toml) names its design file, its databases and
+its own targets. For A and B the databases come from the physical ECO (build/ffn_unit_eco_a and
+build/ffn_unit_eco_b), and their target is fewer conflict stall cycles on the workload than the
+base's 384. The benches of A and B run with ``+picker=eco_a``, so that every group's counters
+are compared with the model's figures for that picker, and read the cases of their own copy.
+B's bench adds the run ``cap_overflow``.
+
+ECO A changes only the picker. Entry 2 needs no slot compare, because a marker separates
+tokens, so it is of the oldest neuron's token whenever entry 1 is and entry 2 is a neuron. The
+queue already gives position 0 a select of its own, which removes entries 0 and 2 together.
+A scratch synthesis of the picker alone (Yosys and ABC on the RVT SS cells, outside the flow)
+gives 91 cells and 14.3 um2 for A against 90 cells and 13.6 um2 for the base, with the same
+23 flops. With the queue included, ABC's restructuring moves the count by more than the
+change itself (1,644 cells for A, 1,712 for the base, 308 flops each). The change is thus
+well under the planned 80 gates and two flops. The pair term adds one AND-OR level ahead of
+the queue's selects. Whether the loop still closes at SS can only be measured on the ECO's
+routed database.
+
+ECO B adds three flops: the dropped-winner pulse, registered in the predictor so that the score
+compare does not reach across to the register file, and CAP_OVERFLOW and its enable in the
+register file. Its bit joins the ``irq`` OR ahead of the existing register. The rule is given in
+the Interface specification, section Cap overflow. The model counts the tokens over CAP
+(``cap_exceeded``), and B's cases carry that count per group.
+
+The sustained workload (``make eco-workload``) runs the bench's workload on the base and on A
+and compares the two result streams beat by beat. The figures on RTL are in the run record
+runs/eco-workload.rst.

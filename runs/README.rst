@@ -255,3 +255,7 @@ estimate.
      - 42,387
      - 13,119
      - 48.4%
+
+Runs of the benches alone reach no layout and are not in the table. Their records are
+eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and
+mutants-top.rst (the top's mutants before and after the long counting run).
