@@ -144,8 +144,10 @@ module ffn_unit_tb;
   int loaded_weights = -1;
   string group_name = "";
 
+  string case_folder = "tests/cases";
+
   function automatic string case_path(input string name);
-    return {"tests/cases/", name, ".hex"};
+    return {case_folder, "/", name, ".hex"};
   endfunction
 
   task automatic read_case(input string name, input int kind);
@@ -223,6 +225,7 @@ module ffn_unit_tb;
   int result_last_cycles [0:255];
   int beats_checked = 0;
   bit judged = 1'b0;        // outputs are not judged until the first core reset has acted
+  bit print_results = 1'b0;
   bit held = 1'b0;
   logic [512:0] held_beat = '0;
   logic [31:0] expected_column;
@@ -239,6 +242,8 @@ module ffn_unit_tb;
     endcase
 
     if (judged && res_valid === 1'b1 && res_ready) begin
+      if (print_results)
+        $display("RESULT %s %0d %b %h", group_name, result_next, res_last, res_data);
       if (result_next >= result_end)
         fail($sformatf("result beat with none expected (group %s)", group_name));
       if (res_data !== result_memory[result_next]) begin
@@ -1238,6 +1243,26 @@ module ffn_unit_tb;
     close_group(1'b1);
   endtask
 
+  // LONG COUNT
+
+  // CYCLES is read after more than 2^21 cycles in run mode, since the read path of its upper
+  // bits is seen only then. Every other counter must still read zero.
+  localparam int LONG_COUNT_CYCLES = 2_200_000;
+
+  task automatic test_counters();
+    logic [31:0] data;
+
+    enter_run_mode();
+    write_register(CYCLES, 32'h0);
+    #(LONG_COUNT_CYCLES * clk_period);
+    read_register(CYCLES, data);
+    if (data < LONG_COUNT_CYCLES || data > LONG_COUNT_CYCLES + 100)
+      fail($sformatf("CYCLES reads %0d after %0d cycles in run mode", data, LONG_COUNT_CYCLES));
+    expect_register(TOKENS, 32'h0, "TOKENS after the long count");
+    expect_register(CONFLICT_STALLS, 32'h0, "CONFLICT_STALLS after the long count");
+    expect_register(LONE_ISSUES, 32'h0, "LONE_ISSUES after the long count");
+  endtask
+
   // ADDRESS SWEEP
 
   function automatic bit mapped_word(input logic [9:0] word);
@@ -1287,9 +1312,11 @@ module ffn_unit_tb;
     int limit_us;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("picker=%s", picker));
+    void'($value$plusargs("cases=%s", case_folder));
+    print_results = $test$plusargs("print_results");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    limit_us = 400;
+    limit_us = test_name == "counters" ? 2600 : 400;
 
     fork
       begin
@@ -1310,6 +1337,7 @@ module ffn_unit_tb;
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
       "registers": test_registers();
+      "counters": test_counters();
       default: fail({"unknown test ", test_name});
     endcase
 
