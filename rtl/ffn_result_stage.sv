@@ -22,7 +22,7 @@ module ffn_result_stage (
   logic         write_entry;                // entry the next drain beat goes to
   logic         read_entry;                 // entry on res_data
   logic [1:0]   entry_last;
-  logic [511:0] entry_data [2];
+  logic [1:0][511:0] entry_data;
   logic [1:0]   entry_clk;
 
   assign transfer = drn_valid[0] & drn_ready;
