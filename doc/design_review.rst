@@ -127,3 +127,108 @@ or flow step that covers each fault. Their results are kept with the runs.
      - moderate
      - 16 fraction bits, a half rounded up, with a worked example in the specification.
      - reference model, scale cases of ``selection``
+
+Clock structure
+---------------
+
+The clock structure of the plan (section Clock structure) was reviewed again after it changed,
+by working concrete cases through the plan and the requirements alone. Rows C1 to C12 list
+what that review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The top's registers are balanced to the slices' registers at SS only. The spine is
+       wire-heavy and the top's root delay is made of cells, so at FF, where cells are faster
+       and wires are not, a top register clocks earlier than a slice register by a share of
+       the spine's wire delay. With 240 ps of spine wire this is 70 to 120 ps at FF, which
+       every top-to-slice path needs as extra hold delay.
+     - serious
+     - The spine has a stage midway between slice pins, so its delay is mostly cells. Every
+       delay chain is grown one buffer at a time against the measured arrival. Hold is
+       repaired at SS and FF together in every stage, and the ECO stage repairs it again on
+       the sign-off command's parasitics.
+     - top sign-off hold at SS, TT and FF; ``make flat-timing`` at the three corners
+   * - C2
+     - The plan's hold figure for a stream input (95 ps) leaves out the hold uncertainty,
+       the register's hold time and the port register's offset from the mean, and another
+       section gives 190 ps for the same input.
+     - moderate
+     - The Clock structure section now derives the need as about 10% of the latency plus
+       8 ps of uncertainty, the hold time and the register's offset from the mean.
+     - plan text
+   * - C3
+     - The port setup budgets (520 and 470 ps) leave out the derate that the plan counts for
+       hold. With a reference taken late and a register early, 520 ps becomes about 425 ps
+       less the setup time at 950 ps of latency.
+     - moderate
+     - The budgets are restated with the derate, and the latency that sets it is lower.
+     - plan text, top sign-off setup
+   * - C4
+     - A port group that mixes gated and ungated registers spreads by a gate delay if it is
+       balanced at the leaves.
+     - moderate
+     - None needed. The balance step measures each leaf's mean at its registers' clock pins,
+       so a gate copy's delay is included.
+     - slice sign-off port skew (34.4 ps at SS, fifth routed slice)
+   * - C5
+     - The top's port registers have no balance rule of their own.
+     - moderate
+     - The top balances every leaf to its latest one, so its port registers are within one
+       leaf's spread of each other.
+     - top sign-off port skew at SS, TT and FF
+   * - C6
+     - A gate enable from a port that must reach copies across the whole strip has no
+       budget. ``res_ready`` enters at 237 um and reaches copies 230 um away in each
+       direction within about 425 ps less the gate's setup.
+     - serious
+     - The result stage holds two entries and selects res_data by a read pointer, so
+       ``res_ready`` steers only the pointer and flags beside the pins (commit 8cc8d8b).
+       Shared enables get a buffer tree over the copies, and their last gate is moved to the
+       copies' centre.
+     - top clock tree stage (-140.0 ps before the RTL change), top sign-off setup
+   * - C7
+     - A resettable register behind a clock gate keeps its old value through a reset if the
+       gate stays closed.
+     - serious
+     - None needed. Every gate that holds resettable registers has the reset in its enable
+       (for example the register file's scale gate), and the gated datapath registers have
+       no reset.
+     - ``core_reset``, ``both_resets``, four-state run
+   * - C8
+     - A max delay between ``clk`` and ``hclk`` that counts clock latency fails at 950 ps of
+       latency.
+     - moderate
+     - None needed. The crossings' bounds are set with ``-ignore_clock_latency``.
+     - sign-off ``constrained`` and ``crossings``
+   * - C9
+     - The SRAM's early tap is sized at SS, where its cell delay is largest, and falls short
+       of the SRAM's hold need at FF.
+     - minor
+     - Hold into the SRAM is repaired at FF with the rest.
+     - top sign-off hold at FF
+   * - C10
+     - Nothing reserves clock leaves for the ECOs' new flops near the spare cells, and a new
+       scan hop may need hold buffers.
+     - moderate
+     - New flops join the nearest gate copy or leaf of their own clock and enable, and the
+       ECO stage repairs hold on the scan hops it adds.
+     - ECO sign-off ``frozen`` and hold
+   * - C11
+     - The routed size tables predate the gate copies.
+     - minor
+     - The breakdown is rerun on every build (``make cell-breakdown``).
+     - Routed size section of the plan
+   * - C12
+     - The scan chains are stitched by location before the clock tree, so scan hops cross
+       leaves and need hold buffers, most of them on scan paths into SI.
+     - moderate
+     - Listed as a weakness. Reordering the chains after the tree is not done.
+     - slice and top hold buffer counts in runs/

@@ -255,6 +255,17 @@ estimate.
      - 42,387
      - 13,119
      - 48.4%
+   * - Fifth routed slice, gate copies, one tree, port group, ECO repair
+     - ffn_slice
+     - GDS, sign-off
+     - +13.4
+     - 0
+     - +5.3
+     - 0 (5 extra iterations)
+     - 0
+     - 41,000
+     - 13,025
+     - 48.0%
 
 Runs of the benches alone reach no layout and are not in the table. Their records are
 eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and

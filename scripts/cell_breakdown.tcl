@@ -46,7 +46,7 @@ set classes {
     logic           "logic"
     flops           "flops"
     clock_gates     "clock gates"
-    tree_buffers    "clock buffers, tree builder"
+    tree_buffers    "clock buffers, tree and root"
     balance_buffers "clock buffers, balance step"
     hold_buffers    "hold buffers"
     repair_buffers  "repair buffers"
@@ -64,6 +64,8 @@ set name_rules {
     {^spare_}                                   spares
     {^(clkbuf|delaybuf)_}                       tree_buffers
     {^clkload\d+$}                              tree_buffers
+    {^clock_(root_buffer|spine_|tap_)\d+$}      tree_buffers
+    {^clock_enable_\d+$}                        repair_buffers
     {^clock_(delay|leaf|macro)_\d+$}            balance_buffers
     {^hold\d+$}                                 hold_buffers
     {^(input|output)\d+$}                       port_buffers
