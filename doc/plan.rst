@@ -281,8 +281,12 @@ Clocks
 
 Setup is checked at SS, 0.63 V, 100 C with OCV, and hold at SS and FF. The port budgets leave
 1,000 - 450 - 30 = 520 ps from a token or result pin to its register, 470 ps for the weight
-stream and 2,000 - 900 - 60 = 1,040 ps for AHB-Lite. Every stream pin therefore has its own
-register next to it. At most 28% of the cells of each level may be SLVT.
+stream and 2,000 - 900 - 60 = 1,040 ps for AHB-Lite. Sign-off takes a port's reference
+register late and the capturing register early, so about 10% of the clock latency comes off
+each budget as well (about 70 ps at the top's 700 ps). Every stream input therefore has its
+own register next to its pin. The result pins are driven from a two-entry stage through a
+select, so that ``res_ready`` reaches only the read pointer and the flags beside it. At most
+28% of the cells of each level may be SLVT.
 
 Crossings
 ~~~~~~~~~
@@ -650,10 +654,12 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 The clock is built for low latency, because every picosecond of it costs hold time at the
-ports. A port's budget counts from the registers' mean clock arrival, and sign-off takes that
-reference early and the capturing register late, so each input needs about 10% of the latency
-as hold delay (5% early and 5% late derate). At 950 ps this came to about 95 ps of buffering on
-every stream input, and the first routed top carried 12,488 hold buffers.
+ports. A port's budget counts from the registers' mean clock arrival. For hold, sign-off takes
+that reference early and the capturing register late, so an input with a minimum delay of 0
+needs 10% of the latency (5% early and 5% late derate), the 8 ps hold uncertainty, the
+register's hold time and the register's own offset from the mean, which may reach the
+specification's 50 ps. At 950 ps this came to 103 ps plus the hold time at the mean and about
+150 ps for a late port register, and the first routed top carried 12,488 hold buffers.
 
 In a slice:
 
