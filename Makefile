@@ -220,6 +220,9 @@ $(SLICE_VIEWS) &: $(SLICE)/abstract.inputs $(SLICE)/final.gds
 		export FFN_CORNER=$$corner; $(call slice_run,$(SLICE)/final.odb,$(SLICE)/abstract/ffn_slice_$$corner.lib,views) || exit 1; \
 	done
 	cp $(SLICE)/final.gds $(SLICE)/abstract/ffn_slice.gds
+	cp $(SLICE)/final.v $(SLICE)/abstract/ffn_slice.v
+	cp $(SLICE)/final.spef $(SLICE)/abstract/ffn_slice.spef
+	cp $(SLICE)/scan_chains.txt $(SLICE)/abstract/scan_chains.txt
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_VIEWS)

@@ -10,6 +10,11 @@ SHIFT_SLICE_NETLIST ?= build/ffn_slice/final.v
 SHIFT_SLICE_CHAINS ?= build/ffn_slice/scan_chains.txt
 SHIFT_TOP_NETLIST ?= build/ffn_unit/final.v
 SHIFT_TOP_CHAINS ?= build/ffn_unit/scan_chains.txt
+
+# The top's run reads the slice's netlist and listing from the views that the top was built
+# on, so that a later slice build cannot change them.
+SHIFT_TOP_SLICE_NETLIST ?= $(SLICE_ABSTRACT_DIR)/ffn_slice.v
+SHIFT_TOP_SLICE_CHAINS ?= $(SLICE_ABSTRACT_DIR)/scan_chains.txt
 SHIFT_SLICE = python3 scripts/scan_shift.py --netlist $(SHIFT_SLICE_NETLIST) --chains $(SHIFT_SLICE_CHAINS)
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-fails
@@ -21,7 +26,7 @@ scan-shift-slice:
 
 scan-shift-top:
 	python3 scripts/scan_shift.py --netlist $(SHIFT_TOP_NETLIST) --chains $(SHIFT_TOP_CHAINS) \
-		--slice-netlist $(SHIFT_SLICE_NETLIST) --slice-chains $(SHIFT_SLICE_CHAINS) \
+		--slice-netlist $(SHIFT_TOP_SLICE_NETLIST) --slice-chains $(SHIFT_TOP_SLICE_CHAINS) \
 		--out build/checks/scan_shift_top
 
 scan-shift-fails:

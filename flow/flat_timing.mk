@@ -7,14 +7,18 @@ FLAT_STA := sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
 
 ifeq ($(FLAT_LEVEL),ffn_unit)
 FLAT_TOP_NETLIST ?= build/ffn_unit/final.v
-FLAT_SLICE_NETLIST ?= build/ffn_slice/final.v
+FLAT_SLICE_NETLIST ?= $(SLICE_ABSTRACT_DIR)/ffn_slice.v
 FLAT_TOP_SPEF ?= build/ffn_unit/final.spef
 else
 FLAT_TOP_NETLIST ?= build/ffn_slice/final.v
 FLAT_SLICE_NETLIST ?=
 FLAT_TOP_SPEF ?= build/ffn_slice/final.spef
 endif
+ifeq ($(FLAT_LEVEL),ffn_unit)
+FLAT_SLICE_SPEF ?= $(SLICE_ABSTRACT_DIR)/ffn_slice.spef
+else
 FLAT_SLICE_SPEF ?= build/ffn_slice/final.spef
+endif
 
 # $(1): output folder, $(2): netlists, $(3): top SPEF, $(4): modes, $(5): extra settings
 flat_timing_run = mkdir -p $(1) && rm -f $(foreach mode,$(4),$(1)/$(mode)/summary.txt) && pids= && \
