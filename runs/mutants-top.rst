@@ -82,8 +82,40 @@ specification leaves open.
      - it differs only in the cycle after the reset starts, when it writes a slot that the next
        token's beats overwrite before any read
 
+Revisions A and B
+-----------------
+
+The same check, with coverage, ran on both ECO revisions at commit 0971571::
+
+    signoff run signoff/ffn_unit.toml -D variant=eco_a --only coverage,mutants
+    signoff run signoff/ffn_unit.toml -D variant=eco_b --only coverage,mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - all modules
+     - control logic
+     - lines
+     - branches
+   * - A
+     - 28 of 30
+     - 16 of 20
+     - 100% (924)
+     - 99.1% (344 of 347)
+   * - B
+     - 28 of 30
+     - 16 of 20
+     - 100% (936)
+     - 99.1% (348 of 351)
+
+The draws differ a little from the base's, since the changed lines are drawn afresh. A's draw
+took mutants in the picker (``pair_second`` stuck at 0, ``lone_issue`` inverted) and B's one in
+the dropped-winner term (``score_valid && score > threshold_now`` inverted), and the benches
+caught all three. The six survivors of each are the base's six above, with B's numbered 19,
+20, 97, 102, 103 and 107.
+
 Not checked here
 ----------------
 
-The slice's own mutants were not rerun, and ECO A's and B's mutants are recorded in their own
-sign-off runs.
+The slice's own mutants were not rerun.
