@@ -259,8 +259,8 @@ exactly CAP winners leaves the bit as it is, and a discarded token is never scor
 
 * Set. Each winner beyond the first CAP winners of its token (in increasing n) is a set event.
   The bit is set at the second ``clk`` edge after the edge that registers that neuron's complete
-  score. This falls within the token's scoring, so the bit is set before the token's first
-  result beat is on the result stream.
+  score. That is at most two edges after the token's last score, so the bit is set before the
+  token's first result beat is on the result stream.
 * Clear. As for FRAME_ERR, a write with bit 3 set clears it, and a write with bit 3 clear
   leaves it as it is. The two bits are cleared independently.
 * Collision. A set event and a write of 1 to bit 3 on one ``clk`` edge leave the bit set.
