@@ -87,3 +87,9 @@ cell-breakdown-fails:
 	@if cmp -s $(BREAKDOWN_SLICE_SYNTH) $(BREAKDOWN_BAD)/renamed.v; then echo "no gate renamed in $(BREAKDOWN_SLICE_SYNTH)"; exit 1; fi
 	@$(call caught_failure,$(call cell_breakdown,ffn_slice,$(BREAKDOWN_BAD)/renamed.v,$(BREAKDOWN_SLICE_ENV),$(BREAKDOWN_BAD)/renamed),renamed gate)
 	@grep FAIL $(BREAKDOWN_BAD)/renamed.txt
+
+# SLACK GATE OF THE ECO REPAIR
+# A report with one failing slack item must make the gate run the repair.
+.PHONY: slack-passed-fails
+slack-passed-fails:
+	@$(call caught_failure,python3 scripts/slack_passed.py tests/cases/slack_failed.json,failing setup item)

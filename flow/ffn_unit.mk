@@ -145,10 +145,13 @@ $(TOP)/15_eco.inputs: FORCE $(TOP)/routed.odb
 	$(call stamp,$(TOP)/routed.odb flow/scripts/eco_repair.tcl flow/ffn_unit/eco.tcl $(TOP_LATE_COMMON))
 
 $(TOP)/15_eco.odb: export FFN_THREADS = $(ROUTE_THREADS)
+# The repair runs only where sign-off's timing of the routed database fails. On the second
+# routed top, which passed it, the repair's incremental detailed route stopped on DRT-1231.
 $(TOP)/15_eco.odb: $(TOP)/15_eco.inputs $(TOP_ECO_TIMING)/parasitics/FF.spef
 	@mkdir -p $(TOP)/logs $(TOP)/reports
+	if python3 scripts/slack_passed.py $(TOP_ECO_TIMING)/report.json; then cp $(TOP)/routed.odb $@; else \
 	export FFN_LOAD=flow/scripts/top_load_corners.tcl FFN_ECO_CONFIG=flow/ffn_unit/eco.tcl \
-		FFN_SPEF_DIR=$(TOP_ECO_TIMING)/parasitics; $(call top_run,$(TOP)/routed.odb,$@,eco_repair)
+		FFN_SPEF_DIR=$(TOP_ECO_TIMING)/parasitics; $(call top_run,$(TOP)/routed.odb,$@,eco_repair); fi
 
 $(TOP)/final.inputs: FORCE $(TOP)/15_eco.odb
 	$(call stamp,$(TOP)/15_eco.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
