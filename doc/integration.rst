@@ -2,75 +2,398 @@ Integration notes
 =================
 
 The sparse FFN unit ``ffn_unit`` is a hard block of 473.904 x 321.840 um in ASAP7. It contains
-four placed copies of the ``ffn_slice`` partition under a strip of top logic. It takes tokens
-and weights on two 512-bit valid/ready streams, returns partial outputs on a third, and is
-configured over a 32-bit AHB-Lite slave. The port list, formats and registers are in the
-Interface specification. These notes give what the chip team needs to place, connect and
-bring up the block.
+four placed copies of the ``ffn_slice`` partition (107.676 x 257.040 um each) along its south
+edge, under a strip of top logic. It takes tokens and weights on two 512-bit valid/ready
+streams, returns partial outputs on a third, and is configured over a 32-bit AHB-Lite slave.
+Formats, registers and behaviour are specified in the Interface specification. These notes
+give what the chip team needs to place, connect, time and bring up the block.
 
-Ports and clocks
-----------------
+The block is built in three revisions (base, A and B) with one outline, one pin placement and
+one power grid. ``make handoff`` writes every revision's views into build/handoff/REVISION/.
+
+Figures that come from a routed database are marked as a rerun point. They were taken from the
+hand-off run on the development base: the first routed top (commit bb925a3, final stage rerun
+at 6ea02cc) on the third slice run's views (commit 44b393b), with the views written by
+``make handoff`` at commit 252c3e4. They must be refreshed from the current base by running
+``make handoff`` again and copying from build/handoff/base/figures.txt.
+
+Ports
+-----
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 12 18 36
+   :widths: 30 10 8 8 8 36
 
-   * - interface
+   * - ports
      - clock
      - edge
-     - external delay
+     - layer
+     - pins
      - notes
-   * - ``tok_`` stream
+   * - ``tok_valid``, ``tok_ready``, ``tok_last``, ``tok_data[511:0]``
      - ``clk``
      - north
-     - 450 ps
-     - input, registered at the pin
-   * - ``wgt_`` stream
+     - M5
+     - 515
+     - every input registered at the pin
+   * - ``wgt_valid``, ``wgt_ready``, ``wgt_addr[10:0]``, ``wgt_data[511:0]``
      - ``clk``
      - north
-     - 500 ps
-     - input, registered at the pin
-   * - ``res_`` stream
+     - M5
+     - 525
+     - every input registered at the pin
+   * - ``res_valid``, ``res_ready``, ``res_last``, ``res_data[511:0]``
      - ``clk``
      - north
-     - 450 ps
-     - output, driven from a register
-   * - AHB-Lite and ``irq``
+     - M5
+     - 515
+     - every output driven from a register
+   * - AHB-Lite slave and ``irq``
      - ``hclk``
      - west
-     - 900 ps
+     - M4
+     - 95
      - single 32-bit accesses only
-   * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+   * - ``clk``, ``hclk``, ``rst_n``, ``test_mode``, ``scan_en``
      -
      - west
+     - M4
+     - 5
      -
-     - ``hresetn`` asserted and released on an ``hclk`` edge
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - ``clk`` or ``hclk`` per chain
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - per chain
      - west
-     -
-     - 20 chains, shifted at 100 MHz
+     - M4
+     - 40
+     - see Scan
 
-``clk`` runs at 1.0 GHz and ``hclk`` at 500 MHz, and the two are asynchronous. No port uses a
-derived or divided clock. The south and east edges carry no signal pins.
+The AHB-Lite row counts ``hresetn`` with the bus. The south and east edges carry no signal
+pins. No port uses a derived or divided clock.
 
-Pin order
-~~~~~~~~~
+North pin order
+~~~~~~~~~~~~~~~
 
-The three streams enter on the north edge in the adjacent router's order. From west to east,
-each quarter q = 0 to 3 carries ``tok_data[128q+127:128q]``, then ``wgt_data[128q+127:128q]``,
-then ``res_data[128q+127:128q]``, with bits ascending from west to east. The valid, ready,
-last and ``wgt_addr`` pins stand between quarters 1 and 2. The router's channel has no room to
-cross these buses, so the order must not be changed at the chip level. The LEF gives the exact
-pin positions.
+The three streams leave on the north edge in the adjacent router's order. The router's channel
+has no room to cross these buses, so the order must be kept at the chip level. Within each
+group the bits ascend from west to east. The exact position and layer of every pin, from west
+to east, is in ``ffn_unit.north_pins.txt``, read from the routed database.
+
+Rerun point (development base):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 25
+
+   * - pins, west to east
+     - pins
+     - x (um)
+   * - ``tok_data[127:0]``
+     - 128
+     - 6.204 to 41.820
+   * - ``wgt_data[127:0]``
+     - 128
+     - 42.060 to 77.676
+   * - ``res_data[127:0]``
+     - 128
+     - 77.964 to 113.580
+   * - ``tok_data[255:128]``
+     - 128
+     - 124.140 to 159.756
+   * - ``wgt_data[255:128]``
+     - 128
+     - 159.996 to 195.612
+   * - ``res_data[255:128]``
+     - 128
+     - 195.900 to 231.516
+   * - ``tok_valid``, ``tok_ready``, ``tok_last``, ``wgt_valid``, ``wgt_ready``,
+       ``wgt_addr[10:0]``, ``res_valid``, ``res_ready``, ``res_last``
+     - 19
+     - 231.948 to 241.644
+   * - ``tok_data[383:256]``
+     - 128
+     - 242.076 to 277.692
+   * - ``wgt_data[383:256]``
+     - 128
+     - 277.932 to 313.548
+   * - ``res_data[383:256]``
+     - 128
+     - 313.836 to 349.452
+   * - ``tok_data[511:384]``
+     - 128
+     - 360.012 to 395.628
+   * - ``wgt_data[511:384]``
+     - 128
+     - 395.868 to 431.484
+   * - ``res_data[511:384]``
+     - 128
+     - 431.772 to 467.388
+
+That is 1,555 pins on M5. The west edge has 140 pins on M4.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, func
+     - period, shift
+     - uncertainty, setup and hold
+     - drives
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+     - the slices and all of the top except the AHB-Lite slave
+   * - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - 60 ps, 8 ps
+     - the AHB-Lite slave and its half of the bridge
+
+The two clocks are asynchronous. Every path between them passes a synchronizer or is held
+stable behind one, and the SDC bounds it to a ``clk`` period.
+
+Latency at the pins
+~~~~~~~~~~~~~~~~~~~
+
+The block's clock trees are built. The table gives the network latency from each clock pin to
+its sinks, with an ideal edge at the pin, as the hand-off run measures it
+(``ffn_unit_CORNER.latency.rpt``). The earliest ``clk`` sink is a slice's clock pin, and the
+slice's registers follow that pin by the slice's own insertion delay, which is given below it.
+The latest sink is a register of the top.
+
+Rerun point (development base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` min / max, rise (ps)
+     - ``clk`` min / max, fall (ps)
+     - ``hclk`` min / max, rise (ps)
+     - slice insertion, ``clk`` rise, min / max (ps)
+   * - SS
+     - 332.6 / 911.6
+     - 358.1 / 1,018.4
+     - 46.1 / 60.3
+     - 274.4 / 478.8
+   * - TT
+     - 253.5 / 679.7
+     - 268.7 / 728.2
+     - 35.5 / 47.3
+     - 215.9 / 380.9
+   * - FF
+     - 207.6 / 558.7
+     - 218.2 / 583.6
+     - 29.7 / 40.2
+     - 182.3 / 326.3
+
+Note that the ``max_clock_tree_path`` of the unit's own Liberty views does not agree with this
+table. At SS it reads 868.2 ps for ``clk``, close to the measured figure, but at TT and FF it
+reads 296.1 ps and 241.8 ps. Clock balancing at the chip level should take the table, not the
+view's attribute, until the cause is found.
+
+Port budgets
+------------
+
+The specification's budgets are external delays in the ``func`` mode, counted from the mean
+clock arrival at the block's registers. The SDC places each one against the clock pin of the
+register nearest that mean, so the chip's launching and capturing registers must be balanced
+to the block's register latency above, not to its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, min / max
+     - output delay, min / max
+   * - ``tok_*``
+     - ``clk``
+     - 0 / 450 ps
+     - 0 / 450 ps
+   * - ``wgt_*``
+     - ``clk``
+     - 0 / 500 ps
+     - 0 / 500 ps
+   * - ``res_*``
+     - ``clk``
+     - 0 / 450 ps
+     - 0 / 450 ps
+   * - AHB-Lite and ``irq``
+     - ``hclk``
+     - 0 / 900 ps
+     - 0 / 900 ps
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF. The scan ports and
+``scan_en`` have budgets of 0 / 300 ps in the SDC, against ``clk`` or, for chain 19, ``hclk``.
+``rst_n`` is bounded to one ``clk`` period from its pin, and ``hresetn`` is timed with the bus.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - active
+     - timing at the pin
+     - minimum length
+     - resets
+   * - ``rst_n``
+     - low
+     - asynchronous, two-flop synchronizer in ``clk``, bypassed when ``test_mode`` is high
+     - 16 ``clk`` cycles
+     - the core, its registers and counters, and both halves of the bridge
+   * - ``hresetn``
+     - low
+     - asserted and released on an ``hclk`` edge
+     - 4 ``hclk`` cycles
+     - the AHB-Lite slave and both halves of the bridge
+
+An AHB-Lite access started 100 ``clk`` cycles after ``rst_n`` rises ends with OKAY. A fabric
+reset alone leaves the core running with its registers. The Interface specification, section
+Resets, gives the behaviour of each.
+
+Power
+-----
+
+The block is fed from its M7 straps, which are its supply pins in the LEF. They run north to
+south over the whole block, VDD and VSS in pairs, 0.544 um wide with 0.448 um between the two
+nets of a pair. The flow's settings set the pairs at a pitch of 5.4 um.
+
+Rerun point (development base): its LEF has 44 full-height straps per net at a pitch of
+10.8 um, because that run predates the denser grid.
+
+The specification's static IR-drop limit of 3% per rail covers the block as a whole, from the
+M7 straps to the cells. It is split as 1.5% in the slices and 1.5% in the top, because their
+drops add. The level above must therefore leave the block the whole 3% at the straps and carry
+its own drop down to them within its own budget. The measured drops stand in the README's
+table of targets. The SRAMs count for 4 x 22 + 1 = 89 mW of the block's power.
+
+Scan
+----
+
+Mode ``shift`` holds ``scan_en`` and ``test_mode`` high and runs both clocks at 10 ns. Mode
+``func`` holds both low. Each chain shifts on one clock and stays within one partition. The
+chain listings (``ffn_unit.scan_chains.txt`` for chains 16 to 19 and
+``ffn_slice.scan_chains.txt`` for chains 0 to 3 of a slice) give every flop's position and
+whether the chain inverts at it.
+
+Rerun point (development base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - partition
+     - flops per chain
+   * - 4s to 4s + 3
+     - ``clk``
+     - slice s, s = 0 to 3
+     - 796, 797, 796, 797
+   * - 16, 17, 18
+     - ``clk``
+     - top
+     - 2,004, 2,004, 2,005
+   * - 19
+     - ``hclk``
+     - top
+     - 88
+
+That makes 18,845 flops in all. Every chain shifted without a mismatch in the project's scan
+simulation of the first routed top (``make scan-shift``, bb925a3).
+
+Register map by revision
+------------------------
+
+The registers are reached at ``haddr[11:0]`` and are 32 bits wide. The revisions differ only in
+bit 3 of STATUS and IRQ_MASK and in the picker behind the counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 8 27 27
+
+   * - address
+     - register
+     - access
+     - reset
+     - base and A
+     - B
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x0
+     - [0] RUN
+     - as base
+   * - 0x004
+     - THRESHOLD
+     - RW
+     - 0x0
+     - [20:0] signed threshold
+     - as base
+   * - 0x008
+     - CAP
+     - RW
+     - 0x10
+     - [4:0] neurons listed per token, 1 to 16
+     - as base
+   * - 0x00C
+     - STATUS
+     - RO, W1C
+     - 0x3
+     - [0] IDLE, [1] LOAD_ACTIVE, [2] FRAME_ERR, [3] reserved
+     - [3] CAP_OVERFLOW, sticky, write 1 to clear
+   * - 0x010
+     - IRQ_MASK
+     - RW
+     - 0x0
+     - [2] FRAME_ERR enable, [3] reserved
+     - [3] CAP_OVERFLOW enable
+   * - 0x020
+     - TOKENS
+     - RW
+     - 0x0
+     - tokens completed
+     - as base
+   * - 0x024
+     - CYCLES
+     - RW
+     - 0x0
+     - ``clk`` cycles in run mode
+     - as base
+   * - 0x028
+     - CONFLICT_STALLS
+     - RW
+     - 0x0
+     - lane cycles lost to a bank conflict
+     - as A
+   * - 0x02C
+     - LONE_ISSUES
+     - RW
+     - 0x0
+     - lane cycles lost to a lone issue
+     - as A
+   * - 0x100 + 4n
+     - SCALE[n]
+     - RW
+     - 0x0
+     - [15:0] scale of neuron n
+     - as base
+
+In A and B the picker pairs the oldest neuron with the first of the next two that uses another
+bank, so CONFLICT_STALLS and LONE_ISSUES count differently from the base for the same tokens.
+Results are identical in all three.
 
 Bring-up sequence
 -----------------
 
 After power-up, software follows these steps:
 
-#. Hold ``rst_n`` and ``hresetn`` low for at least their minimum lengths (Interface
-   specification, section Resets).
+#. Hold ``rst_n`` and ``hresetn`` low for at least their minimum lengths.
 #. Wait until the core is ready. An access ends with ERROR until then, so software can poll
    STATUS until it answers OKAY.
 #. The unit starts in load mode with ``wgt_ready`` high. Send the weights on the ``wgt_``
@@ -79,61 +402,84 @@ After power-up, software follows these steps:
 #. Write CTRL.RUN = 1. ``tok_ready`` rises once the switch to run mode has taken effect.
 
 A core reset alone keeps the SRAM contents but clears the registers and loses every token in
-flight. Software repeats steps 2, 4 and 5, and can skip the weight load. The result stream may
+flight. Software repeats steps 2, 4 and 5 and can skip the weight load. The result stream may
 end a token early at a core reset, so the consumer of the result stream must be reset with the
-unit or drop the incomplete token. A fabric reset alone leaves the core running with its
-registers. An access cut by it has either taken effect whole or not at all, so software repeats
-it.
-
-AHB-Lite timing
-~~~~~~~~~~~~~~~
+unit or drop the incomplete token. An access cut by a fabric reset has either taken effect
+whole or not at all, so software repeats it.
 
 Every access crosses into the ``clk`` domain and back, so ``hreadyout`` stays low for about 6 to
-10 ``hclk`` cycles per access. The 36 register writes of a bring-up therefore take under 1 us.
-Status polling should allow for the same delay.
+10 ``hclk`` cycles per access. The 36 register writes of a bring-up take under 1 us.
 
 Hand-off views
 --------------
 
-``make`` builds the views below from the checkout and the installed tools. The ECO revisions
-A and B keep the outline, pins and power grid of the base, so their LEF is the same.
+``make handoff`` writes each revision's folder from that revision's final database and the
+slice's views that the unit was built on. It reads the databases as they stand and does not
+rerun the flow. A revision whose database is missing stops it with a message naming the file.
+``make handoff-check`` checks that every file below is present and not empty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 32 68
 
-   * - view
-     - contents
-   * - GDS
-     - the block's layout with the four slices merged
-   * - LEF
-     - abstract with pins, obstructions on M1 to M7 and the M7 supply straps
-   * - Liberty
-     - timing model of the routed block, one per sign-off corner
-   * - netlist
-     - Verilog of the top and of the slice, with scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed layout
-   * - SDC
-     - constraints for each mode, ``func`` and ``shift``
+   * - file
+     - contents and how it is made
+   * - ``ffn_unit.gds``
+     - the final layout with the slices merged, streamed by KLayout from the final DEF
+   * - ``ffn_unit.lef``
+     - abstract with the signal pins, the M7 supply straps and obstructions on M1 to M7
+       (OpenROAD ``write_abstract_lef -bloat_occupied_layers``)
+   * - ``ffn_unit_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the routed block (``write_timing_model``), one corner per OpenROAD
+       session, with the extracted parasitics and the ``func`` SDC less its
+       ``set_driving_cell`` lines, so that the level above times its own drivers
+   * - ``ffn_unit_SS.latency.rpt`` and the other corners
+     - the clock network latency of the same session
+   * - ``ffn_unit.v``
+     - the final netlist, with the slices as instances of ``ffn_slice`` and the chains
+       stitched
+   * - ``ffn_unit_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the final extraction. The ASAP7 platform has one RC rule set, so the one extraction
+       serves every corner and the three files are the same.
+   * - ``ffn_unit.func.sdc``, ``ffn_unit.shift.sdc``
+     - each mode's SDC as the flow reads it, written back flat by OpenSTA (``write_sdc``) with
+       the parasitics read at SS and FF. The port budgets then name their reference register
+       and no longer need the sign-off command's helper.
+   * - ``ffn_unit.north_pins.txt``
+     - north pins from west to east: name, x of the pin's centre in um, layer
+   * - ``ffn_unit.scan_chains.txt``
+     - the top's chains, 16 to 19
+   * - ``ffn_slice.gds``, ``.lef``, ``.v``, ``_CORNER.lib``, ``_CORNER.spef``,
+       ``.scan_chains.txt``
+     - the slice's layout, abstract, netlist, timing views, extraction and chains, copied
+       from the views that the unit was built on
+   * - ``figures.txt``
+     - the figures that these notes quote, made by scripts/handoff_figures.py
+   * - ``MANIFEST``
+     - the commit, the database and slice folders read, and every file's SHA-1
 
-Power
------
-
-The block takes its supply from M7 straps over its whole area. Its static IR-drop limit of 3%
-is split between its levels, 1.5% in the slices and 1.5% in the top, and is counted from the
-M7 straps. The chip's grid must deliver the supply at those straps within its own budget. The
-SRAMs account for 4 x 22 + 1 = 89 mW.
+On the development base, the flat SDC read back into a new session gave the same setup and
+hold slack at SS and FF as the source files (setup -123.38 ps at SS, hold -17.51 ps at FF).
+The hand-off of one revision takes about 3 minutes on two threads.
 
 What is estimated
 -----------------
 
-The SRAMs are abstract views with a typical-only timing model. Sign-off derates them by 10%
-at the slow and fast corners. Every timing, power and IR-drop figure that involves an SRAM is
-therefore an estimate, and so are the macro areas on which the outline rests.
+The SRAMs are abstract models with a typical-only timing view and no layout. Their cells in
+both GDS files are empty, so the chip's DRC and LVS see no SRAM content. The SDCs derate their
+delays by 10%. Every timing, power and IR-drop figure that involves an SRAM,
+the Liberty views above included, is therefore an estimate, and so are the macro areas on
+which the outline rests.
 
-Status
-------
+Open items
+----------
 
-The block is not signed off yet. The measured figures and the open items stand in the
-project's README, in the table of targets against results.
+* The block is not signed off. The development base fails setup by 123.4 ps at SS on the
+  result stage's enable path, and hold by up to 17.5 ps on scan paths. The README's table of
+  targets gives the current figures.
+* The figures marked as a rerun point come from the development base and must be refreshed
+  from the current base.
+* The databases of revisions A and B do not exist yet, so ``make handoff`` stops at
+  revision A.
+* The ``max_clock_tree_path`` of the unit's Liberty views disagrees with the measured latency at
+  TT and FF.
