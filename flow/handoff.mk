@@ -23,7 +23,7 @@ HANDOFF_FILES := ffn_unit.gds ffn_unit.lef ffn_unit.v ffn_unit.north_pins.txt ff
 	$(foreach corner,$(HANDOFF_CORNERS),ffn_slice_$(corner).lib ffn_slice_$(corner).spef) \
 	figures.txt MANIFEST
 
-HANDOFF_SCRIPTS := flow/scripts/handoff_views.tcl scripts/handoff_figures.py flow/ffn_unit/settings.tcl $(TOP_SDC)
+HANDOFF_SCRIPTS := flow/handoff.mk flow/scripts/handoff_views.tcl scripts/handoff_figures.py flow/ffn_unit/settings.tcl $(TOP_SDC)
 
 # $(1): revision, $(2): view, $(3): corner, $(4): SDC, $(5): output
 handoff_run = FFN_LEVEL=ffn_unit FFN_CONFIG=flow/ffn_unit/settings.tcl FFN_THREADS=$(THREADS) \
@@ -51,6 +51,8 @@ $(HANDOFF)/$(1).inputs: FORCE
 	@for file in $(addprefix $(HANDOFF_DB_$(1))/,$(HANDOFF_DB_FILES)); do \
 		if [ ! -s $$$$file ]; then echo "revision $(1) cannot be handed off: $$$$file is missing"; exit 1; fi; \
 	done
+	@if [ $(HANDOFF_DB_$(1))/final.odb -nt $(HANDOFF_DB_$(1))/final.gds ]; then \
+		echo "revision $(1) cannot be handed off: its final.gds is older than its final.odb"; exit 1; fi
 	@for file in $(addprefix $(SLICE_ABSTRACT_DIR)/,$(HANDOFF_SLICE_FILES)); do \
 		if [ ! -s $$$$file ]; then echo "revision $(1) cannot be handed off: the slice's $$$$file is missing"; exit 1; fi; \
 	done
