@@ -14,7 +14,7 @@ one power grid. ``make handoff`` writes every revision's views into build/handof
 Figures that come from a routed database are marked as a rerun point. They were taken from the
 hand-off run on the development base: the first routed top (commit bb925a3, final stage rerun
 at 6ea02cc) on the third slice run's views (commit 44b393b), with the views written by
-``make handoff`` at commit 252c3e4. They must be refreshed from the current base by running
+``make handoff`` at commit b208c5f. They must be refreshed from the current base by running
 ``make handoff`` again and copying from build/handoff/base/figures.txt.
 
 Ports
