@@ -444,7 +444,7 @@ rerun the flow. A revision whose database is missing stops it with a message nam
    * - ``ffn_unit.func.sdc``, ``ffn_unit.shift.sdc``
      - each mode's SDC as the flow reads it, written back flat by OpenSTA (``write_sdc``) with
        the parasitics read at SS and FF. The port budgets then name their reference register
-       and no longer need the sign-off command's helper.
+       and can be read without the sign-off command's SDC procedures.
    * - ``ffn_unit.north_pins.txt``
      - north pins from west to east: name, x of the pin's centre in um, layer
    * - ``ffn_unit.scan_chains.txt``
