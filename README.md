@@ -11,24 +11,28 @@ a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. Th
 <img src="doc/images/ffn_unit.png" alt="routed top" width="480"> <img src="doc/images/ffn_slice.png" alt="routed slice" width="136">
 
 The pictures show the first routed top (commit bb925a3, with the third slice run inside) and the
-fourth routed slice (commit 3789a8c). They are drawn from each level's GDS by
-scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing left out.
-Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black the
-partitions and red the signal pins.
+fourth routed slice (commit 3789a8c), and have not been redrawn for the runs below. They are
+drawn from each level's GDS by scripts/layout_image.py (`make top-image`, `make slice-image`),
+with the routing left out. Blue is the placement density of the logic (darker is denser), orange
+the SRAM macros, black the partitions and red the signal pins.
 
-The design is **not signed off**. The RTL is frozen at commit 30d52b8 (see "RTL freeze").
-Both levels have been taken through the whole flow to GDS and through every check of the
-sign-off command. The slice's third routed run (commit 44b393b) gives SIGNOFF OPEN with 24
-checks passing, DRC and LVS among them, and slack, port skew, VSS drop and the sign-off record
-open. The top's first routed run (commit bb925a3), on that slice run's views, reaches GDS
-with no router violation and gives SIGNOFF FAIL with 21 checks passing, DRC, LVS, equivalence
-and the gate-level bench among them. It fails setup, hold, data and clock slew, and four
-checks whose configuration or script was mended after the run (structure, crossings, grid and
-IR drop). The first three then passed in runs of those checks alone, and the IR drop, now
-measured, misses on both rails. The fourth routed slice run (commit
-3789a8c) mends the VSS rail and went through every check alone. Its only failures beyond
-slack, port skew and the record were the stale IR row in signoff/pending, now removed. The top
-has not yet been rebuilt on its views. signoff/pending lists each miss with its figure and cause.
+The design is **not signed off**.
+
+- **Slice: SIGNOFF PASS.** The fifth routed slice (flow at commit 3c1493c) passed a whole run of
+  the sign-off command, DRC and LVS included, and its figures are recorded in runs/signoff.csv
+  (commit 298cedf). Its flat timing and scan shift pass.
+- **Top: not signed off.** The second routed top (flow at commit 08a3acb, RTL at 1717d2b, on
+  the fifth slice's views) passed sign-off's setup and hold at every corner, IR drop, LVS,
+  equivalence, the gate-level bench and 20 other checks in runs of groups of checks. It fails
+  data slew (65 pins at SS) and clock slew (9 pins at TT). DRC, the RTL bench, coverage and
+  mutants were not run on it (the last three run in CI on the same RTL), nor was a whole run.
+- **ECO A and B** are patches with their benches, design files and sign-off variants, and
+  their benches pass on RTL. Their physical ECO stage was not finished, so neither has a
+  database, and neither is signed off.
+- `make signoff` has not been run from a clean checkout. Every figure below comes from the
+  stage-by-stage builds named in its row.
+
+signoff/pending lists each open miss with its figure and cause.
 
 ## Targets and measured results
 
@@ -38,34 +42,35 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bench on RTL and netlists | every run passes | slice: bench, gate-level and equivalence pass | slice sign-off, 44b393b |
-| throughput, 8 winners, no conflict | at most 128 cycles per token | 127.91 | bench `workload`, slice sign-off, 44b393b |
+| function, bench on RTL and netlists | every run passes | slice: bench, gate-level and equivalence pass (3c1493c); top: RTL bench passes (1717d2b), gate-level bench, RTL check and equivalence pass on the second routed top (08a3acb) | slice sign-off 298cedf; top `--only` runs |
+| throughput, 8 winners, no conflict | at most 128 cycles per token | 127.91 | bench `workload`, slice sign-off, 298cedf |
 | bank-conflict and lone-issue cycles, random winners | reported | base 384 and 288, ECO A 256 and 352 on RTL with identical results (both as the model predicts) | `make eco-workload`, 57f26b2 |
-| mutants caught | 26 of 30, 14 of 20 control | top 28 of 30 and 16 of 20 (9d025ef); slice passes (44b393b) | `signoff --only mutants` |
-| coverage | 90% lines and branches | top 100% and 99.1% (3a4b9d7); slice passes (44b393b) | `signoff --only coverage` |
-| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | setup -37.1 ps at SS (41 endpoints), +109.8 ps at TT | slice sign-off, 44b393b |
-| hold, slice | 8 ps uncertainty | -13.5 ps at FF (9 endpoints), +0.9 ps at TT, +11.4 ps at SS | slice sign-off, 44b393b |
-| port-register skew, slice | at most 50 ps | 60.2 ps at SS, 58.1 ps at TT, 58.4 ps at FF | slice sign-off, 44b393b |
-| clock slew, slice | at most 60 ps at TT | 41.5 ps | slice sign-off, 44b393b |
-| flat timing, slice alone | no negative slack | setup -40.9 ps at SS, hold -9.2 ps at FF (func), -1.0 ps at FF (shift) | `make flat-timing FLAT_LEVEL=ffn_slice` at 1b1595e on the fourth slice run (3789a8c) |
-| core clock, top | 1.0 GHz | setup -123.4 ps at SS (356 endpoints, the result stage's clock gate and registers behind res_ready) | top sign-off, bb925a3 |
-| hold, top | 8 ps uncertainty | -17.5 ps at FF, -16.6 ps at SS, -16.3 ps at TT (scan paths) | top sign-off, bb925a3 |
-| port-register skew, top | at most 50 ps | passes | top sign-off, bb925a3 |
-| clock slew, top | at most 60 ps at TT | 77.3 ps on 8 result-stage register pins | top sign-off, bb925a3 |
-| flat timing, top with four slices | no negative slack | func: setup -95.6 ps at SS (`res_ready` into the result stage's clock gate), hold -11.2 ps at SS, -18.4 ps at TT, -12.7 ps at FF (stream inputs into `u_ingress`); shift: hold -16.6 ps at SS, -17.5 ps at TT, -17.2 ps at FF (scan paths); no unconstrained endpoint | `make flat-timing` at 1b1595e on the bb925a3 top and the third slice run |
-| picker loop | one cycle | +121.7 ps at SS on the routed top (flow extraction) | `make targets`, bb925a3 |
+| mutants caught | 26 of 30, 14 of 20 control | top 28 of 30 and 16 of 20 (9d025ef); slice passes (3c1493c) | `signoff --only mutants`, slice sign-off |
+| coverage | 90% lines and branches | top 100% and 99.1% (9d025ef); slice 100% and 100% (3c1493c) | `signoff --only coverage`, slice sign-off |
+| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | setup +13.4 ps at SS, +143.3 ps at TT, +215.4 ps at FF | slice sign-off, fifth routed slice, 3c1493c |
+| hold, slice | 8 ps uncertainty | +31.0 ps at SS, +21.6 ps at TT, +5.3 ps at FF | slice sign-off, 3c1493c |
+| clock latency and port-register skew, slice | at most 50 ps skew | mean register arrival 338 ps at SS; skew 34.4 ps | slice sign-off, 3c1493c |
+| clock slew, slice | at most 60 ps at TT | 59.2 ps | slice sign-off, 3c1493c |
+| flat timing, slice alone | no negative slack | func setup +13.4 ps at SS, hold +4.8 ps at FF; shift passes; 0 unconstrained | `make flat-timing FLAT_LEVEL=ffn_slice`, 3c1493c |
+| core clock, top | 1.0 GHz | setup +7.1 ps at SS, +114.4 ps at TT, +167.6 ps at FF | top `--only` sign-off run, second routed top, 08a3acb |
+| hold, top | 8 ps uncertainty | +4.5 ps at SS, +1.9 ps at TT, +0.5 ps at FF | same run |
+| clock latency and port-register skew, top | at most 50 ps skew | mean register arrival 617 ps at SS (950 ps on the first top); skew 43.6 ps | same run |
+| clock slew, top | at most 60 ps at TT | 83.4 ps on 9 predictor register pins (open) | same run |
+| data slew, top | 320 ps | 65 pins over at SS, worst 603 ps in u_activation (open) | same run |
+| flat timing, top with four slices | no negative slack | not rerun on the second routed top; the first top read func setup -95.6 ps | `make flat-timing`, bb925a3 |
+| picker loop | one cycle | +121.7 ps at SS on the first routed top; not rerun | `make targets`, bb925a3 |
 | score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets-latency`, 66c7eaf |
-| partition utilization | 47% | 48.2% (band 45% to 49%) | `make targets`, 44b393b |
-| channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets`, bb925a3 |
-| SLVT share | at most 28% per level | slice 0% (0 of 41,883 cells); top 0% (0 of 53,664 cells) | `make targets`, 44b393b and bb925a3 |
-| layers | slice M1-M6, top M1-M7 | slice signals M2-M6, supply pins M6; routing check passes | slice sign-off, 44b393b |
-| static IR drop, slice | 1.5% per rail | VDD 0.87%, VSS 42.6% on one rail on the macro grid's edge | slice sign-off, 44b393b |
-| static IR drop, top | 1.5% per rail | VDD 2.09% at a slice, VSS 5.17% on the first row above the slices | top grid and IR run, 6ea02cc |
-| static IR drop, both levels | 3% per rail | VDD 2.96% with the third slice run; VSS 44.95% with it, 3.18% with the fourth | `make targets`, 6ea02cc |
-| power | reported | slice 113.7 mW, top 468.3 mW with the four slices (estimates, typical SRAM views) | sign-off `power`, 44b393b and bb925a3 |
-| scan | every chain shifts | slice: 4 chains, 3,186 flops; top with four slices: 20 chains, 18,845 flops; no mismatch | `make scan-shift`, 44b393b and bb925a3 |
-| reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state`, c80e1ac |
-| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis, 41,883 routed (44b393b) and 42,387 (3789a8c); top 36,874 after synthesis and 53,664 routed (bb925a3) | `make cell-breakdown`, doc/plan.rst section Routed size |
+| partition utilization | 47% | 48.0% (band 45% to 49%) | `make targets`, 3c1493c |
+| channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets`, 08a3acb |
+| SLVT share | at most 28% per level | slice 0% (0 of 41,000 cells); top 0% (0 of 49,669 cells) | `make targets`, 3c1493c and 08a3acb |
+| layers | slice M1-M6, top M1-M7 | routing check passes at both levels | slice sign-off; top run, 08a3acb |
+| static IR drop, slice | 1.5% per rail | VDD 0.86%, VSS 0.83% | slice sign-off, 3c1493c |
+| static IR drop, top | 1.5% per rail | 1.42% (VDD 8.96 mV at u_slice0, VSS 8.93 mV at u_slice1) | top run, 08a3acb |
+| static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets`, 08a3acb |
+| power | reported | slice 114.5 mW, top 472.6 mW with the four slices (estimates, typical SRAM views) | slice sign-off 3c1493c, top run 08a3acb |
+| scan | every chain shifts | slice: 4 chains, 3,186 flops, no mismatch (3c1493c); top with four slices not rerun since the first top (20 chains, 18,845 flops, bb925a3) | `make scan-shift` |
+| reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state`, 1717d2b |
+| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,000 routed, 6,821 of them hold buffers (3c1493c); top 49,669 routed (08a3acb) against 53,664 on the first top | `make cell-breakdown`, doc/plan.rst section Routed size |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
 group is one 64-bit word, and 48 would issue three neurons at a time and pays off only above 8
@@ -121,23 +126,18 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 ## Open items
 
-- Slice: setup at SS misses inside the down lane's multiplier and on the enable paths from
-  `drn_ready` into the drain's clock gate, which is clocked about 200 ps before its
-  registers. Port-register skew misses by 15 ps, because the tree's balance step aims at the
-  90th percentile of the leaves; the top's run aims at the latest leaf, which the slice has
-  not tried.
-- Top: the result stage's clock gate is clocked 346 ps before its 512 registers, so the
-  enable path from `res_ready` misses setup by 123 ps. Splitting the gate per leaf or
-  registering `res_ready` first is the next change, and the second needs an RTL reason.
-- Top: data slew at SS in the activation, clock slew on 8 result-stage registers, and hold on
-  20 scan paths at FF are open. The spare cells' supply connection, the unread-input entry
-  and the crossing list were mended after the run, and the last two passed a run of those
-  checks alone on the same database.
-- The top was built on the third slice run's views. The fourth slice run mends the VSS rail
-  and has not yet been placed under the top.
-- The own checks ran on the final netlists of these runs. The scan shift of the top used a
-  chain listing of the third slice run rebuilt from its routed database, because the flow's
-  own listing had been overwritten by the fourth run.
-- ECO A and ECO B exist as patches with their benches, design files and sign-off variants.
-  Their benches pass on RTL. Their physical ECO has not been run, so neither has a netlist,
-  and nothing past the bench, coverage and mutants has been checked on them.
+- Top: data slew at SS (65 pins, worst 603 ps in u_activation) and clock slew at TT (83.4 ps
+  on 9 predictor register pins) fail. The routed-database repair stage would run
+  repair_design on sign-off's parasitics, but on this top its incremental detailed route
+  stopped on DRT-1231, and the stage is skipped where sign-off's slack passes.
+- Top: DRC, the RTL bench, coverage, mutants and the record were not run on the second routed
+  top, and no whole sign-off run was made. The scan shift, flat timing and picker loop were
+  not rerun on it.
+- The result stage changed after the RTL freeze (commit 8cc8d8b, reason in the commit): with
+  an output register, `res_ready` gated 512 registers across the die and missed setup by
+  140 ps.
+- ECO A and B: the physical ECO stage (cone copy into the routed database, incremental
+  routing, supply comparison, [frozen] tables) was started but did not reach a database, so
+  neither revision has a netlist, GDS or sign-off run, and there is no release.
+- `make signoff` has not been run from a clean checkout, and `make handoff` has only the base.
+- The layout pictures predate the runs above.
