@@ -266,6 +266,17 @@ estimate.
      - 41,000
      - 13,025
      - 48.0%
+   * - Second routed top, slice spine, gate copies, two-entry result stage
+     - ffn_unit
+     - GDS, sign-off without DRC
+     - +7.1
+     - 0
+     - +0.5
+     - 0 (5 extra iterations)
+     - 0
+     - 49,669
+     - 6,359 (top cells)
+     - 77.9%
 
 Runs of the benches alone reach no layout and are not in the table. Their records are
 eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and
