@@ -58,7 +58,7 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | clock slew, top | at most 60 ps at TT | 83.4 ps on 9 predictor register pins (open) | same run |
 | data slew, top | 320 ps | 65 pins over at SS, worst 603 ps in u_activation (open) | same run |
 | flat timing, top with four slices | no negative slack | not rerun on the second routed top; the first top read func setup -95.6 ps | `make flat-timing`, bb925a3 |
-| picker loop | one cycle | +121.7 ps at SS on the first routed top; not rerun | `make targets`, bb925a3 |
+| picker loop | one cycle | +94.5 ps at SS on the second routed top (flow extraction) | `make targets`, 08a3acb |
 | score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets-latency`, 66c7eaf |
 | partition utilization | 47% | 48.0% (band 45% to 49%) | `make targets`, 3c1493c |
 | channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets`, 08a3acb |
@@ -131,8 +131,7 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
   repair_design on sign-off's parasitics, but on this top its incremental detailed route
   stopped on DRT-1231, and the stage is skipped where sign-off's slack passes.
 - Top: DRC, the RTL bench, coverage, mutants and the record were not run on the second routed
-  top, and no whole sign-off run was made. The scan shift, flat timing and picker loop were
-  not rerun on it.
+  top, and no whole sign-off run was made. The scan shift and flat timing were not rerun on it.
 - The result stage changed after the RTL freeze (commit 8cc8d8b, reason in the commit): with
   an output register, `res_ready` gated 512 registers across the die and missed setup by
   140 ps.
