@@ -57,7 +57,7 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | clock latency and port-register skew, top | at most 50 ps skew | mean register arrival 617 ps at SS (950 ps on the first top); skew 43.6 ps | same run |
 | clock slew, top | at most 60 ps at TT | 83.4 ps on 9 predictor register pins (open) | same run |
 | data slew, top | 320 ps | 65 pins over at SS, worst 603 ps in u_activation (open) | same run |
-| flat timing, top with four slices | no negative slack | not rerun on the second routed top; the first top read func setup -95.6 ps | `make flat-timing`, bb925a3 |
+| flat timing, top with four slices | no negative slack | func setup -11.1 ps at SS (core reset into `u_slice3`), hold -0.6 ps at FF; shift hold -2.5 ps at FF; 0 unconstrained endpoints in both modes (open) | `make flat-timing`, 08a3acb |
 | picker loop | one cycle | +94.5 ps at SS on the second routed top (flow extraction) | `make targets`, 08a3acb |
 | score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets-latency`, 66c7eaf |
 | partition utilization | 47% | 48.0% (band 45% to 49%) | `make targets`, 3c1493c |
@@ -68,7 +68,7 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | static IR drop, top | 1.5% per rail | 1.42% (VDD 8.96 mV at u_slice0, VSS 8.93 mV at u_slice1) | top run, 08a3acb |
 | static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets`, 08a3acb |
 | power | reported | slice 114.5 mW, top 472.6 mW with the four slices (estimates, typical SRAM views) | slice sign-off 3c1493c, top run 08a3acb |
-| scan | every chain shifts | slice: 4 chains, 3,186 flops, no mismatch (3c1493c); top with four slices not rerun since the first top (20 chains, 18,845 flops, bb925a3) | `make scan-shift` |
+| scan | every chain shifts | slice: 4 chains, 3,186 flops (3c1493c); top with four slices: 20 chains, 18,847 flops (08a3acb); no mismatch | `make scan-shift` |
 | reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state`, 1717d2b |
 | size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,000 routed, 6,821 of them hold buffers (3c1493c); top 49,669 routed (08a3acb) against 53,664 on the first top | `make cell-breakdown`, doc/plan.rst section Routed size |
 
@@ -131,7 +131,7 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
   repair_design on sign-off's parasitics, but on this top its incremental detailed route
   stopped on DRT-1231, and the stage is skipped where sign-off's slack passes.
 - Top: DRC, the RTL bench, coverage, mutants and the record were not run on the second routed
-  top, and no whole sign-off run was made. The scan shift and flat timing were not rerun on it.
+  top, and no whole sign-off run was made. Flat timing of the whole unit still misses by 11.1 ps of setup and 2.5 ps of hold.
 - The result stage changed after the RTL freeze (commit 8cc8d8b, reason in the commit): with
   an output register, `res_ready` gated 512 registers across the die and missed setup by
   140 ps.
