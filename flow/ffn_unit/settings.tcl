@@ -70,7 +70,9 @@ set clock_layers M4-M7
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 16
-set clock_cluster_diameter 30
+# At 30 um the builder joined two groups of registers 40 um apart on one leaf, whose far pins
+# read 83.4 ps of clock slew at TT on the second routed top (limit 60).
+set clock_cluster_diameter 20
 # The predictor SRAM is clocked ahead of the registers that feed it, so that
 # its 50 ps hold needs no buffers. The tap must lie within reach of its pin.
 set sram_clock_lead 50
@@ -82,7 +84,14 @@ set buffered_test_ports {scan_en test_mode}
 # REPAIR
 set cts_setup_margin 20
 set global_route_setup_margin 10
-set hold_margin 10
+# With 10 ps, sign-off read hold +0.5 ps at FF on the second routed top, and flat timing -2.5 ps.
+set hold_margin 15
+# repair_design at the clock tree and global route stages splits wires longer than this and
+# aims this far (percent) under each slew limit. Without a length limit, nets that broadcast to
+# the four slices along their 350 um pin row kept slews up to 411 ps at SS on the second routed
+# top; sign-off's extraction read slews about a quarter above the flow's global-route estimate.
+set repair_max_wire_length 150
+set repair_slew_margin 25
 
 # GLOBAL ROUTE
 set route_adjustment 0.25

@@ -276,7 +276,7 @@ buffer_ports -inputs -outputs
 read_sdc $::env(FFN_SDC)
 estimate_parasitics -placement
 free_test_ports
-repair_design
+repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin
 hold_test_ports
 detailed_placement
 estimate_parasitics -placement

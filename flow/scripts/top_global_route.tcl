@@ -9,7 +9,7 @@ report_corners global_route_unrepaired
 
 # REPAIR ON ROUTED WIRES
 free_test_ports
-repair_design
+repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin
 hold_test_ports
 global_route -start_incremental
 detailed_placement

@@ -4,6 +4,48 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set flavour [lindex [split $::env(FFN_TAP_CELL) _] end]
 
+# CONSTANT NETS
+# Synthesis drives a constant module output from a tie cell through a buffer. Two such buffers
+# in u_activation (act_value_a[7] and act_value_b[7], the sign bits of values that are never
+# negative) each drove a 350 um net to all four slices. Repair leaves a constant net alone, so
+# the second routed top read 603 ps of slew on one at SS. Each buffer behind a tie that drives
+# no port is removed, its loads join the tie's net, and repair_tie_fanout then gives every load
+# a tie cell of its own beside it. This runs before the spares are made, whose tie is dont_touch.
+set tie_masters {}
+set tie_buffers {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || ![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set buffer [$load getInst]
+            if {$buffer eq $inst || ![string match BUF* [[$buffer getMaster] getName]]} continue
+            foreach out [$buffer getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]] == 0} {
+                    lappend tie_buffers [list $buffer [$iterm getNet] [$out getNet]]
+                    dict set tie_masters [[$inst getMaster] getName] [$iterm getMTerm]
+                }
+            }
+        }
+    }
+}
+foreach entry $tie_buffers {
+    lassign $entry buffer tie_net out_net
+    foreach load [$out_net getITerms] {
+        if {[$load getInst] eq $buffer} continue
+        $load disconnect
+        $load connect $tie_net
+    }
+    puts "constant nets: [$buffer getName] removed, [$out_net getName] joined to [$tie_net getName]"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+}
+dict for {master mterm} $tie_masters {
+    set library [get_name [get_property [lindex [get_lib_cells $master] 0] library]]
+    repair_tie_fanout -separation 1.0 $library/$master/[$mterm getName]
+}
+puts "constant nets: [llength $tie_buffers] buffers behind tie cells removed"
+
 # SPARE CELLS
 # Each group is created at the placed centre of its anchor logic and
 # legalized with the rest in the next stage. All inputs share one tie-low net,

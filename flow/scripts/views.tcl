@@ -34,6 +34,42 @@ read_spef $build/final.spef
 
 # VIEWS
 write_timing_model -library_name ${level}_$corner -cell_name $level $::env(FFN_OUT)
+
+# INPUT EDGES
+# The view is written without an input driver, so its arcs hold for a sharp edge at each input
+# pin, and write_timing_model gives the pins no slew limit. On the second routed top, inputs at
+# the far end of the nets that broadcast to all four slices took edges of up to 1.1 ns, and flat
+# timing read a reset path into u_slice3 11.1 ps short behind a 158 ps edge, where the view had
+# passed it. Every data input therefore gets this limit (ps), which the top's repair and the
+# sign-off command's electrical check both read. The clock pin keeps the clock's own limit.
+set input_max_transition 120
+set handle [open $::env(FFN_OUT)]
+set text [read $handle]
+close $handle
+set limited 0
+set lines {}
+set pin ""
+foreach line [split $text "\n"] {
+    lappend lines $line
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+        set pin $name
+    } elseif {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+        if {$pin ne "clk"} {
+            lappend lines "${indent}max_transition : $input_max_transition;"
+            incr limited
+        }
+        set pin ""
+    } elseif {[regexp {direction :} $line]} {
+        set pin ""
+    }
+}
+if {$limited == 0} {
+    error "no input pin found in $::env(FFN_OUT) to limit"
+}
+set handle [open $::env(FFN_OUT) w]
+puts -nonewline $handle [join $lines "\n"]
+close $handle
+puts "views: max_transition $input_max_transition ps on $limited input pins"
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
