@@ -285,3 +285,4 @@ ci: ci-signoff assertions assertions-fail four-state four-state-fails ci-flow
 -include flow/targets.mk
 -include flow/flat_timing.mk
 -include flow/eco.mk
+-include flow/eco_layout.mk

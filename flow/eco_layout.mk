@@ -1,0 +1,121 @@
+# ECO LAYOUT
+# Each revision starts from the routed database of the one before it: A from the base, B from
+# A. Another base, such as a copy of an earlier routed top, can be named on make's command line
+# (ECO_BASE=folder with final.odb and flow.env).
+ECO_BASE ?= $(TOP)
+ECO_A := build/ffn_unit_eco_a
+ECO_B := build/ffn_unit_eco_b
+
+# ECO SOURCES
+# The revisions' RTL is the patched copy that make eco-a and eco-b write. A base built from an
+# older revision needs that revision's RTL under the patches, or the equivalence checks see
+# every change since then: ECO_RTL_REVISION=commit takes rtl/ from git instead.
+ECO_RTL_REVISION ?=
+ifeq ($(ECO_RTL_REVISION),)
+ECO_A_SOURCES := build/eco_a/src
+ECO_B_SOURCES := build/eco_b/src
+$(ECO_A)/sources.done: build/eco_a/src.done
+$(ECO_B)/sources.done: build/eco_b/src.done
+else
+ECO_A_SOURCES := $(ECO_A)/src
+ECO_B_SOURCES := $(ECO_B)/src
+endif
+
+$(ECO_A)/sources.done: eco/eco_a.patch
+	@mkdir -p $(ECO_A)
+ifneq ($(ECO_RTL_REVISION),)
+	rm -rf $(ECO_A_SOURCES) && mkdir -p $(ECO_A_SOURCES)
+	git archive $(ECO_RTL_REVISION) rtl | tar -x -C $(ECO_A_SOURCES)
+	$(ECO_PATCH) -d $(ECO_A_SOURCES) < eco/eco_a.patch
+endif
+	echo "$(ECO_A_SOURCES) $(ECO_RTL_REVISION)" > $@
+
+$(ECO_B)/sources.done: eco/eco_b.patch $(ECO_A)/sources.done
+	@mkdir -p $(ECO_B)
+ifneq ($(ECO_RTL_REVISION),)
+	rm -rf $(ECO_B_SOURCES) && mkdir -p $(ECO_B_SOURCES)
+	cp -r $(ECO_A_SOURCES)/rtl $(ECO_B_SOURCES)/
+	$(ECO_PATCH) -d $(ECO_B_SOURCES) < eco/eco_b.patch
+endif
+	echo "$(ECO_B_SOURCES) $(ECO_RTL_REVISION)" > $@
+
+# ECO SYNTHESIS
+# The top's own synthesis, run on a revision's RTL in a work folder of its own, so that
+# register names match the base's.
+eco_orfs = $(subst WORK_HOME=$(CURDIR)/$(TOP)/orfs,WORK_HOME=$(CURDIR)/$(1)/orfs,$(TOP_ORFS)) \
+	VERILOG_FILES='$(filter-out $(addprefix $(CURDIR)/$(2)/rtl/,ffn_slice%.sv ffn_sram_256x64.sv ffn_regfile_64x64.sv), \
+	$(sort $(wildcard $(CURDIR)/$(2)/rtl/*.sv)))'
+eco_results = $(1)/orfs/results/asap7/ffn_unit/base
+
+define eco_synthesis
+$(1)/synth.v: $(1)/sources.done $(TOP_CONFIG) flow/ffn_slice/clock_gate.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS)
+	$$(call eco_orfs,$(1),$(2)) clean_synth
+	$$(call eco_orfs,$(1),$(2)) $(CURDIR)/$$(call eco_results,$(1))/1_2_yosys.v
+	cp $$(call eco_results,$(1))/1_2_yosys.v $$@
+endef
+
+$(eval $(call eco_synthesis,$(ECO_A),$(ECO_A_SOURCES)))
+$(eval $(call eco_synthesis,$(ECO_B),$(ECO_B_SOURCES)))
+
+.PHONY: eco-a-synth eco-b-synth
+eco-a-synth: $(ECO_A)/synth.v
+eco-b-synth: $(ECO_B)/synth.v
+
+# ECO STAGE
+# The cone script copies the changed cones into a patch for the start database. It reads the
+# base's synthesized netlist to find the start database's nets at module ports, because only
+# register names survive a new synthesis.
+eco_run = cd $(CURDIR) && . $(1)/flow.env && \
+	FFN_LEVEL=ffn_unit FFN_BUILD=$(1) FFN_CONFIG=flow/ffn_unit/settings.tcl FFN_CLOCK_CONFIG=flow/ffn_unit/clock.tcl \
+	FFN_SDC=flow/ffn_unit.func.sdc FFN_THREADS=$(THREADS) FFN_IN=$(2) FFN_OUT=$(3) \
+	$(OPENROAD) flow/scripts/$(4).tcl 2>&1 | tee $(1)/logs/$(4).log; \
+	test $${PIPESTATUS[0]} -eq 0 && test -f $(3)
+
+ECO_LATE_COMMON = flow/ffn_unit/settings.tcl flow/scripts/load.tcl flow/scripts/top_load_corners.tcl $(TOP_SDC)
+
+# $(1): revision letter, $(2): its folder, $(3): folder of its start database
+define eco_layout
+$(2)/flow.env: $(3)/flow.env
+	@mkdir -p $(2)/logs $(2)/reports
+	cp $$< $$@
+
+$(2)/start.odb: $(3)/final.odb
+	@mkdir -p $(2)
+	cp $$< $$@
+
+$(2)/patch.tcl: $(2)/synth.v $(3)/final.v $(ECO_BASE)/synth.v eco/eco_$(1)_points.txt scripts/eco_cones.py $(2)/flow.env
+	. $(2)/flow.env && python3 scripts/eco_cones.py --tag $(1) --new $(2)/synth.v --base $(ECO_BASE)/synth.v \
+		--placed $(3)/final.v --points eco/eco_$(1)_points.txt --lefs $$$$FFN_TECH_LEF $$$$FFN_LEFS \
+		--out $$@ 2>&1 | tee $(2)/logs/eco_cones.log; test $$$${PIPESTATUS[0]} -eq 0
+
+$(2)/eco.odb: $(2)/patch.tcl $(2)/start.odb flow/scripts/eco_layout.tcl $(ECO_LATE_COMMON)
+	export FFN_ECO_PATCH=$(2)/patch.tcl FFN_ECO_TAG=$(1); $$(call eco_run,$(2),$(2)/start.odb,$$@,eco_layout)
+
+$(2)/final.odb: $(2)/eco.odb flow/scripts/top_final.tcl
+	$$(call eco_run,$(2),$(2)/eco.odb,$$@,top_final)
+
+$(2)/final.gds: $(2)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
+	. $(2)/flow.env && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(2)/klayout.lyt \
+		--lef-files $$$$FFN_TECH_LEF $$$$FFN_LEFS \
+		--reference-dir $(2)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ffn_unit \
+		-rd in_def=$(2)/final.def \
+		-rd in_files="$(SLICE_GDS_FILES) $(SLICE_ABSTRACT_DIR)/ffn_slice.gds" \
+		-rd seal_file="" \
+		-rd out_file=$$@ \
+		-rd tech_file=$(2)/klayout.lyt \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/logs/gds.log; \
+	test $$$${PIPESTATUS[0]} -eq 0
+
+.PHONY: eco-$(1)-patch eco-$(1)-layout eco-$(1)-final eco-$(1)-gds
+eco-$(1)-patch: $(2)/patch.tcl
+eco-$(1)-layout: $(2)/eco.odb
+eco-$(1)-final: $(2)/final.odb
+eco-$(1)-gds: $(2)/final.gds
+endef
+
+$(eval $(call eco_layout,a,$(ECO_A),$(ECO_BASE)))
+$(eval $(call eco_layout,b,$(ECO_B),$(ECO_A)))
