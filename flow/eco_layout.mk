@@ -88,8 +88,17 @@ $(2)/patch.tcl: $(2)/synth.v $(3)/final.v $(ECO_BASE)/synth.v eco/eco_$(1)_point
 		--placed $(3)/final.v --points eco/eco_$(1)_points.txt --lefs $$$$FFN_TECH_LEF $$$$FFN_LEFS \
 		--out $$@ 2>&1 | tee $(2)/logs/eco_cones.log; test $$$${PIPESTATUS[0]} -eq 0
 
+# The stage exits with 3 when the router stops on a pin without access, having listed that
+# pin's cell for the next run, and is run again up to three more times.
 $(2)/eco.odb: $(2)/patch.tcl $(2)/start.odb flow/scripts/eco_layout.tcl $(ECO_LATE_COMMON)
-	export FFN_ECO_PATCH=$(2)/patch.tcl FFN_ECO_TAG=$(1); $$(call eco_run,$(2),$(2)/start.odb,$$@,eco_layout)
+	@mkdir -p $(2)/logs $(2)/reports
+	if [ $(2)/start.odb -nt $(2)/eco_$(1)_reroute.txt ]; then rm -f $(2)/eco_$(1)_reroute.txt; fi
+	for attempt in 1 2 3 4; do \
+		(export FFN_ECO_PATCH=$(2)/patch.tcl FFN_ECO_TAG=$(1); $$(call eco_run,$(2),$(2)/start.odb,$$@,eco_layout)); \
+		status=$$$$?; \
+		if [ $$$$status -eq 0 ] || ! grep -q 'listed in .* for the next run' $(2)/logs/eco_layout.log; then break; fi; \
+	done; \
+	exit $$$$status
 
 $(2)/final.odb: $(2)/eco.odb flow/scripts/top_final.tcl
 	$$(call eco_run,$(2),$(2)/eco.odb,$$@,top_final)
@@ -119,3 +128,60 @@ endef
 
 $(eval $(call eco_layout,a,$(ECO_A),$(ECO_BASE)))
 $(eval $(call eco_layout,b,$(ECO_B),$(ECO_A)))
+
+# ECO CHECKS
+# The logic checks of the sign-off command on each revision, against its resynthesized netlist
+# and its patched RTL. Extra arguments, such as the slice views of a development base, can be
+# given in ECO_SIGNOFF_ARGS.
+ECO_SIGNOFF_ARGS ?=
+ECO_LOGIC_CHECKS := equiv,rtl,structure,frozen
+ECO_TIMING_CHECKS := parasitics,slack,clocks
+eco_signoff = signoff run signoff/ffn_unit.toml -D variant=eco_$(1) --only $(2) --out build/signoff/eco_$(1)_$(3) \
+	-j $(THREADS) $(ECO_SIGNOFF_ARGS)
+
+.PHONY: eco-a-check eco-b-check eco-a-timing eco-b-timing
+eco-a-check: $(ECO_A)/final.gds
+	$(call eco_signoff,a,$(ECO_LOGIC_CHECKS),logic)
+
+eco-b-check: $(ECO_B)/final.gds
+	$(call eco_signoff,b,$(ECO_LOGIC_CHECKS),logic)
+
+eco-a-timing: $(ECO_A)/final.gds
+	$(call eco_signoff,a,$(ECO_TIMING_CHECKS),timing)
+
+eco-b-timing: $(ECO_B)/final.gds
+	$(call eco_signoff,b,$(ECO_TIMING_CHECKS),timing)
+
+# PICKER LOOP
+# The picker loop of a revision, timed on the sign-off command's SS parasitics when its timing
+# run exists and on the flow's own extraction otherwise.
+eco_picker_spef = $(firstword $(wildcard build/signoff/eco_$(1)_timing/parasitics/SS.spef) $(2)/final.spef)
+
+.PHONY: eco-a-picker-loop eco-b-picker-loop
+eco-a-picker-loop eco-b-picker-loop: eco-%-picker-loop: build/ffn_unit_eco_%/final.odb
+	. build/ffn_unit_eco_$*/flow.env && FFN_CONFIG=flow/ffn_unit/settings.tcl FFN_IN=$< FFN_SDC=flow/ffn_unit.func.sdc \
+		FFN_SPEF=$(call eco_picker_spef,$*,build/ffn_unit_eco_$*) FFN_REPORT=build/ffn_unit_eco_$*/reports/picker_loop.rpt \
+		openroad -no_init -no_splash -threads 3 -exit scripts/target_picker_loop.tcl
+
+# SCAN SHIFT
+# The flush runs through the chains that the ECO stage traced in its finished database.
+.PHONY: eco-a-scan-shift eco-b-scan-shift
+eco-a-scan-shift eco-b-scan-shift: eco-%-scan-shift: build/ffn_unit_eco_%/final.odb
+	$(MAKE) scan-shift-top SHIFT_TOP_NETLIST=build/ffn_unit_eco_$*/final.v \
+		SHIFT_TOP_CHAINS=build/ffn_unit_eco_$*/scan_chains.txt
+
+# SUPPLY WIRING
+# The power grid is not a [frozen] item, so each revision's VDD and VSS shapes are compared with
+# those of its start database, shape for shape.
+SUPPLY_COMPARE = openroad -python -no_splash -exit scripts/supply_compare.py
+
+.PHONY: supply-compare supply-compare-fails
+supply-compare: $(ECO_A)/final.odb $(ECO_B)/final.odb
+	$(SUPPLY_COMPARE) $(ECO_A)/start.odb $(ECO_A)/final.odb
+	$(SUPPLY_COMPARE) $(ECO_B)/start.odb $(ECO_B)/final.odb
+
+# One VDD strap of A's result is moved in a copy, and the comparison must fail on it.
+supply-compare-fails: $(ECO_A)/final.odb
+	@$(SUPPLY_COMPARE) $(ECO_A)/start.odb $(ECO_A)/final.odb --move-strap $(ECO_A)/moved_strap.odb; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "moved strap: caught"; else echo "moved strap: not caught (exit $$status)"; exit 1; fi

@@ -11,3 +11,17 @@ gds = "build/ffn_unit_eco_a/final.gds"
 [[goal]]
 figure = "bench_conflict_stall_cycles"
 max = 383
+
+# The physical ECO starts from the base's routed database, which its stage copies beside its
+# results. It rebuilds the cones of the picker's changed registers and of tail_shift, so picker
+# cells are added and swept there, while spares change only their pins.
+[frozen]
+start = "build/ffn_unit_eco_a/start.odb"
+keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
+except = ["u_picker/*"]
+reason = "ECO A adds the picker's new gates (u_picker/eco_a*) and removes the picker gates that no longer drive anything"
+
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 400

@@ -16,3 +16,17 @@ max = 383
 [[fault]]
 patch = "eco/faults/cap_overflow_clear_wins.patch"
 fails = "bench"
+
+# The physical ECO starts from A's routed database. CAP_OVERFLOW's flag and mask and the
+# predictor's pulse are new flops on existing clock leaves, and the cones of irq_core and of
+# register_data[3] are rebuilt in the register file.
+[frozen]
+start = "build/ffn_unit_eco_b/start.odb"
+keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
+except = ["u_registers/*", "u_predictor/cap_overflow*"]
+reason = "ECO B adds CAP_OVERFLOW's flops, which join clock leaves of clk, and the register file's new gates (u_registers/eco_b*), and removes the register file gates that no longer drive anything"
+
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 400
