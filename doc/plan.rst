@@ -777,3 +777,39 @@ the Interface specification, section Cap overflow. The model counts the tokens o
 The sustained workload (``make eco-workload``) runs the bench's workload on the base and on A
 and compares the two result streams beat by beat. The figures on RTL are in the run record
 runs/eco-workload.rst.
+
+Physical ECO
+~~~~~~~~~~~~
+
+Each revision is built on the routed database of the one before it: A on the base's
+``build/ffn_unit/final.odb`` and B on A's. ``make eco-a-gds`` and ``make eco-b-gds`` run the
+steps below, and ``ECO_BASE=folder`` points A at another routed base (a folder with
+``final.odb``, ``final.v``, ``synth.v`` and ``flow.env``).
+
+* The revision's RTL is synthesized by the top's own synthesis (flow/ffn_unit/config.mk) in a
+  work folder of its own, so register names match the base's. This netlist is the revision's
+  ``files.synth``.
+* scripts/eco_cones.py copies the fan-in cones of the changed registers and module ports that
+  eco/eco_a_points.txt and eco/eco_b_points.txt list. A cone stops at registers, which are
+  found by name, at top-level ports and at module ports that the revision leaves unchanged.
+  Gate and net names of a new synthesis match nothing in the database, so an unchanged module
+  port is found through the base's synthesized netlist, from which the database was built.
+  Registers of the new netlist that the database lacks are added as scan flops.
+* A changed output port drives the loads that it had in the base. Where the base drove it and
+  another port from one buffer tree, the cone with more loads on the tree takes the tree over
+  and the other keeps the remaining loads on a net of its own. In A, tail_shift takes over the
+  tree that the base shared with head_shift.
+* flow/scripts/eco_layout.tcl applies the patch, removes the gates that no longer drive
+  anything, and places each new gate at the mean of the cells it connects to. A gate whose
+  master matches a free spare within 30 um uses the spare instead. Every start cell is locked
+  for legalization, so only new cells move. A new flop joins the nearest leaf of its clock
+  that no clock gate drives and is stitched into the chain after the nearest flop of that
+  leaf. The chain listing (``scan_chains.txt``) is traced again from the finished database.
+* Global routing is incremental. The detailed router routes every signal net again over the
+  guides, with clock nets keeping their wires, and fill, the final stage and the GDS follow
+  as for the base.
+
+The frozen items are checked by the sign-off command's ``frozen`` check against the start
+database that the stage copies beside its results. The power grid is not one of them, so
+``make supply-compare`` compares the VDD and VSS shapes of each revision with its start, and
+``make supply-compare-fails`` shows that one moved strap is caught.

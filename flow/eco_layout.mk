@@ -9,7 +9,8 @@ ECO_B := build/ffn_unit_eco_b
 # ECO SOURCES
 # The revisions' RTL is the patched copy that make eco-a and eco-b write. A base built from an
 # older revision needs that revision's RTL under the patches, or the equivalence checks see
-# every change since then: ECO_RTL_REVISION=commit takes rtl/ from git instead.
+# every change since then: ECO_RTL_REVISION=commit takes rtl/ from git instead, while the
+# bench and cases, which synthesis does not read, stay the checkout's.
 ECO_RTL_REVISION ?=
 ifeq ($(ECO_RTL_REVISION),)
 ECO_A_SOURCES := build/eco_a/src
@@ -26,6 +27,7 @@ $(ECO_A)/sources.done: eco/eco_a.patch
 ifneq ($(ECO_RTL_REVISION),)
 	rm -rf $(ECO_A_SOURCES) && mkdir -p $(ECO_A_SOURCES)
 	git archive $(ECO_RTL_REVISION) rtl | tar -x -C $(ECO_A_SOURCES)
+	cp -r $(filter-out rtl,$(ECO_COPIED)) $(ECO_A_SOURCES)/
 	$(ECO_PATCH) -d $(ECO_A_SOURCES) < eco/eco_a.patch
 endif
 	echo "$(ECO_A_SOURCES) $(ECO_RTL_REVISION)" > $@
@@ -34,7 +36,7 @@ $(ECO_B)/sources.done: eco/eco_b.patch $(ECO_A)/sources.done
 	@mkdir -p $(ECO_B)
 ifneq ($(ECO_RTL_REVISION),)
 	rm -rf $(ECO_B_SOURCES) && mkdir -p $(ECO_B_SOURCES)
-	cp -r $(ECO_A_SOURCES)/rtl $(ECO_B_SOURCES)/
+	cp -r $(addprefix $(ECO_A_SOURCES)/,$(ECO_COPIED)) $(ECO_B_SOURCES)/
 	$(ECO_PATCH) -d $(ECO_B_SOURCES) < eco/eco_b.patch
 endif
 	echo "$(ECO_B_SOURCES) $(ECO_RTL_REVISION)" > $@
@@ -88,17 +90,8 @@ $(2)/patch.tcl: $(2)/synth.v $(3)/final.v $(ECO_BASE)/synth.v eco/eco_$(1)_point
 		--placed $(3)/final.v --points eco/eco_$(1)_points.txt --lefs $$$$FFN_TECH_LEF $$$$FFN_LEFS \
 		--out $$@ 2>&1 | tee $(2)/logs/eco_cones.log; test $$$${PIPESTATUS[0]} -eq 0
 
-# The stage exits with 3 when the router stops on a pin without access, having listed that
-# pin's cell for the next run, and is run again up to three more times.
 $(2)/eco.odb: $(2)/patch.tcl $(2)/start.odb flow/scripts/eco_layout.tcl $(ECO_LATE_COMMON)
-	@mkdir -p $(2)/logs $(2)/reports
-	if [ $(2)/start.odb -nt $(2)/eco_$(1)_reroute.txt ]; then rm -f $(2)/eco_$(1)_reroute.txt; fi
-	for attempt in 1 2 3 4; do \
-		(export FFN_ECO_PATCH=$(2)/patch.tcl FFN_ECO_TAG=$(1); $$(call eco_run,$(2),$(2)/start.odb,$$@,eco_layout)); \
-		status=$$$$?; \
-		if [ $$$$status -eq 0 ] || ! grep -q 'listed in .* for the next run' $(2)/logs/eco_layout.log; then break; fi; \
-	done; \
-	exit $$$$status
+	export FFN_ECO_PATCH=$(2)/patch.tcl FFN_ECO_TAG=$(1); $$(call eco_run,$(2),$(2)/start.odb,$$@,eco_layout)
 
 $(2)/final.odb: $(2)/eco.odb flow/scripts/top_final.tcl
 	$$(call eco_run,$(2),$(2)/eco.odb,$$@,top_final)

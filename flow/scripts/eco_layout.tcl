@@ -435,84 +435,29 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTING
-# The first routed ECO stopped with DRT-1231 on an untouched pin beside a new cell, because
-# the new cell took that pin's access. The nets of every cell that abuts a new cell or a used
-# spare are rerouted as well.
-set halo [expr {int(1.0 * $dbu)}]
-set changed $added
-lappend changed {*}[dict keys $spares_used]
-foreach name $changed {
-    set box [[$block findInst $name] getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    foreach neighbour [$block getInsts] {
-        set other [$neighbour getBBox]
-        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-        if {[[$neighbour getMaster] isBlock]} continue
-        foreach iterm [$neighbour getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                touch $net
-            }
-        }
+# Global routing is incremental, so only the touched nets get new guides. The detailed router,
+# run incrementally on the first routed base, stopped twice in its third pass on DRT-1231 (a pin
+# without an access point) at untouched flops 70 um from the change, each time after about
+# 25 minutes. It therefore routes every signal net again over the guides, which the base's own
+# detailed routing does without that error. Clock nets keep their wires unless touched.
+dict for {name value} $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-
-# Cells listed by earlier runs of this stage that stopped on a pin without access.
-set extra_file $::env(FFN_BUILD)/eco_${tag}_reroute.txt
-if {[file exists $extra_file]} {
-    set handle [open $extra_file]
-    foreach name [split [string trim [read $handle]] \n] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "eco: $extra_file lists $name, which is not in the database"
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                touch [$iterm getNet]
-            }
-        }
-    }
-    close $handle
-}
-
-proc reroute {names} {
-    foreach name $names {
-        set net [$::block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-
-reroute [dict keys $touched]
-puts "eco: [dict size $touched] nets to reroute"
+puts "eco: [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$tag.rpt
 
-# A pin without an access point (DRT-1231) can stop the router on an untouched net. The stage
-# then lists that pin's cell and exits with status 3, and make runs it again with the nets of
-# every listed cell rerouted too, since a router that failed once does not recover in the same
-# session.
-set log $::env(FFN_BUILD)/logs/eco_layout.log
-if {[catch {detailed_route -output_drc $reports/eco_${tag}_drc.rpt -droute_end_iter 64 -verbose 1} result]} {
-    if {![string match *DRT-1231* $result]} {
-        error $result
-    }
-    set handle [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    if {![llength $pins]} {
-        error "eco: DRT-1231 without a pin in $log"
-    }
-    set pin [lindex $pins end]
-    set handle [open $extra_file a]
-    puts $handle [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    close $handle
-    puts "eco: $pin has no access point, listed in $extra_file for the next run"
-    exit 3
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
 }
+puts "eco: wires of $unrouted more signal nets removed for the detailed router"
+
+detailed_route -output_drc $reports/eco_${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
     error "eco: unrouted nets remain"
 }
