@@ -83,9 +83,9 @@ def main():
 
 
 # BAD COPY
-# The first M7 strap of VDD is moved one strap pitch east, as an edit of the grid would.
+# The first M7 strap of VDD is moved one strap pitch west, as an edit of the grid would.
 STRAP_LAYER = "M7"
-STRAP_SHIFT_UM = 5.4
+STRAP_SHIFT_UM = -5.4
 
 
 def move_strap(db, block, path):

@@ -1,0 +1,94 @@
+Physical ECO A and B on the first routed top
+============================================
+
+We ran the physical ECO stage (commit 08a37fd and its successors on this branch) on a copy of
+the first routed top, before the second routed top existed. That base predates the two-entry
+result stage, so its revision's RTL was taken from git::
+
+    make eco-a-gds eco-b-gds ECO_BASE=<copy of the first routed top> ECO_RTL_REVISION=8cc8d8b^ \
+        SLICE_ABSTRACT_DIR=<the fifth routed slice's views>
+
+The slice views are newer than the ones that base was routed with, and the SRAM views are
+abstract, so every timing figure below is an estimate.
+
+ECO A
+-----
+
+The cone script listed 51 gates for the eight changed picker registers and tail_shift, and no
+new flop. The base drove head_shift and tail_shift from one buffer tree, and tail_shift, with
+279 and 365 of the loads, took the trees over::
+
+    eco_cones: u_picker/tail_shift[0]: 279 loads re-driven, 37 others on the placed tree of head_shift[0]
+    eco_cones: u_picker/tail_shift[1]: 365 loads re-driven, 11 others on the placed tree of head_shift[1]
+    eco a: 39 cells added, 12 spares used, 0 moved, 9 removed
+
+The first two runs routed incrementally and stopped in the detailed router's third pass, each
+after about 25 minutes, on a pin of an untouched flop about 70 um from the change::
+
+    [ERROR DRT-1231] Pin u_predictor/g_code\[0\].stored\[205\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin u_activation/record\[0\]\[7\]$_DFFE_PP_/SI does not have access point
+
+Rerouting the nets of every cell beside a new cell did not help, and a second detailed route
+in the same session started from 14,591 violations. The stage now routes every signal net
+again over the guides, clock nets keeping their wires, which the base's own route does
+without that error. It ended clean after five passes (14,118, 1,415, 969, 29 and 0
+violations) in 63 minutes on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - start database
+     - ECO A
+   * - setup WNS and TNS at SS, flow extraction (ps)
+     - -117.0, -6,353
+     - -118.4, -4,897
+   * - hold WNS at SS and at FF (ps)
+     - -47.8, -50.7
+     - -48.8, -52.2
+   * - hold TNS at FF (ps)
+     - -14,174
+     - -15,141
+   * - cells (fill aside)
+     - 133,160
+     - 133,170
+   * - detailed route violations
+     -
+     - 0
+   * - supply shapes (VDD, VSS)
+     - 42,306, 42,411
+     - the same, shape for shape
+
+Both columns come from the flow's final stage (top_final.tcl) on the same views. In both the
+worst setup path runs from the AHB slave's held access address into the bridge's read data,
+and the worst hold path ends in the result stage's skid registers. A moves both figures by
+about a picosecond.
+
+The sign-off command's logic checks on A gave::
+
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+            note: placement: frozen.except allows 9 changes
+
+with cells_added 39, cells_moved 0, cells_removed 9 and cells_resized 0. The ``rtl`` check
+compares with build/eco_a/src, which carries today's result stage, and failed only there, as
+expected for this base::
+
+    FAIL  rtl          4 of 6 items passed
+            fail registers: 1 of 5087 registers' next states differ from the RTL: u_result_stage.token_done
+            note: every difference comes through those registers: ...
+
+``make supply-compare-fails`` moved one VDD strap on M7 by one pitch in a copy, and the
+comparison failed as it must::
+
+    missing: VDD M7 STRIPE (470272, 7233) to (470816, 272121)
+    added: VDD M7 STRIPE (464872, 7233) to (465416, 272121)
+    FAIL supply wiring differs: 1 shapes missing, 1 added
+    moved strap: caught
+
+Not run on A
+------------
+
+The sign-off command's timing (parasitics, slack, clocks) and the scan shift simulation of the
+new chain listing were not run on this base.
