@@ -109,6 +109,10 @@ results and is not committed.
 | `make eco-workload`, `make eco-workload-fails` | the workload on the base and ECO A with their result streams compared, and the same with one result bit flipped |
 | `make handoff`, `make handoff-check`, `make handoff-check-fails` | each revision's views for chip integration in build/handoff/REVISION from its final database and the slice's views (GDS, LEF, Liberty and clock latency at SS, TT and FF, netlist, SPEF, flat SDC per mode, north pin order, scan chains), stopping on a revision without a database; the check fails on a missing or empty file, which the -fails target shows |
 | `make eco-patch-fails` | shows that a patch whose context has changed is refused |
+| `make eco-a-gds`, `make eco-b-gds` | the physical ECO: each revision's RTL resynthesized, its changed cones copied into the routed database of the revision before it, routed, filled and streamed to build/ffn_unit_eco_a and build/ffn_unit_eco_b (`ECO_BASE` names another routed base) |
+| `make eco-a-check`, `make eco-b-check` | the sign-off command's equiv, rtl, structure and frozen checks on revision A or B |
+| `make eco-a-timing`, `make eco-a-picker-loop`, `make eco-a-scan-shift` | the sign-off command's timing of revision A, its picker loop, and the shift through its new chain listing (likewise for B) |
+| `make supply-compare`, `make supply-compare-fails` | each revision's VDD and VSS shapes against its start database, and the same with one strap moved in a copy |
 | `python3 tests/make_cases.py --check` | regenerates the bench's cases and compares them with the committed ones |
 
 Each project check fails when it cannot run (a missing netlist, listing or report), and each
@@ -135,8 +139,8 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 - The result stage changed after the RTL freeze (commit 8cc8d8b, reason in the commit): with
   an output register, `res_ready` gated 512 registers across the die and missed setup by
   140 ps.
-- ECO A and B: the physical ECO stage (cone copy into the routed database, incremental
-  routing, supply comparison, [frozen] tables) was started but did not reach a database, so
-  neither revision has a netlist, GDS or sign-off run, and there is no release.
+- ECO A and B: the physical ECO stage has run only on a copy of the first routed top
+  (runs/eco-layout-dev.rst), not on the second routed top, so neither revision has a release
+  database or a full sign-off run, and there is no release.
 - `make signoff` has not been run from a clean checkout, and `make handoff` has only the base.
 - The layout pictures predate the runs above.
