@@ -87,6 +87,18 @@ comparison failed as it must::
     FAIL supply wiring differs: 1 shapes missing, 1 added
     moved strap: caught
 
+On the second routed top
+------------------------
+
+The cone script alone also ran on the second routed top (its synthesized netlist, final
+netlist and database, with ECO_RTL_REVISION=1717d2b, the result stage that top was built
+from). It gave the same 51 gates and found the same shared trees::
+
+    eco_cones: u_picker/tail_shift[0]: 354 loads re-driven, 37 others on the placed tree of head_shift[0]
+    eco_cones: u_picker/tail_shift[1]: 269 loads re-driven, 11 others on the placed tree of head_shift[1]
+
+The layout stage was not run on it.
+
 Not run on A
 ------------
 
