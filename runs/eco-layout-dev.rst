@@ -99,8 +99,17 @@ from). It gave the same 51 gates and found the same shared trees::
 
 The layout stage was not run on it.
 
+The sign-off command's timing of A (``make eco-a-timing``, parasitics and slack) failed on the
+first routed top's own misses, which A neither causes nor mends::
+
+    FAIL  slack        29 of 36 items passed
+            fail setup/func/SS: -0.12415 ns (at least 0), res_ready to u_result_stage/u_output_gate/u_icg/ENA; 342 of 13577 endpoints miss
+            fail hold/func/FF: -0.052237 ns (at least 0), u_slice1/drn_data[11] to u_result_stage/skid_data[139]$_DFF_P_/D; 808 of 13569 endpoints miss
+
+The first routed top missed setup by 123.4 ps on the same path (runs/top-route.rst). Its hold
+figure there (-17.5 ps) was taken with older slice views.
+
 Not run on A
 ------------
 
-The sign-off command's timing (parasitics, slack, clocks) and the scan shift simulation of the
-new chain listing were not run on this base.
+The scan shift simulation of the new chain listing was not run on this base.
