@@ -113,3 +113,34 @@ Not run on A
 ------------
 
 The scan shift simulation of the new chain listing was not run on this base.
+
+ECO B
+-----
+
+B started from A's result. The cone script listed 295 gates and the three new flops. Most of
+the gates copy the predictor's score and CAP compares into the new ``cap_overflow`` register
+and bit 3 of the register file's read multiplexer (68 of them synthesis buffers)::
+
+    eco_cones: 1 changed and 3 new registers, 1 changed ports
+    eco_cones: 295 gates and 3 flops to add, 2 pins to move
+    eco b: 277 cells added, 21 spares used, 0 moved, 47 removed
+
+The new flops joined ungated leaves of ``clk`` and chain 17, which grew from 2,004 to 2,007
+flops (positions 1780, 1961 and 1974 of the traced listing). The detailed route took 83
+minutes on 3 threads (14,156, 1,489, 876, 34, 8, 4, 4 and 0 violations), and the supply
+wiring matched A's shape for shape. The flow's final stage read setup -121.9 ps at SS and
+hold -52.5 ps at FF.
+
+The logic checks failed::
+
+    FAIL  structure    6 of 7 items passed
+            fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": u_picker.eco_a_191_.A
+    PASS  frozen       6 of 6 items passed
+            note: clock_tree: frozen.except allows 3 changes
+            note: placement: frozen.except allows 47 changes
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 2 of 6104 registers' next states differ from the synthesised netlist: u_picker.conflict_issue, u_picker.lone_issue
+
+A had put its reset buffer on spare_registers_21, and B took that spare again, cutting A's net.
+The stage counted every spare as free. It now takes only spares that are still dont_touch,
+which a used spare no longer is. B has not been run again with that fix.

@@ -252,9 +252,10 @@ foreach name $added {
 # A new gate whose master, threshold aside, matches a free spare within reach takes the spare
 # instead. The spare keeps its place and loses its tie.
 set spare_reach [expr {30.0 * $dbu}]
+# A spare that an earlier revision used is no longer dont_touch, and stays as it is.
 set spares {}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]] && [$inst isDoNotTouch]} {
         lappend spares $inst
     }
 }
