@@ -107,7 +107,11 @@ first routed top's own misses, which A neither causes nor mends::
             fail hold/func/FF: -0.052237 ns (at least 0), u_slice1/drn_data[11] to u_result_stage/skid_data[139]$_DFF_P_/D; 808 of 13569 endpoints miss
 
 The first routed top missed setup by 123.4 ps on the same path (runs/top-route.rst). Its hold
-figure there (-17.5 ps) was taken with older slice views.
+figure there (-17.5 ps) was taken with older slice views. The picker loop, timed by
+scripts/target_picker_loop.tcl on the sign-off command's SS parasitics of A, closes::
+
+    311 loop registers, 594 endpoints with a path from another, 0 with negative slack
+    PASS picker loop setup slack 133.3 ps at SS with extracted parasitics (limit 0)
 
 Not run on A
 ------------
