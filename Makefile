@@ -289,3 +289,4 @@ ci: ci-signoff assertions assertions-fail four-state four-state-fails ci-flow
 -include flow/flat_timing.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+-include flow/eco_layout.mk
