@@ -96,6 +96,10 @@ $(2)/eco.odb: $(2)/patch.tcl $(2)/start.odb flow/scripts/eco_layout.tcl $(ECO_LA
 $(2)/final.odb: $(2)/eco.odb flow/scripts/top_final.tcl
 	$$(call eco_run,$(2),$(2)/eco.odb,$$@,top_final)
 
+# The final stage writes the netlist and DEF beside the database; B's cone script reads A's.
+$(2)/final.v $(2)/final.def: $(2)/final.odb
+	@test -f $$@
+
 $(2)/final.gds: $(2)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 	. $(2)/flow.env && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
