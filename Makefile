@@ -241,10 +241,12 @@ signoff-checks: $(TOP)/final.gds
 	$(MAKE) -k scan-shift scan-shift-fails four-state four-state-fails flat-timing \
 		flat-timing-fails targets targets-fails cell-breakdown cell-breakdown-fails
 
+# The ECO revisions' sign-off targets are in flow/eco_layout.mk.
 signoff:
 	$(MAKE) THREADS=8 ROUTE_THREADS=8 slice-abstract
 	$(MAKE) THREADS=8 top-gds
-	$(MAKE) -k signoff-slice signoff-top signoff-checks
+	$(MAKE) THREADS=8 eco-b-gds
+	$(MAKE) -k signoff-slice signoff-top signoff-checks signoff-eco signoff-eco-checks
 
 # CHECKS
 .PHONY: slice-check-floorplan slice-early check-floorplan-fails ci-flow ci-signoff ci

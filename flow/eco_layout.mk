@@ -182,3 +182,16 @@ supply-compare-fails: $(ECO_A)/final.odb
 	@$(SUPPLY_COMPARE) $(ECO_A)/start.odb $(ECO_A)/final.odb --move-strap $(ECO_A)/moved_strap.odb; \
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "moved strap: caught"; else echo "moved strap: not caught (exit $$status)"; exit 1; fi
+
+# SIGN-OFF OF THE REVISIONS
+# ECO A is laid out on the base's routed database and B on A's, each with its own sign-off
+# configuration (the variants of signoff/ffn_unit.toml) and its own checks.
+.PHONY: signoff-eco signoff-eco-checks
+signoff-eco: $(ECO_A)/final.gds $(ECO_B)/final.gds
+	signoff run signoff/ffn_unit.toml -D variant=eco_a --out build/signoff/ffn_unit-eco_a -j 8
+	signoff run signoff/ffn_unit.toml -D variant=eco_b --out build/signoff/ffn_unit-eco_b -j 8
+
+signoff-eco-checks: $(ECO_A)/final.gds $(ECO_B)/final.gds
+	$(MAKE) -k eco-a-picker-loop eco-b-picker-loop eco-a-scan-shift eco-b-scan-shift \
+		supply-compare supply-compare-fails eco-workload eco-workload-fails
+
