@@ -90,7 +90,9 @@ set hold_margin 15
 # aims this far (percent) under each slew limit. Without a length limit, nets that broadcast to
 # the four slices along their 350 um pin row kept slews up to 411 ps at SS on the second routed
 # top; sign-off's extraction read slews about a quarter above the flow's global-route estimate.
-set repair_max_wire_length 150
+# The resizer warns (RSZ-0065) that a limit under 178 um adds wire delay, and at 150 um a split
+# buffer added 68 ps to wgt_valid's path into the weight loader's gate copies.
+set repair_max_wire_length 180
 set repair_slew_margin 25
 
 # GLOBAL ROUTE

@@ -287,7 +287,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 # The stock cap of 20% new buffers stopped hold repair with RSZ-0060.
 free_test_ports
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+repair_hold_off_enables $hold_margin
 hold_test_ports
 
 # DETAILED PLACEMENT

@@ -17,11 +17,17 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $global_route_setup_margin
+# Setup repair removes and resizes buffers without regard to the slice pins' slew limit: on a
+# first try at the third routed top it left a 236 um net to two slice pins at 650 ps. Slew is
+# repaired once more behind it.
+free_test_ports
+repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin
+hold_test_ports
 free_test_ports
 # With the stock cap of 20% new buffers, hold repair at the tree stage gave up at -83 ps, mostly
 # on scan paths between leaves that the balance chains skew at FF. With a cap of 60% the same
 # database repaired to +8 ps.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+repair_hold_off_enables $hold_margin
 hold_test_ports
 global_route -start_incremental
 detailed_placement

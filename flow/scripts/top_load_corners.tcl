@@ -124,3 +124,50 @@ proc report_corners {stage} {
     }
     close $handle
 }
+
+# ENABLE INPUTS
+# An input port whose fan-out reaches a clock gate's enable is captured by registers near the
+# mean clock arrival and by gate copies tapped well ahead of them, so it needs hold delay on the
+# registers' branches and none on the gates'. On a first try at the third routed top, hold repair
+# with a 15 ps margin put a 47 ps buffer on wgt_valid's shared net behind its port buffer, and the
+# weight loader's gate copies then missed setup by 31.5 ps at global route. While hold is
+# repaired, the port's net and its port buffer's net are dont_touch, so that hold buffers go on
+# the branches behind them.
+proc enable_input_nets {} {
+    set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] \
+        -filter "lib_pin_name == ENA"]
+    set ports {}
+    foreach start [get_fanin -to $enables -flat -startpoints_only] {
+        set name [get_full_name $start]
+        if {[llength [get_ports -quiet $name]]} {
+            dict set ports $name 1
+        }
+    }
+    set nets {}
+    set block [ord::get_db_block]
+    foreach port [dict keys $ports] {
+        set net [[$block findBTerm $port] getNet]
+        lappend nets [get_nets [$net getName]]
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [get_nets [[$iterm getNet] getName]]
+                }
+            }
+        }
+    }
+    puts "enable inputs: [join [lsort [dict keys $ports]]], [llength $nets] nets kept from hold repair"
+    return $nets
+}
+
+proc repair_hold_off_enables {margin} {
+    set nets [enable_input_nets]
+    if {[llength $nets]} {
+        set_dont_touch $nets
+    }
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 60
+    if {[llength $nets]} {
+        unset_dont_touch $nets
+    }
+}
