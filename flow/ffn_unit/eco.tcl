@@ -2,3 +2,22 @@
 # Margins of the repair on the routed database, against the sign-off command's parasitics.
 set eco_setup_margin 5
 set eco_hold_margin 5
+
+# DETAILED ROUTE
+# On the second routed top the repair's incremental detailed route stopped in its third pass on
+# DRT-1231 (a pin without an access point) at an untouched flop, and the physical ECO stage met
+# the same error twice on the first routed top. That stage routes every signal net again over
+# its guides, which the base's own detailed route does without the error, and the repair does
+# the same: before the detailed route, each signal net other than a clock net loses its wires
+# and keeps its guides.
+rename detailed_route detailed_route_over_wires
+proc detailed_route {args} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+    puts "eco: wires of $count signal nets removed for the detailed router"
+    detailed_route_over_wires {*}$args
+}
