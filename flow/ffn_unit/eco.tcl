@@ -21,3 +21,16 @@ proc detailed_route {args} {
     puts "eco: wires of $count signal nets removed for the detailed router"
     detailed_route_over_wires {*}$args
 }
+
+# SETUP REPAIR
+# On the third routed top, setup repair's rebuffering stopped the stage with RSZ-0074 (a tree
+# that it could not build from the incremental global routes, on u_weight_load/_0558_). The
+# misses left there were 6.9 ps and smaller, so setup is repaired by sizing, threshold swaps and
+# pin swaps alone, without new buffers or cloned gates.
+rename repair_timing repair_timing_every_move
+proc repair_timing {args} {
+    if {"-setup" in $args} {
+        lappend args -skip_buffering -skip_gate_cloning
+    }
+    repair_timing_every_move {*}$args
+}
