@@ -452,7 +452,11 @@ rerun the flow. A revision whose database is missing stops it with a message nam
    * - ``ffn_slice.gds``, ``.lef``, ``.v``, ``_CORNER.lib``, ``_CORNER.spef``,
        ``.scan_chains.txt``
      - the slice's layout, abstract, netlist, timing views, extraction and chains, copied
-       from the views that the unit was built on
+       from the views that the unit was built on. Each data input of the slice's timing views
+       carries ``max_transition : 120`` (ps), which flow/scripts/views.tcl adds after
+       ``write_timing_model``: the views are written without an input driver, so their arcs
+       hold for sharp edges, and on the second routed top a 158 ps edge at a slice pin cost
+       11.1 ps that flat timing saw and the views did not
    * - ``figures.txt``
      - the figures that these notes quote, made by scripts/handoff_figures.py
    * - ``MANIFEST``

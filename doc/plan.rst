@@ -452,12 +452,13 @@ Routed size
 into the classes below, from the masters and from the names that the flow's steps give their
 buffers (scripts/cell_breakdown.tcl). A cell that matches no rule fails the run. The size
 counts every standard cell except fill, decap and taps, which is how the size target counts
-them. Areas are the cells' LEF footprints. The slice figures are the fourth routed slice
-(commit 3789a8c) against its synthesis, and the top figures are the first routed top (commit
-bb925a3, on the third slice run's views) against its synthesis, in which each slice is one
-partition.
+them. Areas are the cells' LEF footprints. The tables give the fifth routed slice (commit
+3c1493c), which is signed off, and the third routed top (its flow at commit f5e2e69 and the
+three commits after it, on the fifth slice's views), each against its own synthesis, from
+``make cell-breakdown``. The clock gate rows count the copies that the flow makes of each
+synthesized gate.
 
-.. list-table:: Slice, fourth routed run
+.. list-table:: Slice, fifth routed run
    :header-rows: 1
 
    * - class
@@ -467,31 +468,31 @@ partition.
    * - logic
      - 27,897
      - 25,798
-     - 2,762.8
+     - 2,762.5
    * - flops
      - 3,186
      - 3,186
      - 1,161.3
    * - clock gates
      - 14
-     - 14
-     - 3.9
-   * - clock buffers, tree builder
+     - 326
+     - 99.8
+   * - clock buffers, tree and root
      - 0
-     - 662
-     - 146.8
+     - 264
+     - 77.4
    * - clock buffers, balance step
      - 0
-     - 1,013
-     - 99.3
+     - 1,265
+     - 102.6
    * - hold buffers
      - 0
-     - 8,182
-     - 596.5
+     - 6,821
+     - 497.3
    * - repair buffers
      - 0
-     - 3,199
-     - 366.0
+     - 3,007
+     - 341.5
    * - port buffers
      - 0
      - 323
@@ -506,18 +507,18 @@ partition.
      - 0
    * - fill and decap
      - 0
-     - 70,573
-     - 12,084.5
+     - 70,440
+     - 12,178.7
    * - SRAM macros
      - 18
      - 18
      - 7,958.7
    * - size
      - 31,108
-     - 42,387
-     - 5,160.5
+     - 41,000
+     - 5,066.2
 
-.. list-table:: Top, first routed run
+.. list-table:: Top, third routed run
    :header-rows: 1
 
    * - class
@@ -525,49 +526,49 @@ partition.
      - routed
      - routed area (um2)
    * - logic
-     - 30,762
-     - 27,536
-     - 2,695.2
+     - 29,558
+     - 26,503
+     - 2,591.1
    * - flops
-     - 6,101
-     - 6,101
-     - 2,223.8
+     - 6,103
+     - 6,103
+     - 2,224.5
    * - clock gates
      - 9
-     - 9
-     - 2.5
-   * - clock buffers, tree builder
+     - 448
+     - 137.2
+   * - clock buffers, tree and root
      - 0
-     - 640
-     - 139.5
+     - 341
+     - 65.5
    * - clock buffers, balance step
      - 0
-     - 956
-     - 75.2
+     - 1,816
+     - 135.5
    * - hold buffers
      - 0
-     - 13,046
-     - 951.1
+     - 11,726
+     - 854.8
    * - repair buffers
      - 0
-     - 3,641
-     - 389.7
+     - 5,104
+     - 546.5
    * - port buffers
      - 0
      - 1,672
-     - 122.2
+     - 122.0
    * - taps and ties
      - 2
-     - 2,565
-     - 74.8
+     - 2,572
+     - 75.1
    * - spares
      - 0
      - 62
      - 5.2
    * - fill and decap
      - 0
-     - 106,679
-     - 20,287.2
+     - 105,927
+     - 20,208.9
    * - SRAM macros
      - 1
      - 1
@@ -577,9 +578,22 @@ partition.
      - 4
      - 110,708.2
    * - size
-     - 36,874
-     - 53,664
-     - 6,604.3
+     - 35,672
+     - 53,783
+     - 6,682.6
+
+The slice grows by 9,892 cells (32%) from synthesis to routing, and the top by 18,111 (51%).
+Against the runs that the accounts below were written for, the fifth slice holds 1,361 fewer
+hold buffers than the fourth, since the port registers are balanced as their own group and
+each gate copy is tapped near its registers. The third top holds 2,508 more hold buffers than
+the second (9,218), because its hold margin rose from 10 to 15 ps: on the second top the
+flow's global-route estimate was about 10 ps kinder at FF than its own routed extraction, and
+flat timing missed hold by 2.5 ps. Its repair buffers include the splits of the nets that
+broadcast to the four slices, whose data inputs now carry a 120 ps edge limit in the slice's
+views (Integration notes, section Hand-off views).
+
+The accounts below are those of the fourth routed slice (42,387 cells) and the first routed
+top (53,664 cells), whose breakdowns were taken the same way.
 
 The slice grows by 11,279 cells (36%) from synthesis to routing:
 
