@@ -453,8 +453,8 @@ into the classes below, from the masters and from the names that the flow's step
 buffers (scripts/cell_breakdown.tcl). A cell that matches no rule fails the run. The size
 counts every standard cell except fill, decap and taps, which is how the size target counts
 them. Areas are the cells' LEF footprints. The tables give the fifth routed slice (commit
-3c1493c), which is signed off, and the third routed top (its flow at commit f5e2e69 and the
-three commits after it, on the fifth slice's views), each against its own synthesis, from
+3c1493c), which is signed off, and the third routed top (flow at commit 01c8fab, on the fifth
+slice's views), each against its own synthesis, from
 ``make cell-breakdown``. The clock gate rows count the copies that the flow makes of each
 synthesized gate.
 
