@@ -100,6 +100,11 @@ $(2)/final.odb: $(2)/eco.odb flow/scripts/top_final.tcl
 $(2)/final.v $(2)/final.def: $(2)/final.odb
 	@test -f $$@
 
+# The chain listing is traced from the finished database.
+$(2)/scan_chains.txt: $(2)/final.odb flow/scripts/eco_chains.tcl
+	cd $(CURDIR) && FFN_IN=$(2)/final.odb FFN_OUT=$$@ $(OPENROAD) flow/scripts/eco_chains.tcl 2>&1 | tee $(2)/logs/eco_chains.log; \
+	test $$$${PIPESTATUS[0]} -eq 0 && test -f $$@
+
 $(2)/final.gds: $(2)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 	. $(2)/flow.env && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
@@ -120,7 +125,7 @@ $(2)/final.gds: $(2)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 eco-$(1)-patch: $(2)/patch.tcl
 eco-$(1)-layout: $(2)/eco.odb
 eco-$(1)-final: $(2)/final.odb
-eco-$(1)-gds: $(2)/final.gds
+eco-$(1)-gds: $(2)/final.gds $(2)/scan_chains.txt
 endef
 
 $(eval $(call eco_layout,a,$(ECO_A),$(ECO_BASE)))
@@ -163,7 +168,7 @@ eco-a-picker-loop eco-b-picker-loop: eco-%-picker-loop: build/ffn_unit_eco_%/fin
 # SCAN SHIFT
 # The flush runs through the chains that the ECO stage traced in its finished database.
 .PHONY: eco-a-scan-shift eco-b-scan-shift
-eco-a-scan-shift eco-b-scan-shift: eco-%-scan-shift: build/ffn_unit_eco_%/final.odb
+eco-a-scan-shift eco-b-scan-shift: eco-%-scan-shift: build/ffn_unit_eco_%/scan_chains.txt
 	$(MAKE) scan-shift-top SHIFT_TOP_NETLIST=build/ffn_unit_eco_$*/final.v \
 		SHIFT_TOP_CHAINS=build/ffn_unit_eco_$*/scan_chains.txt
 

@@ -486,59 +486,7 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN CHAIN LISTING
-# The chains are traced from their scan inputs in the finished database.
-proc clock_port {net} {
-    set root [clock_root $net]
-    if {[llength $root]} {
-        return [lindex $root 0]
-    }
-    return "gated"
-}
-
-set listing [open $::env(FFN_BUILD)/scan_chains.txt w]
-puts $listing "chain\tposition\tinstance\tinverted\tclock"
-foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
-    if {![regexp {^scan_in\[(\d+)\]$} $bterm -> chain]} continue
-    set net [[$block findBTerm $bterm] getNet]
-    set position 0
-    set ends_at ""
-    while {1} {
-        set next ""
-        set work [list $net]
-        while {[llength $work] && $next eq ""} {
-            set current [lindex $work 0]
-            set work [lrange $work 1 end]
-            foreach other [$current getBTerms] {
-                if {[$other getName] eq "scan_out\[$chain\]"} {
-                    set ends_at [$other getName]
-                }
-            }
-            foreach iterm [$current getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-                    set next $inst
-                    break
-                }
-                if {[string match BUF* $master] || [string match HB* $master]} {
-                    lappend work [[$inst findITerm Y] getNet]
-                }
-            }
-        }
-        if {$next eq ""} break
-        puts $listing "$chain\t$position\t[string map {\\ {}} [$next getName]]\t[expr {$position % 2}]\t[clock_port [[$next findITerm CLK] getNet]]"
-        incr position
-        set net [[$next findITerm QN] getNet]
-    }
-    if {$position && $ends_at eq ""} {
-        error "eco: chain $chain does not reach scan_out\[$chain\]"
-    }
-    if {$position} {
-        puts "eco: scan chain $chain, $position flops"
-    }
-}
-close $listing
+# flow/scripts/eco_chains.tcl traces the chains of the finished database in a stage of its own.
 
 # SUMMARY
 set lines [list \
