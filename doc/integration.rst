@@ -478,12 +478,13 @@ which the outline rests.
 Open items
 ----------
 
-* The block is not signed off. The development base fails setup by 123.4 ps at SS on the
-  result stage's enable path, and hold by up to 17.5 ps on scan paths. The README's table of
-  targets gives the current figures.
+* The block is not signed off. The third routed top's whole sign-off run is OPEN on its clocks
+  check alone: clock slew 68.5 ps at TT (limit 60) and port-register skew 63.0 ps at SS (limit
+  50). Setup (+4.5 ps at SS) and hold (+2.1 ps at FF) pass. The README's table of targets
+  gives the current figures.
 * The figures marked as a rerun point come from the development base and must be refreshed
-  from the current base.
-* The databases of revisions A and B do not exist yet, so ``make handoff`` stops at
-  revision A.
+  from the current base with ``make handoff``.
+* Revisions A and B have databases on the second routed top only, not on the current base, so
+  ``make handoff`` stops at revision A.
 * The ``max_clock_tree_path`` of the unit's Liberty views disagrees with the measured latency at
   TT and FF.

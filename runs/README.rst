@@ -277,6 +277,21 @@ estimate.
      - 49,669
      - 6,359 (top cells)
      - 77.9%
+   * - Third routed top, constant nets, slice input edges, repair on sign-off parasitics
+     - ffn_unit
+     - GDS, whole sign-off run (OPEN)
+     - +4.5
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 53,783
+     - 6,683 (top cells)
+     - 78.1%
+
+The third top's record is slew-top-route.rst. The physical ECO runs are recorded in
+eco-layout-dev.rst (on the first routed top) and eco-layout-top2.rst (A and B on the second
+routed top, with the workload on their netlists).
 
 Runs of the benches alone reach no layout and are not in the table. Their records are
 eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and

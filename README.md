@@ -10,27 +10,30 @@ a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. Th
 
 <img src="doc/images/ffn_unit.png" alt="routed top" width="480"> <img src="doc/images/ffn_slice.png" alt="routed slice" width="136">
 
-The pictures show the first routed top (commit bb925a3, with the third slice run inside) and the
-fourth routed slice (commit 3789a8c), and have not been redrawn for the runs below. They are
-drawn from each level's GDS by scripts/layout_image.py (`make top-image`, `make slice-image`),
-with the routing left out. Blue is the placement density of the logic (darker is denser), orange
-the SRAM macros, black the partitions and red the signal pins.
+The pictures show the third routed top (flow at commit 01c8fab, with the fifth slice run
+inside) and the fifth routed slice (commit 3c1493c). They are drawn from each level's GDS by
+scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing left out.
+Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black
+the partitions and red the signal pins.
 
 The design is **not signed off**.
 
 - **Slice: SIGNOFF PASS.** The fifth routed slice (flow at commit 3c1493c) passed a whole run of
   the sign-off command, DRC and LVS included, and its figures are recorded in runs/signoff.csv
   (commit 298cedf). Its flat timing and scan shift pass.
-- **Top: not signed off.** The second routed top (flow at commit 08a3acb, RTL at 1717d2b, on
-  the fifth slice's views) passed sign-off's setup and hold at every corner, IR drop, LVS,
-  equivalence, the gate-level bench and 20 other checks in runs of groups of checks. It fails
-  data slew (65 pins at SS) and clock slew (9 pins at TT). DRC, the RTL bench, coverage and
-  mutants were not run on it (the last three run in CI on the same RTL), nor was a whole run.
-- **ECO A and B** are patches with their benches, design files and sign-off variants, and
-  their benches pass on RTL. Their physical ECO stage was not finished, so neither has a
-  database, and neither is signed off.
-- `make signoff` has not been run from a clean checkout. Every figure below comes from the
-  stage-by-stage builds named in its row.
+- **Top: SIGNOFF OPEN.** The third routed top (flow at commit 01c8fab, on the fifth slice's
+  views) passed 28 checks in a whole run of the sign-off command, DRC, LVS, setup and hold at
+  every corner, data slew, IR drop, the benches and mutants among them (runs/slew-top-route.rst,
+  figures in runs/signoff.csv). Only the clocks check is open: clock slew 68.5 ps at TT
+  (limit 60) and port-register skew 63.0 ps at SS (limit 50). Flat timing with the four slices
+  still misses by 3.9 ps of setup and 2.9 ps of hold.
+- **ECO A and B** have been laid out on the second routed top (runs/eco-layout-top2.rst): A
+  adds 39 cells and B 275, neither moves any, and both pass equivalence, the RTL check,
+  [frozen], slack, the supply comparison and the scan shift. Their clocks check is open with
+  the base's. They have not been laid out on the third top, and neither has a whole sign-off
+  run.
+- `make signoff` has not been run from a clean checkout, so there is no release. Every figure
+  below comes from the stage-by-stage builds named in its row.
 
 signoff/pending lists each open miss with its figure and cause.
 
@@ -42,35 +45,35 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bench on RTL and netlists | every run passes | slice: bench, gate-level and equivalence pass (3c1493c); top: RTL bench passes (1717d2b), gate-level bench, RTL check and equivalence pass on the second routed top (08a3acb) | slice sign-off 298cedf; top `--only` runs |
+| function, bench on RTL and netlists | every run passes | slice: bench, gate-level and equivalence pass (3c1493c); top: RTL bench, gate-level bench, RTL check and equivalence pass on the third routed top (01c8fab) | slice sign-off 298cedf; top whole sign-off run, 01c8fab |
 | throughput, 8 winners, no conflict | at most 128 cycles per token | 127.91 | bench `workload`, slice sign-off, 298cedf |
-| bank-conflict and lone-issue cycles, random winners | reported | base 384 and 288, ECO A 256 and 352 on RTL with identical results (both as the model predicts) | `make eco-workload`, 57f26b2 |
-| mutants caught | 26 of 30, 14 of 20 control | top 28 of 30 and 16 of 20 (9d025ef); slice passes (3c1493c) | `signoff --only mutants`, slice sign-off |
-| coverage | 90% lines and branches | top 100% and 99.1% (9d025ef); slice 100% and 100% (3c1493c) | `signoff --only coverage`, slice sign-off |
+| bank-conflict and lone-issue cycles, random winners | reported | base 384 and 288, ECO A 256 and 352 with identical result streams, on RTL and on the second top's final netlists of base and A (both as the model predicts) | `make eco-workload`, 57f26b2 (RTL); runs/eco-layout-top2.rst (netlists) |
+| mutants caught | 26 of 30, 14 of 20 control | top 28 of 30 and 16 of 20 (01c8fab); slice passes (3c1493c) | whole top sign-off run; slice sign-off |
+| coverage | 90% lines and branches | top 100% and 99.4% (01c8fab); slice 100% and 100% (3c1493c) | whole top sign-off run; slice sign-off |
 | core clock, slice | 1.0 GHz, setup uncertainty 30 ps | setup +13.4 ps at SS, +143.3 ps at TT, +215.4 ps at FF | slice sign-off, fifth routed slice, 3c1493c |
 | hold, slice | 8 ps uncertainty | +31.0 ps at SS, +21.6 ps at TT, +5.3 ps at FF | slice sign-off, 3c1493c |
 | clock latency and port-register skew, slice | at most 50 ps skew | mean register arrival 338 ps at SS; skew 34.4 ps | slice sign-off, 3c1493c |
 | clock slew, slice | at most 60 ps at TT | 59.2 ps | slice sign-off, 3c1493c |
 | flat timing, slice alone | no negative slack | func setup +13.4 ps at SS, hold +4.8 ps at FF; shift passes; 0 unconstrained | `make flat-timing FLAT_LEVEL=ffn_slice`, 3c1493c |
-| core clock, top | 1.0 GHz | setup +7.1 ps at SS, +114.4 ps at TT, +167.6 ps at FF | top `--only` sign-off run, second routed top, 08a3acb |
-| hold, top | 8 ps uncertainty | +4.5 ps at SS, +1.9 ps at TT, +0.5 ps at FF | same run |
-| clock latency and port-register skew, top | at most 50 ps skew | mean register arrival 617 ps at SS (950 ps on the first top); skew 43.6 ps | same run |
-| clock slew, top | at most 60 ps at TT | 83.4 ps on 9 predictor register pins (open) | same run |
-| data slew, top | 320 ps | 65 pins over at SS, worst 603 ps in u_activation (open) | same run |
-| flat timing, top with four slices | no negative slack | func setup -11.1 ps at SS (core reset into `u_slice3`), hold -0.6 ps at FF; shift hold -2.5 ps at FF; 0 unconstrained endpoints in both modes (open) | `make flat-timing`, 08a3acb |
-| picker loop | one cycle | +94.5 ps at SS on the second routed top (flow extraction) | `make targets`, 08a3acb |
+| core clock, top | 1.0 GHz | setup +4.5 ps at SS, +119.4 ps at TT, +172.4 ps at FF | whole top sign-off run, third routed top, 01c8fab |
+| hold, top | 8 ps uncertainty | +5.1 ps at SS, +5.9 ps at TT, +2.1 ps at FF | same run |
+| clock latency and port-register skew, top | at most 50 ps skew | mean register arrival 622 ps at SS (950 ps on the first top); skew 63.0 ps, 40 of 2,102 port registers over (open; 43.6 ps on the second top) | same run |
+| clock slew, top | at most 60 ps at TT | 68.5 ps on 12 predictor register pins (open; 83.4 ps on the second top) | same run |
+| data slew, top | 320 ps | 0 pins over (65 on the second top); slice data inputs within 120 ps | same run |
+| flat timing, top with four slices | no negative slack | func setup -3.9 ps at SS (`drn_ready` into `u_slice3`), hold -1.0 ps at FF; shift hold -2.9 ps at FF (`res_ready` into the result stage); 0 unconstrained endpoints in both modes (open) | `make flat-timing`, 01c8fab |
+| picker loop | one cycle | base +134.2 ps at SS on the third top; ECO A +124.0 ps and ECO B +110.9 ps on the second top (sign-off parasitics) | `make targets`, 01c8fab; `make eco-a-picker-loop`, runs/eco-layout-top2.rst |
 | score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets-latency`, 66c7eaf |
 | partition utilization | 47% | 48.0% (band 45% to 49%) | `make targets`, 3c1493c |
-| channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets`, 08a3acb |
-| SLVT share | at most 28% per level | slice 0% (0 of 41,000 cells); top 0% (0 of 49,669 cells) | `make targets`, 3c1493c and 08a3acb |
-| layers | slice M1-M6, top M1-M7 | routing check passes at both levels | slice sign-off; top run, 08a3acb |
+| channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets`, 01c8fab |
+| SLVT share | at most 28% per level | slice 0% (0 of 41,000 cells); top 0% (0 of 53,783 cells) | `make targets`, 3c1493c and 01c8fab |
+| layers | slice M1-M6, top M1-M7 | routing check passes at both levels | slice sign-off; top run, 01c8fab |
 | static IR drop, slice | 1.5% per rail | VDD 0.86%, VSS 0.83% | slice sign-off, 3c1493c |
-| static IR drop, top | 1.5% per rail | 1.42% (VDD 8.96 mV at u_slice0, VSS 8.93 mV at u_slice1) | top run, 08a3acb |
-| static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets`, 08a3acb |
-| power | reported | slice 114.5 mW, top 472.6 mW with the four slices (estimates, typical SRAM views) | slice sign-off 3c1493c, top run 08a3acb |
-| scan | every chain shifts | slice: 4 chains, 3,186 flops (3c1493c); top with four slices: 20 chains, 18,847 flops (08a3acb); no mismatch | `make scan-shift` |
+| static IR drop, top | 1.5% per rail | 1.42% (VDD 8.96 mV at u_slice0) | whole top run, 01c8fab |
+| static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets`, 01c8fab |
+| power | reported | slice 114.5 mW, top 473.1 mW with the four slices (estimates, typical SRAM views) | slice sign-off 3c1493c, top run 01c8fab |
+| scan | every chain shifts | slice: 4 chains, 3,186 flops (3c1493c); top with four slices: 20 chains, 18,847 flops (01c8fab); ECO A and B on the second top: 18,847 and 18,850 flops; no mismatch | `make scan-shift`, `scan_shift.py` on the ECO listings |
 | reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state`, 1717d2b |
-| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,000 routed, 6,821 of them hold buffers (3c1493c); top 49,669 routed (08a3acb) against 53,664 on the first top | `make cell-breakdown`, doc/plan.rst section Routed size |
+| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,000 routed, 6,821 of them hold buffers (3c1493c); top 35,672 and 53,783, 11,726 of them hold buffers (01c8fab) | `make cell-breakdown`, doc/plan.rst section Routed size |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
 group is one 64-bit word, and 48 would issue three neurons at a time and pays off only above 8
@@ -98,7 +101,7 @@ results and is not committed.
 | `make ci` | the test command: bench, coverage and mutants of the top, the slice's bench and coverage, the RTL assertions over every run, the four-state reset run, the slice through placement with the floorplan checks, the early sign-off of both levels, and the benches of ECO A and B with the patch check |
 | `make slice-gds`, `make slice-abstract` | the slice to GDS and its views for the top, stage by stage |
 | `make top-gds` | the top to GDS on the slice's views (`SLICE_ABSTRACT_DIR` names another set) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; it takes hours and runs outside CI |
+| `make signoff` | both levels and ECO A and B from a clean checkout to GDS, the sign-off command on each level and revision, and the project's own checks; it takes hours and runs outside CI |
 | `make scan-shift`, `make scan-shift-fails` | shifts every chain of both final netlists in Verilator, and shows that a swapped or cut scan input is caught |
 | `make four-state`, `make four-state-fails` | the RTL after reset in Icarus, with every control output checked for X and Z |
 | `make flat-timing`, `make flat-timing-fails` | both levels' final netlists and every copy's SPEF in sta, in both modes at SS, TT and FF |
@@ -130,17 +133,21 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 ## Open items
 
-- Top: data slew at SS (65 pins, worst 603 ps in u_activation) and clock slew at TT (83.4 ps
-  on 9 predictor register pins) fail. The routed-database repair stage would run
-  repair_design on sign-off's parasitics, but on this top its incremental detailed route
-  stopped on DRT-1231, and the stage is skipped where sign-off's slack passes.
-- Top: DRC, the RTL bench, coverage, mutants and the record were not run on the second routed
-  top, and no whole sign-off run was made. Flat timing of the whole unit still misses by 11.1 ps of setup and 2.5 ps of hold.
+- Top, clocks: clock slew 68.5 ps at TT on 12 `u_predictor/data_word` register pins (limit
+  60) and port-register skew 63.0 ps at SS on 40 `u_result_stage/entry_data` registers (limit
+  50). The 20 um leaf clusters of the third top cut the slew from 83.4 ps but widened the
+  port registers' skew, which passed at 43.6 ps on the second top. Two attempts so far.
+- Flat timing of the whole unit (own check, flow extraction): func setup -3.9 ps at SS
+  (`drn_ready` into `u_slice3`'s drain, 276 um from its register) and hold -1.0 ps and -2.9 ps
+  at FF (`res_ready` into the result stage). Two attempts so far.
+- The third top carries 11,726 hold buffers against 9,218 on the second, from its 15 ps hold
+  margin.
 - The result stage changed after the RTL freeze (commit 8cc8d8b, reason in the commit): with
   an output register, `res_ready` gated 512 registers across the die and missed setup by
   140 ps.
-- ECO A and B: the physical ECO stage has run only on a copy of the first routed top
-  (runs/eco-layout-dev.rst), not on the second routed top, so neither revision has a release
-  database or a full sign-off run, and there is no release.
-- `make signoff` has not been run from a clean checkout, and `make handoff` has only the base.
-- The layout pictures predate the runs above.
+- ECO A and B: laid out and checked on the second routed top only. A first run of A on the
+  third top was lost when its stage script was edited during the run; it was started again.
+  Neither revision has a whole sign-off run (DRC, power, IR drop, gate-level bench) or a
+  hand-off folder.
+- `make signoff` has not been run from a clean checkout, so there is no release 1.0.
+- The integration notes' latency table comes from the development base.
