@@ -11,11 +11,10 @@ give what the chip team needs to place, connect, time and bring up the block.
 The block is built in three revisions (base, A and B) with one outline, one pin placement and
 one power grid. ``make handoff`` writes every revision's views into build/handoff/REVISION/.
 
-Figures that come from a routed database are marked as a rerun point. They were taken from the
-hand-off run on the development base: the first routed top (commit bb925a3, final stage rerun
-at 6ea02cc) on the third slice run's views (commit 44b393b), with the views written by
-``make handoff`` at commit b208c5f. They must be refreshed from the current base by running
-``make handoff`` again and copying from build/handoff/base/figures.txt.
+Figures that come from a routed database are taken from the hand-off run of the current base,
+the third routed top (flow at commit 01c8fab) on the fifth slice run's views (commit 3c1493c),
+as ``make handoff`` wrote them into build/handoff/base/figures.txt. A new base needs that run
+again and the figures copied from it.
 
 Ports
 -----
@@ -78,93 +77,7 @@ has no room to cross these buses, so the order must be kept at the chip level. W
 group the bits ascend from west to east. The exact position and layer of every pin, from west
 to east, is in ``ffn_unit.north_pins.txt``, read from the routed database.
 
-Rerun point (development base):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 10 25
-
-   * - pins, west to east
-     - pins
-     - x (um)
-   * - ``tok_data[127:0]``
-     - 128
-     - 6.204 to 41.820
-   * - ``wgt_data[127:0]``
-     - 128
-     - 42.060 to 77.676
-   * - ``res_data[127:0]``
-     - 128
-     - 77.964 to 113.580
-   * - ``tok_data[255:128]``
-     - 128
-     - 124.140 to 159.756
-   * - ``wgt_data[255:128]``
-     - 128
-     - 159.996 to 195.612
-   * - ``res_data[255:128]``
-     - 128
-     - 195.900 to 231.516
-   * - ``tok_valid``, ``tok_ready``, ``tok_last``, ``wgt_valid``, ``wgt_ready``,
-       ``wgt_addr[10:0]``, ``res_valid``, ``res_ready``, ``res_last``
-     - 19
-     - 231.948 to 241.644
-   * - ``tok_data[383:256]``
-     - 128
-     - 242.076 to 277.692
-   * - ``wgt_data[383:256]``
-     - 128
-     - 277.932 to 313.548
-   * - ``res_data[383:256]``
-     - 128
-     - 313.836 to 349.452
-   * - ``tok_data[511:384]``
-     - 128
-     - 360.012 to 395.628
-   * - ``wgt_data[511:384]``
-     - 128
-     - 395.868 to 431.484
-   * - ``res_data[511:384]``
-     - 128
-     - 431.772 to 467.388
-
-That is 1,555 pins on M5. The west edge has 140 pins on M4.
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - period, func
-     - period, shift
-     - uncertainty, setup and hold
-     - drives
-   * - ``clk``
-     - 1.0 ns
-     - 10 ns
-     - 30 ps, 8 ps
-     - the slices and all of the top except the AHB-Lite slave
-   * - ``hclk``
-     - 2.0 ns
-     - 10 ns
-     - 60 ps, 8 ps
-     - the AHB-Lite slave and its half of the bridge
-
-The two clocks are asynchronous. Every path between them passes a synchronizer or is held
-stable behind one, and the SDC bounds it to a ``clk`` period.
-
-Latency at the pins
-~~~~~~~~~~~~~~~~~~~
-
-The block's clock trees are built. The table gives the network latency from each clock pin to
-its sinks, with an ideal edge at the pin, as the hand-off run measures it
-(``ffn_unit_CORNER.latency.rpt``). The earliest ``clk`` sink is a slice's clock pin, and the
-slice's registers follow that pin by the slice's own insertion delay, which is given below it.
-The latest sink is a register of the top.
-
-Rerun point (development base):
+Third routed top (flow at commit 01c8fab), from ``make handoff`` (figures.txt):
 
 .. list-table::
    :header-rows: 1
@@ -175,25 +88,26 @@ Rerun point (development base):
      - ``hclk`` min / max, rise (ps)
      - slice insertion, ``clk`` rise, min / max (ps)
    * - SS
-     - 332.6 / 911.6
-     - 358.1 / 1,018.4
-     - 46.1 / 60.3
-     - 274.4 / 478.8
+     - 254.3 / 722.2
+     - 283.2 / 781.1
+     - 46.5 / 62.5
+     - 237.2 / 371.8
    * - TT
-     - 253.5 / 679.7
-     - 268.7 / 728.2
-     - 35.5 / 47.3
-     - 215.9 / 380.9
+     - 186.9 / 557.6
+     - 198.0 / 594.6
+     - 35.7 / 49.3
+     - 183.6 / 286.6
    * - FF
-     - 207.6 / 558.7
-     - 218.2 / 583.6
-     - 29.7 / 40.2
-     - 182.3 / 326.3
+     - 147.4 / 460.3
+     - 151.8 / 488.4
+     - 29.7 / 42.2
+     - 153.3 / 247.5
 
-Note that the ``max_clock_tree_path`` of the unit's own Liberty views does not agree with this
-table. At SS it reads 868.2 ps for ``clk``, close to the measured figure, but at TT and FF it
-reads 296.1 ps and 241.8 ps. Clock balancing at the chip level should take the table, not the
-view's attribute, until the cause is found.
+The unit's own Liberty views give ``max_clock_tree_path`` for ``clk`` rise of 687.8, 531.1 and
+438.4 ps at SS, TT and FF, 4 to 5% below the measured figures above. On the development base
+the TT and FF views read 296.1 and 241.8 ps against about 680 and 559 ps measured. That gap is
+gone on this base, and its cause was not found. Clock balancing at the chip level should still
+take the table.
 
 Port budgets
 ------------
@@ -264,8 +178,8 @@ The block is fed from its M7 straps, which are its supply pins in the LEF. They 
 south over the whole block, VDD and VSS in pairs, 0.544 um wide with 0.448 um between the two
 nets of a pair. The flow's settings set the pairs at a pitch of 5.4 um.
 
-Rerun point (development base): its LEF has 44 full-height straps per net at a pitch of
-10.8 um, because that run predates the denser grid.
+On the third routed top the LEF has 88 full-height VSS straps and 87 full-height VDD straps at
+a pitch of 5.4 um, with one shorter VDD shape.
 
 The specification's static IR-drop limit of 3% per rail covers the block as a whole, from the
 M7 straps to the cells. It is split as 1.5% in the slices and 1.5% in the top, because their
@@ -282,7 +196,7 @@ chain listings (``ffn_unit.scan_chains.txt`` for chains 16 to 19 and
 ``ffn_slice.scan_chains.txt`` for chains 0 to 3 of a slice) give every flop's position and
 whether the chain inverts at it.
 
-Rerun point (development base):
+Third routed top:
 
 .. list-table::
    :header-rows: 1
@@ -298,14 +212,15 @@ Rerun point (development base):
    * - 16, 17, 18
      - ``clk``
      - top
-     - 2,004, 2,004, 2,005
+     - 2,005, 2,005, 2,005
    * - 19
      - ``hclk``
      - top
      - 88
 
-That makes 18,845 flops in all. Every chain shifted without a mismatch in the project's scan
-simulation of the first routed top (``make scan-shift``, bb925a3).
+That makes 18,847 flops in all. Every chain shifted without a mismatch in the project's scan
+simulation of the third routed top (``make scan-shift``, 01c8fab). Revision B adds three flops
+to chain 17 (2,008), on the second routed top.
 
 Register map by revision
 ------------------------
@@ -482,9 +397,5 @@ Open items
   check alone: clock slew 68.5 ps at TT (limit 60) and port-register skew 63.0 ps at SS (limit
   50). Setup (+4.5 ps at SS) and hold (+2.1 ps at FF) pass. The README's table of targets
   gives the current figures.
-* The figures marked as a rerun point come from the development base and must be refreshed
-  from the current base with ``make handoff``.
 * Revisions A and B have databases on the second routed top only, not on the current base, so
   ``make handoff`` stops at revision A.
-* The ``max_clock_tree_path`` of the unit's Liberty views disagrees with the measured latency at
-  TT and FF.
