@@ -818,7 +818,8 @@ steps below, and ``ECO_BASE=folder`` points A at another routed base (a folder w
   master matches a free spare within 30 um uses the spare instead. Every start cell is locked
   for legalization, so only new cells move. A new flop joins the nearest leaf of its clock
   that no clock gate drives and is stitched into the chain after the nearest flop of that
-  leaf. The chain listing (``scan_chains.txt``) is traced again from the finished database.
+  leaf. The chain listing (``scan_chains.txt``) is traced again from the finished database by
+  flow/scripts/eco_chains.tcl, which follows each flop's clock through clock gates to its port.
 * Global routing is incremental. The detailed router routes every signal net again over the
   guides, with clock nets keeping their wires, and fill, the final stage and the GDS follow
   as for the base.
