@@ -114,8 +114,12 @@ signoff/ffn_unit.toml --record``), whose figures are in runs/signoff.csv.
 The clock slew fell from 83.4 to 68.5 ps but still misses the 60 ps limit, now on
 ``u_predictor/data_word`` registers. The port-register skew, which passed at 43.6 ps, now
 misses: 63.0 ps at SS on ``u_result_stage/entry_data`` registers (40 of 2,102 over). The
-smaller leaf clusters changed the tree under the result stage's gate copies, and this run did
-not balance the port registers again. Both stay in signoff/pending under ``ffn_unit:clocks``.
+smaller leaf clusters changed the tree under the result stage's gate copies. On the latest of
+those registers, read with sign-off's SS parasitics, the leaf buffer ``clkbuf_leaf_90_clk`` (a
+BUFx8 that drives gate copies' clock pins) takes 126.6 ps, against 32 to 56 ps for each stage
+of the tree above it, and two balance buffers follow it. The same leaf net read 91 ps of slew at
+SS in the flow on the second top. A stronger or less loaded leaf in front of the gate copies is
+the next step for both figures; it was not tried in this run. Both stay in signoff/pending under ``ffn_unit:clocks``.
 
 Flat timing with the four slices (``make flat-timing``, flow extraction) improved but still
 misses: func setup -3.9 ps at SS (``u_result_stage/drn_ready`` into ``u_slice3/u_drain``),

@@ -136,7 +136,9 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 - Top, clocks: clock slew 68.5 ps at TT on 12 `u_predictor/data_word` register pins (limit
   60) and port-register skew 63.0 ps at SS on 40 `u_result_stage/entry_data` registers (limit
   50). The 20 um leaf clusters of the third top cut the slew from 83.4 ps but widened the
-  port registers' skew, which passed at 43.6 ps on the second top. Two attempts so far.
+  port registers' skew, which passed at 43.6 ps on the second top. On the latest result-stage
+  register, the BUFx8 leaf in front of its gate copy takes 126.6 ps at SS (runs/slew-top-route.rst).
+  Two attempts so far.
 - Flat timing of the whole unit (own check, flow extraction): func setup -3.9 ps at SS
   (`drn_ready` into `u_slice3`'s drain, 276 um from its register) and hold -1.0 ps and -2.9 ps
   at FF (`res_ready` into the result stage). Two attempts so far.
