@@ -694,7 +694,25 @@ At the top:
 
 * A BUFx16f under the west ``clk`` pin drives the top's own tree and the slices' spine, so
   the two share only the pin and that buffer.
-* The nine gates are copied per cluster of 12 registers as in the slice.
+* The nine gates are copied per cluster of 12 registers as in the slice. The tree builder
+  treats the 448 copies as macro sinks, and by default clusters them in fours within a
+  diameter that it derives from the die (514 um): on the third routed top one leaf reached
+  copies 113 um apart, and the BUFx8 that drove copies of the result stage's gates took
+  126.6 ps at SS, which made the latest port registers. The copies are now clustered in fours
+  within 20 um, the register leaves' diameter.
+* Right after the tree is built, each clock net whose registers span more than 30 um (half
+  perimeter) is cut in two along its longer side, and the second half gets a copy of the net's
+  driver, a leaf buffer or a gate copy, on the same inputs. A copy adds no stage, so the
+  balance step sees the same depth. On the third routed top the leaves under the predictor
+  SRAM ran 40 to 55 um along one row and read 74 to 85 ps of clock slew at SS on sign-off's
+  parasitics, where the placement estimate had read 32 ps.
+* On the global routes, each driver in the clock network whose register, gate or SRAM clock
+  pins see more than 45 ps of slew at SS is sized up, one size at a time, as long as that
+  lowers the slew and leaves its own input edge no slower (flow/scripts/top_clock_repair.tcl).
+  Sizing at the tree stage, on the placement estimate, was tried and dropped: leaves whose
+  edge came from their input read slower with BUFx24 than with BUFx8.
+* The registers on port paths are balanced as a group of their own after the other leaves, to
+  within 10 ps of the latest port leaf, as in the slice.
 * The slices are taken off ``clk`` before the tree is built, so that the tree builder does not
   balance the top's registers to each slice pin plus the slice's insertion delay.
 * The spine is a chain of BUFx16f stages along the slices' north edge, one stage above each

@@ -106,7 +106,7 @@ TOP_LATE_COMMON = $(TOP_COMMON) flow/scripts/top_load_corners.tcl $(SLICE_ABSTRA
 
 define top_late_stage
 $(TOP)/$(1)_$(2).inputs: FORCE $(TOP)/$(3) $(TOP)/flow.env
-	$$(call stamp,$(TOP)/$(3) flow/scripts/$(4).tcl $(TOP_LATE_COMMON))
+	$$(call stamp,$(TOP)/$(3) flow/scripts/$(4).tcl $(6) $(TOP_LATE_COMMON))
 
 $(TOP)/$(1)_$(2).odb: export FFN_THREADS = $(THREADS)
 $(TOP)/$(1)_$(2).odb: $(TOP)/$(1)_$(2).inputs $(TOP)/$(3)
@@ -117,8 +117,9 @@ $(TOP)/$(1)_$(2).odb: $(TOP)/$(1)_$(2).inputs $(TOP)/$(3)
 top-$(5): $(TOP)/$(1)_$(2).odb
 endef
 
-$(eval $(call top_late_stage,11,cts,10_scan_chains.odb,top_cts,cts))
-$(eval $(call top_late_stage,12,global_route,11_cts.odb,top_global_route,global-route))
+$(eval $(call top_late_stage,11,cts,10_scan_chains.odb,top_cts,cts,flow/scripts/top_clock_repair.tcl))
+# The sixth argument names further scripts that a stage sources.
+$(eval $(call top_late_stage,12,global_route,11_cts.odb,top_global_route,global-route,flow/scripts/top_clock_repair.tcl))
 $(eval $(call top_late_stage,13,route,12_global_route.odb,top_route,route))
 $(eval $(call top_late_stage,14,fill,13_route.odb,top_fill,fill))
 
@@ -145,11 +146,13 @@ $(TOP)/15_eco.inputs: FORCE $(TOP)/routed.odb
 	$(call stamp,$(TOP)/routed.odb flow/scripts/eco_repair.tcl flow/ffn_unit/eco.tcl $(TOP_LATE_COMMON))
 
 $(TOP)/15_eco.odb: export FFN_THREADS = $(ROUTE_THREADS)
-# The repair runs only where sign-off's timing of the routed database fails. On the second
-# routed top, which passed it, the repair's incremental detailed route stopped on DRT-1231.
+# The repair runs only where sign-off's timing of the routed database fails, or passes with less
+# setup or hold slack than the repair's margins (flow/ffn_unit/eco.tcl): on the third routed top,
+# sign-off read hold +2.1 ps at FF and flat timing with the four slices -2.9 ps.
+TOP_ECO_GATE_PS := 10
 $(TOP)/15_eco.odb: $(TOP)/15_eco.inputs $(TOP_ECO_TIMING)/parasitics/FF.spef
 	@mkdir -p $(TOP)/logs $(TOP)/reports
-	if python3 scripts/slack_passed.py $(TOP_ECO_TIMING)/report.json; then cp $(TOP)/routed.odb $@; else \
+	if python3 scripts/slack_passed.py $(TOP_ECO_TIMING)/report.json --margin-ps $(TOP_ECO_GATE_PS); then cp $(TOP)/routed.odb $@; else \
 	export FFN_LOAD=flow/scripts/top_load_corners.tcl FFN_ECO_CONFIG=flow/ffn_unit/eco.tcl \
 		FFN_SPEF_DIR=$(TOP_ECO_TIMING)/parasitics; $(call top_run,$(TOP)/routed.odb,$@,eco_repair); fi
 

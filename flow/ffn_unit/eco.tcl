@@ -1,7 +1,10 @@
 # ECO REPAIR
-# Margins of the repair on the routed database, against the sign-off command's parasitics.
-set eco_setup_margin 5
-set eco_hold_margin 5
+# Margins of the repair on the routed database, against the sign-off command's parasitics. With 5 ps
+# each, the third routed top ended at hold +2.1 ps at FF in sign-off, and flat timing with the four
+# slices, on the flow's extraction, read -2.9 ps at FF (res_ready into u_result_stage/token_done)
+# and setup -3.9 ps at SS (drn_ready into u_slice3). The make rule's gate uses the same 10 ps.
+set eco_setup_margin 10
+set eco_hold_margin 10
 
 # DETAILED ROUTE
 # On the second routed top the repair's incremental detailed route stopped in its third pass on

@@ -42,11 +42,23 @@ foreach slice [get_cells -filter "ref_name == ffn_slice" *] {
 
 source flow/scripts/clock_gates.tcl
 
+# GATE COPY SPAN
+# The gate split clusters each gate's registers by count. Copies whose registers lie far apart are
+# cut again here, before the tree is built, so that the tree builder clusters every copy.
+source flow/scripts/top_clock_repair.tcl
+set clock_delay_count 0
+split_long_leaves $clock_leaf_span
+detailed_placement
+
 # CLOCK TREE
-# Only the two port nets get a tree, so each gate copy drives its registers directly.
+# Only the two port nets get a tree, so each gate copy drives its registers directly. The tree
+# builder puts the gate copies on a tree of their own, as it does macros, and clusters them by
+# the macro settings (see clock.tcl).
 clock_tree_synthesis -clk_nets {clk hclk} -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
+    -macro_clustering_size $clock_gate_leaf_size \
+    -macro_clustering_max_diameter $clock_gate_leaf_diameter \
     -repair_clock_nets
 
 # CLOCK ROOT
@@ -69,6 +81,14 @@ read_sdc $::env(FFN_SDC)
 estimate_parasitics -placement
 
 report_corners cts_tree
+
+# LEAF SPAN
+# Leaves whose registers lie far apart are cut before the balance step. The copies' names count
+# on from 50000, clear of the gate copies' above.
+set clock_delay_count 50000
+split_long_leaves $clock_leaf_span
+estimate_parasitics -placement
+report_corners cts_split
 
 # SRAM TAP
 # The tap is the ungated register-tree net near the SRAM whose own arrival at

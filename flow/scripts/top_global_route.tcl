@@ -33,6 +33,20 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
+# CLOCK SLEW
+# Last, on the global routes, which read clock slews nearer sign-off's than the placement
+# estimate that the tree stage worked on. A first try also cut leaves to 20 um here, after hold
+# repair, and the copies moved arrivals enough to leave setup at -37.4 ps and hold at -12.3 ps;
+# the tree stage now cuts to that span, and this stage only sizes drivers. It comes after the other repairs, because repair_design
+# stopped with EST-0104 (inconsistent parasitics state) on a database whose clock drivers had
+# been resized. The routed-database repair stage sees the arrivals that the new sizes give.
+source $::env(FFN_CLOCK_CONFIG)
+source flow/scripts/top_clock_repair.tcl
+global_route -start_incremental
+repair_clock_slew $clock_slew_limit_routed global_route
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_clock_slew.rpt
+
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so both commands are expected to find nothing.
 repair_antennas -iterations 5

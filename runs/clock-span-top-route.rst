@@ -1,0 +1,70 @@
+Top clock leaves by span, gate copies in the tree builder, and the slice boundary margin
+========================================================================================
+
+The third routed top (flow at commit 01c8fab) kept two misses in sign-off's clocks check, clock
+slew 68.5 ps at TT on ``u_predictor/data_word`` registers and port-register skew 63.0 ps at SS on
+``u_result_stage/entry_data`` registers, and flat timing with the four slices missed by a few ps.
+This run takes each at its cause. The machine had been replaced, so the base was first built
+again from a clean clone of commit f1190e5 with ``make signoff`` (section Clean build below), and
+the databases of that build were read for the causes.
+
+Causes found
+------------
+
+We read the clean build's clock tree database (placement estimate), its routed database with
+sign-off's SS parasitics of the routed stage, and its flat timing, in OpenROAD and sta sessions
+of our own.
+
+* **Gate copies on the macro tree.** The tree builder's log reads ``Clock net "clk" for macros
+  has 448 sinks`` and ``Macro sinks will be clustered in groups of up to 4 and with maximum
+  cluster diameter of 514.1 um``. The 448 sinks are the gate copies, which the builder treats
+  as macros. One leaf, ``clknet_leaf_72_clk`` (BUFx8), drove copies at x = 297 to 311 um and one
+  at 457 um; another spanned 342 to 449 um. On the placement estimate that leaf took 71.1 ps
+  and handed on a 60.9 ps edge to the copies of the result stage's gates, whose registers were
+  the latest port registers (706.6 ps against a mean of 685.5 ps). On the third top the same
+  kind of leaf, ``clkbuf_leaf_90_clk``, took 126.6 ps at SS on sign-off's parasitics.
+* **Register leaves along one row.** The registers under the predictor SRAM lie in a thin band,
+  and the builder's leaves there ran 40 to 55 um along it (``clknet_leaf_124_clk_regs`` from
+  x = 197 to 243 um). On sign-off's SS parasitics of the routed stage their clock pins read 74
+  to 85 ps (``data_word``, ``code_word``, ``sram_wdata``, ``hid_data``), while the placement
+  estimate had read 32 ps, so the balance step's slew-based split never saw them. Gate copies
+  are clustered by count alone, and some spanned as far.
+* **Sizing does not help an edge that comes from the input.** A first try sized up every
+  clock driver whose clock pins read over 40 ps on the placement estimate. Leaves whose edge
+  came from a slow input only got slower (``clknet_leaf_55_clk_regs`` 42.5 ps with BUFx8, 72.8
+  ps with BUFx24), because the larger input loads the net above. That try was stopped.
+* **Flat timing against the views.** Flat timing of the clean build read func setup -26.8 ps at
+  SS from ``u_activation/act_end`` into ``u_slice3/u_drain/end_pending[0]``. The top on the
+  views read +15.3 ps on the same path, with the same arrival at the slice's pin (1,263 ps).
+  Flat timing takes the slice's own clock path to the register early by the 5% derate (322 ps
+  from the pin); the view's setup arc implies 365 ps. The gap, 42.5 ps, is the slice's internal
+  clock path without its on-chip variation, and it applies to every path into a slice register.
+
+Changes
+-------
+
+* The tree builder clusters the gate copies in fours within 20 um (``-macro_clustering_size``
+  and ``-macro_clustering_max_diameter``), the register leaves' diameter.
+* Gate copies whose registers span more than 20 um (half perimeter) are cut in two before the
+  tree is built, and register leaves likewise after it, before the balance step. The second
+  half of each gets a copy of the driver, on the same inputs, so no stage is added
+  (flow/scripts/top_clock_repair.tcl). A try at 30 um left a gate copy whose four registers
+  spanned 28 um at 63.1 ps on the global routes, and a try that stopped at two registers left
+  a BUFx8 driving two registers 50 um apart at 69.8 ps. Cutting again at global route, after
+  hold repair, moved arrivals enough to leave setup at -37.4 ps and hold at -12.3 ps there, so
+  the tree stage does all the cutting.
+* The registers on port paths are balanced as a group of their own, to within 10 ps of the
+  latest port leaf, as in the slice.
+* At global route, after the other repairs, each clock driver whose clock pins read over 45 ps
+  at SS is sized up one step at a time while that lowers the slew and leaves its own input
+  edge no slower. Done before the repairs, it made repair_design stop with EST-0104.
+* The flow's stages add 45 ps of setup uncertainty and 5 ps of hold uncertainty at the slices'
+  clock pins (flow/scripts/top_load_corners.tcl). The SDC, the sign-off command and the hand-off
+  views do not carry it.
+* The routed-database repair aims at 10 ps of setup and hold slack on sign-off's parasitics
+  (5 ps before), and runs whenever sign-off's timing of the routed database is under that.
+
+The run
+-------
+
+FIGURES
