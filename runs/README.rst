@@ -288,8 +288,31 @@ estimate.
      - 53,783
      - 6,683 (top cells)
      - 78.1%
+   * - Clean build of the third top's flow (f1190e5), make signoff from a fresh clone
+     - ffn_unit
+     - GDS and ECO A; sign-off steps not reached
+     - +12.9 (sign-off, routed)
+     - 0
+     - -4.6 (sign-off, routed; +3.0 flow, final)
+     - 0
+     - 0
+     - 132,528 with fill
+     - 26,346 (with fill)
+     - 78.1%
+   * - Fourth routed top, clock leaves by span, gate copies clustered, slice boundary margin
+     - ffn_unit
+     - routed, sign-off timing of the routed stage
+     - -8.1
+     - -47.6
+     - +0.7
+     - 0
+     - 0
+     - 132,896 with fill
+     - 26,350 (with fill)
+     - 78.2%
 
-The third top's record is slew-top-route.rst. The physical ECO runs are recorded in
+The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
+third top's flow, clock-span-top-route.rst. The physical ECO runs are recorded in
 eco-layout-dev.rst (on the first routed top) and eco-layout-top2.rst (A and B on the second
 routed top, with the workload on their netlists).
 

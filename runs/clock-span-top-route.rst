@@ -64,7 +64,56 @@ Changes
 * The routed-database repair aims at 10 ps of setup and hold slack on sign-off's parasitics
   (5 ps before), and runs whenever sign-off's timing of the routed database is under that.
 
+Clean build
+-----------
+
+A clean clone of commit f1190e5 ran ``make signoff`` from an empty build folder at 8 threads.
+The slice reached its views in 51 minutes and the top its GDS 2 hours 46 minutes after the
+start; ECO A reached its final database 42 minutes later. ECO B was stopped in its detailed
+route to free the cores for the run below, so the clean build's sign-off steps did not run.
+The clean build's figures, from the flow's reports, the sign-off command's timing of the
+routed stage and our own readings:
+
+* Clock tree stage: setup +3.5 ps at SS, hold +12.9 ps at FF, the same as the third routed top's
+  record. Global route: -3.3 ps and +2.4 ps. Sign-off's timing of the routed database: setup
+  +12.9 ps at SS, hold -4.6 ps at FF on 3 endpoints, so the routed-database repair ran; the
+  final database read +6.6 ps and +3.0 ps in the flow.
+* Clock-pin slew on sign-off's SS parasitics of the routed stage: up to 85.5 ps
+  (``u_predictor/sram_wdata``), 74 to 80 ps on ``data_word`` and ``code_word``.
+* Flat timing with the four slices (``make flat-timing``): func setup -26.8 ps at SS
+  (``u_activation/act_end`` into ``u_slice3/u_drain/end_pending[0]``), hold +1.4 ps at FF;
+  shift hold 0.0 ps at FF; 0 unconstrained endpoints. The third top's record had read -3.9 ps
+  on another path, so the clean build is not the same database as the third top, though its
+  clock tree stage reads the same.
+
 The run
 -------
+
+The fourth routed top (this commit's flow, 8 threads), from the clean build's placed
+database:
+
+* Clock tree stage: 26 gate copies and 141 register leaves cut by span; 307 of 755 leaves
+  balanced as port leaves; leaf means 457.0 to 495.3 ps after 1,852 delay buffers (1,785 on the
+  clean build). Setup -40.0 ps at SS (``wgt_addr[4]`` and ``tok_valid`` into the weight loader
+  and ingress), hold -1.9 ps at FF; no path into a slice among the worst, with the 45 ps
+  margin.
+* Global route: setup -27.8 ps at SS, TNS -3.9 ns (``u_result_stage/read_entry`` to
+  ``res_data`` outputs), hold +7.8 ps at FF, no overflow. One clock net read over 45 ps
+  (``clknet_leaf_95_clk``, 54.2 ps with BUFx24). It went to detailed routing 8 ps outside
+  the 20 ps rule, because the misses were on one register's output tree.
+* Detailed route: 0 violations. Flow extraction: setup -6.4 ps at SS, hold +0.7 ps at FF.
+* Sign-off's timing of the routed database: setup -8.1 ps at SS (13 ``res_data`` outputs and 2
+  paths inside u_activation), hold +0.7 ps at FF. On its SS parasitics, register clock pins
+  read at most 37.5 ps (85.5 ps on the clean build) and clock-gate pins at most 56.7 ps. The
+  registers on port paths spread from -39.1 to +63.1 ps around their mean: the late ones
+  behind ``clkbuf_leaf_98_clk``, a BUFx8 of 59.4 ps on a 37 um net under the predictor SRAM,
+  and two delay buffers that the balance step had put ahead of their gate copy on the
+  placement estimate.
+* Routed-database repair: it first sizes up the slow leaf buffers on late port registers'
+  clock paths and takes one delay buffer out of the chains ahead of the rest (3 leaves sized, 3
+  delay buffers removed; spread -38.7 to +27.2 ps at SS), then repairs. Its setup repair
+  stopped with RSZ-0074 on ``u_result_stage/place11576`` after a buffer removal, which is now
+  skipped; a full global route tried ahead of the repair against the same error left guides
+  that the detailed router stopped on (DRT-0106), and was dropped.
 
 FIGURES

@@ -29,11 +29,137 @@ proc detailed_route {args} {
 # On the third routed top, setup repair's rebuffering stopped the stage with RSZ-0074 (a tree
 # that it could not build from the incremental global routes, on u_weight_load/_0558_). The
 # misses left there were 6.9 ps and smaller, so setup is repaired by sizing, threshold swaps and
-# pin swaps alone, without new buffers or cloned gates.
+# pin swaps alone, without new buffers or cloned gates. On the fourth routed top the same error
+# came from a buffer removal (u_result_stage/place11576, "found route to 1 pins, expected 22"),
+# so buffers are not removed either.
 rename repair_timing repair_timing_every_move
 proc repair_timing {args} {
     if {"-setup" in $args} {
-        lappend args -skip_buffering -skip_gate_cloning
+        lappend args -skip_buffering -skip_gate_cloning -skip_buffer_removal
     }
     repair_timing_every_move {*}$args
+}
+
+# PORT REGISTER CLOCKS
+# On sign-off's SS parasitics of the fourth routed top, the registers on port paths spread from
+# -39 to +63 ps around their mean: the late ones sat behind clkbuf_leaf_98_clk, a BUFx8 whose
+# net runs 37 um through the crowded rows under the predictor SRAM and took 90.1 ps. Before the
+# repair, each buffer on the clock path of a port register more than clock_port_late ps after
+# the mean, whose own delay is over clock_stage_slow ps (a BUFx8 leaf takes 30 to 35 ps), is
+# sized up to BUFx16f. Where no stage on the path is that slow, the balance step's delay chain
+# ahead of the register, which the tree stage sized on the placement estimate, has its BUFx2
+# nearest the register sized up to clock_delay_fast. The spread is measured again after each round. The repair
+# that follows sees the new arrivals, and the nets of every changed cell are routed again.
+set clock_port_late 35
+set clock_stage_slow 45
+set clock_delay_fast BUFx8_ASAP7_75t_L
+
+proc port_clock_arrivals {} {
+    set arrivals {}
+    foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] \
+            [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+        if {![string match SDFH* [get_property $cell ref_name]]} continue
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {[get_full_name [get_property $pin clocks]] ne "clk"} continue
+        dict set arrivals [get_full_name $pin] [list $pin [get_property $pin arrival_max_rise]]
+    }
+    return $arrivals
+}
+
+proc port_clock_spread {arrivals} {
+    set values [lmap {name entry} $arrivals {lindex $entry 1}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    return [list $mean [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+}
+
+proc balance_port_clocks {} {
+    set sized {}
+    for {set round 0} {$round < 4} {incr round} {
+        set arrivals [port_clock_arrivals]
+        lassign [port_clock_spread $arrivals] mean low high
+        puts [format "port clocks, round %d: mean %.1f ps at SS, registers from %+.1f to %+.1f ps" $round $mean $low $high]
+        set changed 0
+        set round_changed {}
+        dict for {name entry} $arrivals {
+            lassign $entry pin arrival
+            if {$arrival - $mean <= $::clock_port_late} continue
+            # Walk the clock path back from the register through buffers and gates.
+            set net [get_nets -of_objects $pin]
+            set delay_buffer ""
+            set path_changed 0
+            set tree_buffers 0
+            while {1} {
+                set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+                if {[llength $driver] != 1} break
+                set cell [get_cells -of_objects $driver]
+                set master [get_property $cell ref_name]
+                set input [get_pins -quiet -of_objects $cell -filter "lib_pin_name == A"]
+                if {![llength $input]} {
+                    set input [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+                }
+                if {[llength $input] != 1} break
+                set delay [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
+                set name_cell [get_full_name $cell]
+                if {[dict exists $round_changed $name_cell]} {
+                    set path_changed 1
+                }
+                if {[string match clkbuf_* $name_cell] || [string match clock_leaf_* $name_cell]} {
+                    incr tree_buffers
+                }
+                if {[string match BUFx8* $master] || [string match BUFx12_* $master]} {
+                    if {$delay > $::clock_stage_slow && ![dict exists $sized $name_cell]} {
+                        [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+                        dict set sized $name_cell [format "sized up to BUFx16f from %s, %.1f ps" $master $delay]
+                        dict set round_changed $name_cell 1
+                        incr changed
+                        incr path_changed
+                    }
+                }
+                if {$delay_buffer eq "" && $tree_buffers < 2 && [string match clock_delay_* $name_cell] &&
+                        [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] == 1} {
+                    set delay_buffer $cell
+                }
+                set net [get_nets -of_objects $input]
+            }
+            # Where no stage was slow and nothing on the path changed in this round, the balance
+            # step's delay chain ahead of the register's gate or leaf (below the second tree
+            # buffer, so never the root's chain) loses its buffer nearest the register.
+            # The buffer nearest the register is passed by: its loads move to its input net, and it
+            # stays in place with its output unconnected. (Taking it out, by remove_buffers or by the database,
+            # left the detailed router stopping on DRT-0106 at a hold buffer made afterwards.)
+            if {!$path_changed && $delay_buffer ne "" && $arrival - $mean > $::clock_port_late} {
+                set buffer_name [get_full_name $delay_buffer]
+                set inst [sta::sta_to_db_inst $delay_buffer]
+                set in_net [[$inst findITerm A] getNet]
+                set out_net [[$inst findITerm Y] getNet]
+                foreach iterm [$out_net getITerms] {
+                    if {[$iterm getInst] ne $inst} {
+                        $iterm disconnect
+                        $iterm connect $in_net
+                    }
+                }
+                # Its output is left unconnected, since the detailed router stops on a driven net
+                # that no guide reaches (DRT-0222).
+                [$inst findITerm Y] disconnect
+                dict set sized $buffer_name "passed by"
+                dict set round_changed $buffer_name 1
+                incr changed
+            }
+        }
+        if {!$changed} break
+    }
+    dict for {cell text} $sized {
+        puts "port clocks: $cell: $text"
+    }
+}
+
+# The clock balance above runs as the incremental global route starts, before the repair.
+# (A full global route ahead of it, tried against RSZ-0074 before that error was traced to
+# buffer removal, left guides that the detailed router stopped on with DRT-0106.)
+rename global_route global_route_alone
+proc global_route {args} {
+    if {"-start_incremental" in $args} {
+        balance_port_clocks
+    }
+    global_route_alone {*}$args
 }

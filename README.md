@@ -27,13 +27,24 @@ The design is **not signed off**.
   figures in runs/signoff.csv). Only the clocks check is open: clock slew 68.5 ps at TT
   (limit 60) and port-register skew 63.0 ps at SS (limit 50). Flat timing with the four slices
   still misses by 3.9 ps of setup and 2.9 ps of hold.
+- **Fourth routed top** (flow at commit def7591 and later, runs/clock-span-top-route.rst): the
+  causes of both clock misses were found on a clean build of the third top's flow. The tree
+  builder clustered the 448 gate copies as macros within 514 um, and register leaves ran 40 to
+  55 um along the rows under the predictor SRAM. With gate copies clustered within 20 um,
+  leaves cut to a 20 um span, the port registers balanced as a group and the late ones' clock
+  stages mended on sign-off's parasitics, register clock pins read at most 37.5 ps at SS on
+  sign-off's parasitics of the routed stage (85.5 ps on the clean build). Its sign-off run is
+  recorded in the run record when it has ended.
 - **ECO A and B** have been laid out on the second routed top (runs/eco-layout-top2.rst): A
   adds 39 cells and B 275, neither moves any, and both pass equivalence, the RTL check,
   [frozen], slack, the supply comparison and the scan shift. Their clocks check is open with
-  the base's. They have not been laid out on the third top, and neither has a whole sign-off
-  run.
-- `make signoff` has not been run from a clean checkout, so there is no release. Every figure
-  below comes from the stage-by-stage builds named in its row.
+  the base's. On the clean build of the third top's flow, ECO A again added 39 cells and moved
+  none, routed with 0 violations, and passed equiv, rtl, structure, frozen and slack (setup
+  +12.5 ps, hold +3.4 ps); its clocks check is open with that base's (76.6 ps, 71.3 ps). B was
+  not laid out there, and neither revision has a whole sign-off run.
+- `make signoff` was started from a clean clone of commit f1190e5 and reached the top's GDS and
+  ECO A's final database; it was stopped in ECO B for the cores, before its sign-off steps. So
+  there is no release. Every figure below comes from the stage-by-stage builds named in its row.
 
 signoff/pending lists each open miss with its figure and cause.
 
