@@ -713,6 +713,15 @@ At the top:
   edge came from their input read slower with BUFx24 than with BUFx8.
 * The registers on port paths are balanced as a group of their own after the other leaves, to
   within 10 ps of the latest port leaf, as in the slice.
+* The routed-database repair reads sign-off's parasitics, so it sees the port registers that the
+  routes made late. Before repairing, it sizes up slow leaf buffers on their clock paths and
+  passes by the delay buffer nearest the register in the chains ahead of those still over 35 ps
+  after the mean (flow/ffn_unit/eco.tcl).
+* The flow's stages add 45 ps of setup and 5 ps of hold uncertainty at the slices' clock pins.
+  A slice's timing view carries its own clock path from pin to register without the 5% derate
+  that flat timing applies to it, and flat timing read 42.5 ps less setup slack than the views
+  on a path into ``u_slice3``. The SDC, the sign-off command and the hand-off views do not carry
+  this margin.
 * The slices are taken off ``clk`` before the tree is built, so that the tree builder does not
   balance the top's registers to each slice pin plus the slice's insertion delay.
 * The spine is a chain of BUFx16f stages along the slices' north edge, one stage above each

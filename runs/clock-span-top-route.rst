@@ -110,10 +110,58 @@ database:
   and two delay buffers that the balance step had put ahead of their gate copy on the
   placement estimate.
 * Routed-database repair: it first sizes up the slow leaf buffers on late port registers'
-  clock paths and takes one delay buffer out of the chains ahead of the rest (3 leaves sized, 3
-  delay buffers removed; spread -38.7 to +27.2 ps at SS), then repairs. Its setup repair
-  stopped with RSZ-0074 on ``u_result_stage/place11576`` after a buffer removal, which is now
-  skipped; a full global route tried ahead of the repair against the same error left guides
-  that the detailed router stopped on (DRT-0106), and was dropped.
+  clock paths (3 leaves), then passes by the delay buffer nearest the register in the chains
+  ahead of those still late (2 buffers; their loads move to the buffer's input net and the
+  buffer's output is left unconnected). On sign-off's SS parasitics the port registers then
+  spread from -38.9 to +36.0 ps around their mean. Then it repairs setup and hold. The way
+  there, each try of this stage in turn:
 
-FIGURES
+  - setup repair stopped with RSZ-0074 on ``u_result_stage/place11576`` after a buffer
+    removal; buffer removal is now skipped in that repair;
+  - a full global route ahead of the repair, and then taking the delay buffers out
+    (remove_buffers, or the database's own removal), each left the detailed router stopping
+    on DRT-0106 at a hold buffer that the repair made afterwards (``hold28416/QN``); with no
+    buffer taken out, the router went past it;
+  - sizing the delay buffers up to BUFx8 made the late registers later (+53.2 to +59.9 ps),
+    since the larger input loads the stage before;
+  - leaving the passed-by buffers' outputs on their old nets stopped the router on DRT-0222
+    (a driven pin that no guide reaches).
+
+  - with all of the above, the stage routed to 1 violation (an M1 short beside
+    ``clkbuf_leaf_99_clk``) and stopped on DPL-0033: the repair locks every cell placed before
+    it, so the leaf buffers sized up to BUFx16f stayed on a tap cell and a hold buffer. The
+    clock step now leaves the cells that it sizes free to move. A run with that change was
+    started at the end of this session (below).
+
+  Sizing the leaves alone gave +53.2 ps, about the limit.
+
+Where it stands
+---------------
+
+No database of the fourth top has reached the final stage, so the sign-off command has not
+judged its clocks, and its flat timing was not run. What was measured, all on sign-off's SS
+parasitics of the routed stage (our own readings in OpenROAD, not the clocks check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean build of the third top's flow (f1190e5)
+     - fourth routed top
+   * - worst register clock-pin slew at SS
+     - 85.5 ps (the clocks check of its ECO A read 76.6 ps at TT)
+     - 37.5 ps; 56.7 ps at a gate copy's clock pin
+   * - port registers around their mean at SS
+     - the clocks check of its ECO A read 71.3 ps
+     - -39.1 to +63.1 ps; -38.9 to +36.0 ps after the repair's clock step
+   * - setup, hold (sign-off, routed stage)
+     - +12.9 ps at SS, -4.6 ps at FF
+     - -8.1 ps at SS, +0.7 ps at FF
+   * - detailed-route violations (routed stage)
+     - 0
+     - 0
+
+The clock slew, the first of the two misses, is cured at its cause on the routed database. The
+port skew depends on the routed-database repair's clock step, whose database has not been
+completed. Both rows stay in signoff/pending under ``ffn_unit:clocks`` until a whole sign-off
+run judges them.

@@ -108,7 +108,13 @@ proc balance_port_clocks {} {
                 }
                 if {[string match BUFx8* $master] || [string match BUFx12_* $master]} {
                     if {$delay > $::clock_stage_slow && ![dict exists $sized $name_cell]} {
-                        [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+                        set inst [sta::sta_to_db_inst $cell]
+                        $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+                        # The repair locks every cell placed before it, and a locked BUFx16f stayed
+                        # on the cells beside it (DPL-0033), so this one is left free to move.
+                        if {[info exists ::locked]} {
+                            set ::locked [lsearch -all -inline -not -exact $::locked $inst]
+                        }
                         dict set sized $name_cell [format "sized up to BUFx16f from %s, %.1f ps" $master $delay]
                         dict set round_changed $name_cell 1
                         incr changed

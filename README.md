@@ -30,11 +30,13 @@ The design is **not signed off**.
 - **Fourth routed top** (flow at commit def7591 and later, runs/clock-span-top-route.rst): the
   causes of both clock misses were found on a clean build of the third top's flow. The tree
   builder clustered the 448 gate copies as macros within 514 um, and register leaves ran 40 to
-  55 um along the rows under the predictor SRAM. With gate copies clustered within 20 um,
-  leaves cut to a 20 um span, the port registers balanced as a group and the late ones' clock
-  stages mended on sign-off's parasitics, register clock pins read at most 37.5 ps at SS on
-  sign-off's parasitics of the routed stage (85.5 ps on the clean build). Its sign-off run is
-  recorded in the run record when it has ended.
+  55 um along the rows under the predictor SRAM. With gate copies clustered within 20 um and
+  leaves cut to a 20 um span, register clock pins read at most 37.5 ps at SS on sign-off's
+  parasitics of the routed stage (85.5 ps on the clean build). The port registers read -39.1 to
+  +63.1 ps around their mean there; the routed repair's new clock step brings them to -38.9 to
+  +36.0 ps, but that stage has not yet produced a database (its last try stopped on DPL-0033,
+  and a run with the fix was still going when this was written). So the fourth top has no
+  final database, no sign-off run and no flat timing, and the third top's figures below stand.
 - **ECO A and B** have been laid out on the second routed top (runs/eco-layout-top2.rst): A
   adds 39 cells and B 275, neither moves any, and both pass equivalence, the RTL check,
   [frozen], slack, the supply comparison and the scan shift. Their clocks check is open with
@@ -68,10 +70,10 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | flat timing, slice alone | no negative slack | func setup +13.4 ps at SS, hold +4.8 ps at FF; shift passes; 0 unconstrained | `make flat-timing FLAT_LEVEL=ffn_slice`, 3c1493c |
 | core clock, top | 1.0 GHz | setup +4.5 ps at SS, +119.4 ps at TT, +172.4 ps at FF | whole top sign-off run, third routed top, 01c8fab |
 | hold, top | 8 ps uncertainty | +5.1 ps at SS, +5.9 ps at TT, +2.1 ps at FF | same run |
-| clock latency and port-register skew, top | at most 50 ps skew | mean register arrival 622 ps at SS (950 ps on the first top); skew 63.0 ps, 40 of 2,102 port registers over (open; 43.6 ps on the second top) | same run |
-| clock slew, top | at most 60 ps at TT | 68.5 ps on 12 predictor register pins (open; 83.4 ps on the second top) | same run |
+| clock latency and port-register skew, top | at most 50 ps skew | mean register arrival 622 ps at SS (950 ps on the first top); skew 63.0 ps, 40 of 2,102 port registers over (open; 43.6 ps on the second top). Fourth top, routed stage, own reading on sign-off's SS parasitics: -39.1 to +63.1 ps around the mean, -38.9 to +36.0 ps after the routed repair's clock step (not yet completed) | same run; runs/clock-span-top-route.rst |
+| clock slew, top | at most 60 ps at TT | 68.5 ps on 12 predictor register pins (open; 83.4 ps on the second top). Fourth top, routed stage, own reading on sign-off's SS parasitics: 37.5 ps at register clock pins, 56.7 ps at a gate copy's (85.5 ps on the clean build of the third top's flow) | same run; runs/clock-span-top-route.rst |
 | data slew, top | 320 ps | 0 pins over (65 on the second top); slice data inputs within 120 ps | same run |
-| flat timing, top with four slices | no negative slack | func setup -3.9 ps at SS (`drn_ready` into `u_slice3`), hold -1.0 ps at FF; shift hold -2.9 ps at FF (`res_ready` into the result stage); 0 unconstrained endpoints in both modes (open) | `make flat-timing`, 01c8fab |
+| flat timing, top with four slices | no negative slack | func setup -3.9 ps at SS (`drn_ready` into `u_slice3`), hold -1.0 ps at FF; shift hold -2.9 ps at FF (`res_ready` into the result stage); 0 unconstrained endpoints in both modes (open). The clean build of f1190e5 read -26.8 ps at SS (`act_end` into `u_slice3`), +1.4 ps and 0.0 ps at FF | `make flat-timing`, 01c8fab; clean build, runs/clock-span-top-route.rst |
 | picker loop | one cycle | base +134.2 ps at SS on the third top; ECO A +124.0 ps and ECO B +110.9 ps on the second top (sign-off parasitics) | `make targets`, 01c8fab; `make eco-a-picker-loop`, runs/eco-layout-top2.rst |
 | score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets-latency`, 66c7eaf |
 | partition utilization | 47% | 48.0% (band 45% to 49%) | `make targets`, 3c1493c |
@@ -144,23 +146,27 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 ## Open items
 
-- Top, clocks: clock slew 68.5 ps at TT on 12 `u_predictor/data_word` register pins (limit
-  60) and port-register skew 63.0 ps at SS on 40 `u_result_stage/entry_data` registers (limit
-  50). The 20 um leaf clusters of the third top cut the slew from 83.4 ps but widened the
-  port registers' skew, which passed at 43.6 ps on the second top. On the latest result-stage
-  register, the BUFx8 leaf in front of its gate copy takes 126.6 ps at SS (runs/slew-top-route.rst).
-  Two attempts so far.
-- Flat timing of the whole unit (own check, flow extraction): func setup -3.9 ps at SS
-  (`drn_ready` into `u_slice3`'s drain, 276 um from its register) and hold -1.0 ps and -2.9 ps
-  at FF (`res_ready` into the result stage). Two attempts so far.
+- Top, clocks: the third top's sign-off run reads clock slew 68.5 ps at TT and port-register
+  skew 63.0 ps at SS. The third attempt (fourth routed top) cures the slew on its routed
+  database (37.5 ps at SS on sign-off's parasitics, own reading), but its routed repair, which
+  carries the port-register clock step, has not produced a database yet, so neither figure
+  has been judged by the sign-off command (runs/clock-span-top-route.rst).
+- Flat timing of the whole unit (own check, flow extraction): the third top read -3.9 ps of
+  setup at SS and -2.9 ps of hold at FF, and the clean build of its flow -26.8 ps at SS into
+  `u_slice3`, where the top on the slice's views read +15.3 ps: a view carries the slice's own
+  clock path without its 5% derate. The fourth top's flow holds paths into the slices to a
+  45 ps margin for that; it has no final database to time yet. Three attempts so far.
+- The clean `make signoff` of f1190e5 was stopped in ECO B to free the cores; its sign-off steps
+  did not run. ECO A on it passed equiv, rtl, structure, frozen and slack, with its clocks check
+  open like its base's.
 - The third top carries 11,726 hold buffers against 9,218 on the second, from its 15 ps hold
   margin.
 - The result stage changed after the RTL freeze (commit 8cc8d8b, reason in the commit): with
   an output register, `res_ready` gated 512 registers across the die and missed setup by
   140 ps.
-- ECO A and B: laid out and checked on the second routed top only. A first run of A on the
-  third top was lost when its stage script was edited during the run; it was started again.
-  Neither revision has a whole sign-off run (DRC, power, IR drop, gate-level bench) or a
-  hand-off folder.
-- `make signoff` has not been run from a clean checkout, so there is no release 1.0.
+- ECO A and B: laid out and checked on the second routed top, and A again on the clean build
+  of the third top's flow (39 cells added, none moved). Neither revision has a whole sign-off
+  run (DRC, power, IR drop, gate-level bench) or a hand-off folder, and neither has been laid
+  out on the fourth top.
+- `make signoff` has not run to its end from a clean checkout, so there is no release 1.0.
 - The integration notes' latency table comes from the development base.
