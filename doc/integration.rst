@@ -400,8 +400,10 @@ Open items
 * Revisions A and B have databases on the second routed top only, not on the current base, so
   ``make handoff`` stops at revision A.
 * A fourth base is under way, with a changed clock tree (gate copies clustered within 20 um,
-  leaves cut to a 20 um span, port registers balanced as a group). It has no final database
-  yet, so every figure here is still the third routed top's.
+  leaves cut to a 20 um span, port registers balanced as a group). Its final database passes
+  the clocks check in a run with ``--only`` (mean register arrival 620.3 ps at SS, port skew
+  32.9 ps), but it has no whole sign-off run and no hand-off run, so every figure here is still
+  the third routed top's.
 * A slice's timing view carries the slice's own clock path, pin to register, without on-chip
   variation. Flat timing of a clean build of the third top's flow read 42.5 ps less setup slack
   into ``u_slice3`` than the top on the views did. The level above should time paths into the

@@ -310,6 +310,17 @@ estimate.
      - 132,896 with fill
      - 26,350 (with fill)
      - 78.2%
+   * - Fourth routed top after the routed repair with its clock step (c55de6b)
+     - ffn_unit
+     - GDS, sign-off run with --only (no DRC); clocks pass
+     - -2.5
+     - -2.5
+     - +2.8
+     - 0
+     - 0 (router)
+     - 132,919 with fill
+     - 26,350 (with fill)
+     - 78.2%
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
 third top's flow, clock-span-top-route.rst. The physical ECO runs are recorded in

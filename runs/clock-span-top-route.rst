@@ -130,38 +130,80 @@ database:
   - with all of the above, the stage routed to 1 violation (an M1 short beside
     ``clkbuf_leaf_99_clk``) and stopped on DPL-0033: the repair locks every cell placed before
     it, so the leaf buffers sized up to BUFx16f stayed on a tap cell and a hold buffer. The
-    clock step now leaves the cells that it sizes free to move. A run with that change was
-    started at the end of this session (below).
+    clock step now leaves the cells that it sizes free to move (commit c55de6b).
 
-  Sizing the leaves alone gave +53.2 ps, about the limit.
+  Sizing the leaves alone gave +53.2 ps, about the limit. With c55de6b the stage sized 3
+  leaves, passed by 2 delay buffers, repaired setup by sizing and swaps, added 24 hold buffers,
+  and its detailed route over every signal net ended with 0 violations (14 threads). The final
+  stage and GDS followed.
 
-Where it stands
----------------
+Results
+-------
 
-No database of the fourth top has reached the final stage, so the sign-off command has not
-judged its clocks, and its flat timing was not run. What was measured, all on sign-off's SS
-parasitics of the routed stage (our own readings in OpenROAD, not the clocks check):
+The fourth top's final database was judged by the sign-off command with ``--only parasitics,
+slack,clocks,electrical,equiv,rtl,structure,lvs,ir,routing,placement,size`` (no DRC, no
+benches; build/signoff/ffn_unit_top4), and by ``make flat-timing``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - clean build of the third top's flow (f1190e5)
-     - fourth routed top
-   * - worst register clock-pin slew at SS
-     - 85.5 ps (the clocks check of its ECO A read 76.6 ps at TT)
-     - 37.5 ps; 56.7 ps at a gate copy's clock pin
-   * - port registers around their mean at SS
-     - the clocks check of its ECO A read 71.3 ps
-     - -39.1 to +63.1 ps; -38.9 to +36.0 ps after the repair's clock step
-   * - setup, hold (sign-off, routed stage)
-     - +12.9 ps at SS, -4.6 ps at FF
-     - -8.1 ps at SS, +0.7 ps at FF
-   * - detailed-route violations (routed stage)
-     - 0
-     - 0
+     - third routed top (01c8fab), whole run
+     - clean build of f1190e5
+     - fourth routed top (c55de6b), run with --only
+   * - clocks check
+     - open
+     - open on its ECO A (76.6 ps slew at TT, 71.3 ps port skew at SS)
+     - passes (16 of 16 items; the 17th asks to remove the stale pending row)
+   * - clock slew at TT
+     - 68.5 ps
+     - 76.6 ps (ECO A)
+     - 27.5 ps
+   * - port-register skew at SS / TT / FF
+     - 63.0 ps at SS
+     - 71.3 ps at SS (ECO A)
+     - 32.9 / 26.3 / 22.0 ps, 0 of 2,102 over
+   * - mean clock arrival at the registers at SS
+     - 622 ps
+     - not read
+     - 620.3 ps
+   * - setup at SS / TT / FF
+     - +4.5 / +119.4 / +172.4 ps
+     - +12.9 ps at SS (routed stage)
+     - -2.5 / +129.0 / +187.3 ps (one output, ``res_data[276]``)
+   * - hold at SS / TT / FF
+     - +5.1 / +5.9 / +2.1 ps
+     - -4.6 ps at FF (routed stage)
+     - +11.7 / +8.8 / +2.8 ps
+   * - static IR drop
+     - 1.42%
+     - not run
+     - 0.72% (4.5 mV)
+   * - LVS, equiv, rtl, structure, electrical, routing
+     - pass
+     - equiv, rtl, structure pass on ECO A
+     - pass
+   * - flat timing, func setup at SS
+     - -3.9 ps
+     - -26.8 ps (into ``u_slice3``)
+     - -15.3 ps, TNS -66.8 ps (``u_slice0`` drain's ``drn_valid`` into a result-stage gate
+       copy's enable)
+   * - flat timing, hold at FF (func, shift)
+     - -1.0, -2.9 ps
+     - +1.4, 0.0 ps
+     - +4.5, +1.4 ps
 
-The clock slew, the first of the two misses, is cured at its cause on the routed database. The
-port skew depends on the routed-database repair's clock step, whose database has not been
-completed. Both rows stay in signoff/pending under ``ffn_unit:clocks`` until a whole sign-off
-run judges them.
+Both clock misses are cured at their causes: the gate copies' leaves and the long register
+leaves under the predictor SRAM. The paths into the slices now pass flat. What is left:
+
+* Setup at SS misses by 2.5 ps on one output, ``res_data[276]`` from ``u_result_stage/read_entry``,
+  whose fan-out tree feeds all 512 result outputs; the routed repair, which sizes and swaps
+  only, left it there. It is in signoff/pending under ``ffn_unit:slack``.
+* Flat timing misses by 15.3 ps at SS from the slices' ``drn_valid`` outputs into the result
+  stage's gate copies, which are clocked ahead of their registers. This path was not compared
+  with the top on the views. By reasoning, a slice's clock-to-output arc carries its own clock
+  path without on-chip variation as its setup arcs do, so the views would read it more kindly
+  than flat timing; the flow's margin covers only paths into the slices. It is in
+  signoff/pending under ``flat_timing``.
+* DRC, power, the benches and the rest of a whole sign-off run have not run on the fourth top,
+  and neither have the scan shift, the targets and the cell breakdown.

@@ -27,16 +27,16 @@ The design is **not signed off**.
   figures in runs/signoff.csv). Only the clocks check is open: clock slew 68.5 ps at TT
   (limit 60) and port-register skew 63.0 ps at SS (limit 50). Flat timing with the four slices
   still misses by 3.9 ps of setup and 2.9 ps of hold.
-- **Fourth routed top** (flow at commit def7591 and later, runs/clock-span-top-route.rst): the
-  causes of both clock misses were found on a clean build of the third top's flow. The tree
-  builder clustered the 448 gate copies as macros within 514 um, and register leaves ran 40 to
-  55 um along the rows under the predictor SRAM. With gate copies clustered within 20 um and
-  leaves cut to a 20 um span, register clock pins read at most 37.5 ps at SS on sign-off's
-  parasitics of the routed stage (85.5 ps on the clean build). The port registers read -39.1 to
-  +63.1 ps around their mean there; the routed repair's new clock step brings them to -38.9 to
-  +36.0 ps, but that stage has not yet produced a database (its last try stopped on DPL-0033,
-  and a run with the fix was still going when this was written). So the fourth top has no
-  final database, no sign-off run and no flat timing, and the third top's figures below stand.
+- **Fourth routed top** (flow at commit c55de6b, runs/clock-span-top-route.rst): both clock
+  misses are cured at their causes. The tree builder had clustered the 448 gate copies as
+  macros within 514 um, and register leaves ran 40 to 55 um along the rows under the predictor
+  SRAM. With gate copies clustered within 20 um, leaves cut to a 20 um span, port registers
+  balanced as a group and the late ones' clock stages mended on sign-off's parasitics, a run of
+  the sign-off command with `--only` (no DRC, no benches) passes clocks (slew 27.5 ps at TT,
+  port skew 32.9 ps at SS), LVS, equivalence, the RTL check, IR drop (0.72%) and hold (+2.8 ps
+  at FF), and misses setup by 2.5 ps at SS on one output, `res_data[276]`. Flat timing misses by
+  15.3 ps from the slices' `drn_valid` into a result-stage gate copy. It has no whole sign-off
+  run, so the third top's whole run below is still the top's last verdict.
 - **ECO A and B** have been laid out on the second routed top (runs/eco-layout-top2.rst): A
   adds 39 cells and B 275, neither moves any, and both pass equivalence, the RTL check,
   [frozen], slack, the supply comparison and the scan shift. Their clocks check is open with
@@ -68,12 +68,12 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | clock latency and port-register skew, slice | at most 50 ps skew | mean register arrival 338 ps at SS; skew 34.4 ps | slice sign-off, 3c1493c |
 | clock slew, slice | at most 60 ps at TT | 59.2 ps | slice sign-off, 3c1493c |
 | flat timing, slice alone | no negative slack | func setup +13.4 ps at SS, hold +4.8 ps at FF; shift passes; 0 unconstrained | `make flat-timing FLAT_LEVEL=ffn_slice`, 3c1493c |
-| core clock, top | 1.0 GHz | setup +4.5 ps at SS, +119.4 ps at TT, +172.4 ps at FF | whole top sign-off run, third routed top, 01c8fab |
-| hold, top | 8 ps uncertainty | +5.1 ps at SS, +5.9 ps at TT, +2.1 ps at FF | same run |
-| clock latency and port-register skew, top | at most 50 ps skew | mean register arrival 622 ps at SS (950 ps on the first top); skew 63.0 ps, 40 of 2,102 port registers over (open; 43.6 ps on the second top). Fourth top, routed stage, own reading on sign-off's SS parasitics: -39.1 to +63.1 ps around the mean, -38.9 to +36.0 ps after the routed repair's clock step (not yet completed) | same run; runs/clock-span-top-route.rst |
-| clock slew, top | at most 60 ps at TT | 68.5 ps on 12 predictor register pins (open; 83.4 ps on the second top). Fourth top, routed stage, own reading on sign-off's SS parasitics: 37.5 ps at register clock pins, 56.7 ps at a gate copy's (85.5 ps on the clean build of the third top's flow) | same run; runs/clock-span-top-route.rst |
+| core clock, top | 1.0 GHz | third top: setup +4.5 ps at SS, +119.4 ps at TT, +172.4 ps at FF; fourth top: -2.5 ps at SS on one output (open), +129.0 ps at TT, +187.3 ps at FF | whole top sign-off run, third routed top, 01c8fab; fourth top, run with `--only`, c55de6b |
+| hold, top | 8 ps uncertainty | third top: +5.1 ps at SS, +5.9 ps at TT, +2.1 ps at FF; fourth top: +11.7, +8.8 and +2.8 ps | same runs |
+| clock latency and port-register skew, top | at most 50 ps skew | fourth top: mean register arrival 620.3 ps at SS; skew 32.9 ps at SS, 26.3 ps at TT, 22.0 ps at FF, 0 of 2,102 port registers over (third top: 63.0 ps, open) | fourth top, sign-off run with `--only`, c55de6b; third top's whole run, 01c8fab |
+| clock slew, top | at most 60 ps at TT | fourth top: 27.5 ps (third top: 68.5 ps, open; clean build of f1190e5: 76.6 ps) | same runs |
 | data slew, top | 320 ps | 0 pins over (65 on the second top); slice data inputs within 120 ps | same run |
-| flat timing, top with four slices | no negative slack | func setup -3.9 ps at SS (`drn_ready` into `u_slice3`), hold -1.0 ps at FF; shift hold -2.9 ps at FF (`res_ready` into the result stage); 0 unconstrained endpoints in both modes (open). The clean build of f1190e5 read -26.8 ps at SS (`act_end` into `u_slice3`), +1.4 ps and 0.0 ps at FF | `make flat-timing`, 01c8fab; clean build, runs/clock-span-top-route.rst |
+| flat timing, top with four slices | no negative slack | fourth top: func setup -15.3 ps at SS, TNS -66.8 ps (`u_slice0` drain's `drn_valid` into a result-stage gate copy's enable), hold +4.5 ps at FF; shift hold +1.4 ps at FF; 0 unconstrained endpoints in both modes (open). Third top: -3.9, -1.0 and -2.9 ps; clean build of f1190e5: -26.8 ps at SS into `u_slice3` | `make flat-timing`, c55de6b; 01c8fab; runs/clock-span-top-route.rst |
 | picker loop | one cycle | base +134.2 ps at SS on the third top; ECO A +124.0 ps and ECO B +110.9 ps on the second top (sign-off parasitics) | `make targets`, 01c8fab; `make eco-a-picker-loop`, runs/eco-layout-top2.rst |
 | score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets-latency`, 66c7eaf |
 | partition utilization | 47% | 48.0% (band 45% to 49%) | `make targets`, 3c1493c |
@@ -81,7 +81,7 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | SLVT share | at most 28% per level | slice 0% (0 of 41,000 cells); top 0% (0 of 53,783 cells) | `make targets`, 3c1493c and 01c8fab |
 | layers | slice M1-M6, top M1-M7 | routing check passes at both levels | slice sign-off; top run, 01c8fab |
 | static IR drop, slice | 1.5% per rail | VDD 0.86%, VSS 0.83% | slice sign-off, 3c1493c |
-| static IR drop, top | 1.5% per rail | 1.42% (VDD 8.96 mV at u_slice0) | whole top run, 01c8fab |
+| static IR drop, top | 1.5% per rail | third top 1.42% (VDD 8.96 mV at u_slice0); fourth top 0.72% (4.5 mV) | whole top run, 01c8fab; fourth top, run with `--only`, c55de6b |
 | static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets`, 01c8fab |
 | power | reported | slice 114.5 mW, top 473.1 mW with the four slices (estimates, typical SRAM views) | slice sign-off 3c1493c, top run 01c8fab |
 | scan | every chain shifts | slice: 4 chains, 3,186 flops (3c1493c); top with four slices: 20 chains, 18,847 flops (01c8fab); ECO A and B on the second top: 18,847 and 18,850 flops; no mismatch | `make scan-shift`, `scan_shift.py` on the ECO listings |
@@ -146,16 +146,18 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 ## Open items
 
-- Top, clocks: the third top's sign-off run reads clock slew 68.5 ps at TT and port-register
-  skew 63.0 ps at SS. The third attempt (fourth routed top) cures the slew on its routed
-  database (37.5 ps at SS on sign-off's parasitics, own reading), but its routed repair, which
-  carries the port-register clock step, has not produced a database yet, so neither figure
-  has been judged by the sign-off command (runs/clock-span-top-route.rst).
-- Flat timing of the whole unit (own check, flow extraction): the third top read -3.9 ps of
-  setup at SS and -2.9 ps of hold at FF, and the clean build of its flow -26.8 ps at SS into
-  `u_slice3`, where the top on the slice's views read +15.3 ps: a view carries the slice's own
-  clock path without its 5% derate. The fourth top's flow holds paths into the slices to a
-  45 ps margin for that; it has no final database to time yet. Three attempts so far.
+- Top, setup: the fourth top misses by 2.5 ps at SS on one output, `res_data[276]` from
+  `u_result_stage/read_entry`, after the routed repair (sizing and swaps only). The top's clocks
+  now pass in a run with `--only`; the fourth top has no whole sign-off run (DRC, power,
+  benches) and no record in runs/signoff.csv.
+- Flat timing of the whole unit (own check, flow extraction): the fourth top misses by 15.3 ps
+  at SS from the slices' `drn_valid` outputs into the result stage's gate copies. The paths into
+  the slices, which missed by 26.8 ps on the clean build of the third top's flow because a view
+  carries the slice's own clock path without its 5% derate, now pass under the flow's 45 ps
+  margin. Three attempts so far.
+- The fourth top has not had its scan shift, targets (picker loop, combined IR drop) or cell
+  breakdown run, and its layout picture is not drawn; the README's picture and the targets
+  rows that name 01c8fab are the third top's.
 - The clean `make signoff` of f1190e5 was stopped in ECO B to free the cores; its sign-off steps
   did not run. ECO A on it passed equiv, rtl, structure, frozen and slack, with its clocks check
   open like its base's.
