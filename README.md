@@ -10,7 +10,7 @@ a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. Th
 
 <img src="doc/images/ffn_unit.png" alt="routed top" width="480"> <img src="doc/images/ffn_slice.png" alt="routed slice" width="136">
 
-The pictures show the third routed top (flow at commit 01c8fab, with the fifth slice run
+The pictures show the fourth routed top (flow at commit c55de6b, with the fifth slice run
 inside) and the fifth routed slice (commit 3c1493c). They are drawn from each level's GDS by
 scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing left out.
 Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black
@@ -156,8 +156,7 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
   carries the slice's own clock path without its 5% derate, now pass under the flow's 45 ps
   margin. Three attempts so far.
 - The fourth top has not had its scan shift, targets (picker loop, combined IR drop) or cell
-  breakdown run, and its layout picture is not drawn; the README's picture and the targets
-  rows that name 01c8fab are the third top's.
+  breakdown run; the targets rows that name 01c8fab are the third top's.
 - The clean `make signoff` of f1190e5 was stopped in ECO B to free the cores; its sign-off steps
   did not run. ECO A on it passed equiv, rtl, structure, frozen and slack, with its clocks check
   open like its base's.
