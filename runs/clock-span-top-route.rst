@@ -206,9 +206,12 @@ leaves under the predictor SRAM. The paths into the slices now pass flat. What i
   than flat timing; the flow's margin covers only paths into the slices. It is in
   signoff/pending under ``flat_timing``.
 * DRC, power, the benches and the rest of a whole sign-off run have not run on the fourth top,
-  and neither have the targets (picker loop, combined IR drop).
+  and the combined IR drop of both levels was not measured (the slice's sign-off output was not
+  rebuilt on this machine).
 
-``make scan-shift`` on the fourth top: 20 chains, 18,847 flops, 0 mismatches, pass.
+scripts/check_targets.py on the fourth top (``--only picker_loop channels slvt_top``, reading
+the sign-off run above): picker loop +152.1 ps at SS (third top +134.2 ps), widest channel
+10.8 um, SLVT 0 of 54,125 cells; all pass. ``make scan-shift`` on the fourth top: 20 chains, 18,847 flops, 0 mismatches, pass.
 ``make cell-breakdown``: 54,125 routed cells (third top 53,783), of which 11,746 hold buffers
 (11,726), 5,158 repair buffers, 1,672 port buffers, 474 clock gates (448 copies and 26 more cut
 by span), 516 tree and root clock buffers and 1,883 balance-step buffers.

@@ -155,8 +155,9 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
   the slices, which missed by 26.8 ps on the clean build of the third top's flow because a view
   carries the slice's own clock path without its 5% derate, now pass under the flow's 45 ps
   margin. Three attempts so far.
-- The fourth top has not had its targets run (picker loop, combined IR drop); the targets rows
-  that name 01c8fab are the third top's. Its scan shift passes (20 chains, 18,847 flops) and it
+- The fourth top's combined IR drop with the slice was not measured; its picker loop reads
+  +152.1 ps at SS, its channels and SLVT share pass, and the other targets rows that name
+  01c8fab are the third top's. Its scan shift passes (20 chains, 18,847 flops) and it
   has 54,125 routed cells, 11,746 of them hold buffers (runs/clock-span-top-route.rst).
 - The clean `make signoff` of f1190e5 was stopped in ECO B to free the cores; its sign-off steps
   did not run. ECO A on it passed equiv, rtl, structure, frozen and slack, with its clocks check
