@@ -2,9 +2,26 @@
 # Margins of the repair on the routed database, against the sign-off command's parasitics. With 5 ps
 # each, the third routed top ended at hold +2.1 ps at FF in sign-off, and flat timing with the four
 # slices, on the flow's extraction, read -2.9 ps at FF (res_ready into u_result_stage/token_done)
-# and setup -3.9 ps at SS (drn_ready into u_slice3). The make rule's gate uses the same 10 ps.
-set eco_setup_margin 10
+# and setup -3.9 ps at SS (drn_ready into u_slice3). The make rule runs the repair where sign-off
+# reads less than 10 ps of setup or hold slack.
+# On the fourth routed top the repair ended at +10.4 ps setup at SS and +10.1 ps hold at FF on
+# those parasitics, and sign-off read -2.5 ps (res_data[276]) and +2.8 ps on the database routed
+# again after it: the detailed route of every signal net costs up to 13 ps of setup, so setup
+# gets 20 ps.
+set eco_setup_margin 20
 set eco_hold_margin 10
+
+# SLICE LAUNCH MARGIN
+# The slices' views lack part of the delay that flat timing reads from a slice's clock pin to its
+# outputs. On the fourth routed top, the path from u_slice0's drn_valid into the enable of the
+# result stage's gate copy g_entry[1] copy14 read +39.0 ps on the views and -15.3 ps flat (SS):
+# the view's arc from clk to drn_valid is 631.1 ps with the 5% late derate, and the flat path
+# reaches the first top buffer 51.7 ps later. A late cell derate of 1.14 on the slice instances,
+# in place of 1.05, reads -15.1 ps on that path on the views, so the repair applies it. It
+# touches only the late delays of the slices' arcs (not their setup or hold checks, nor any
+# early delay). The SDC files, the sign-off command and the hand-off views do not carry it.
+set slice_launch_derate 1.14
+set_timing_derate -late -cell_delay $slice_launch_derate [get_cells -filter "ref_name == ffn_slice" *]
 
 # DETAILED ROUTE
 # On the second routed top the repair's incremental detailed route stopped in its third pass on
@@ -168,4 +185,25 @@ proc global_route {args} {
         balance_port_clocks
     }
     global_route_alone {*}$args
+}
+
+# RESIZED CELLS
+# The repair locks every cell placed before it, so that legalization moves only what it adds.
+# With the slice launch margin, setup repair sized 27 cells up on the fourth routed top; locked,
+# they stayed where they were and overlapped their neighbours (DPL-0033 at the check after fill,
+# and 8 shorts on M1 that the detailed router could not clear). Each cell whose master changed is
+# left free before legalization, so that it alone moves.
+rename detailed_placement detailed_placement_locked
+proc detailed_placement {args} {
+    set freed 0
+    foreach inst $::locked {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::cells $name] &&
+                [lindex [dict get $::cells $name] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+            incr freed
+        }
+    }
+    puts "eco: $freed resized cells left free for legalization"
+    detailed_placement_locked {*}$args
 }
