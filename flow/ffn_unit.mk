@@ -156,12 +156,33 @@ $(TOP)/15_eco.odb: $(TOP)/15_eco.inputs $(TOP_ECO_TIMING)/parasitics/FF.spef
 	export FFN_LOAD=flow/scripts/top_load_corners.tcl FFN_ECO_CONFIG=flow/ffn_unit/eco.tcl \
 		FFN_SPEF_DIR=$(TOP_ECO_TIMING)/parasitics; $(call top_run,$(TOP)/routed.odb,$@,eco_repair); fi
 
-$(TOP)/final.inputs: FORCE $(TOP)/15_eco.odb
-	$(call stamp,$(TOP)/15_eco.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
+# TOP CAPTURE CLOCK DELAY
+# Where sign-off's timing of the repaired database still misses setup on a register, that
+# register's clock pin gets a delay buffer, and only the changed nets are routed again
+# (flow/scripts/top_skew.tcl). Where it passes, the repaired database goes on as it is.
+TOP_SKEW_TIMING := build/signoff/ffn_unit_repaired
+
+$(TOP_SKEW_TIMING)/parasitics/FF.spef: $(TOP)/15_eco.odb
+	signoff run signoff/ffn_unit.toml --only parasitics,slack -D stage=15_eco --out $(TOP_SKEW_TIMING) -j 4 \
+		-D slice_views=$(patsubst $(CURDIR)/%,%,$(SLICE_ABSTRACT_DIR)); \
+	test -f $(TOP_SKEW_TIMING)/parasitics/SS.spef && test -f $@
+
+$(TOP)/16_skew.inputs: FORCE $(TOP)/15_eco.odb
+	$(call stamp,$(TOP)/15_eco.odb flow/scripts/top_skew.tcl $(TOP_LATE_COMMON))
+
+$(TOP)/16_skew.odb: export FFN_THREADS = $(ROUTE_THREADS)
+$(TOP)/16_skew.odb: $(TOP)/16_skew.inputs $(TOP_SKEW_TIMING)/parasitics/FF.spef
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	if python3 scripts/slack_passed.py $(TOP_SKEW_TIMING)/report.json; then cp $(TOP)/15_eco.odb $@; else \
+	export FFN_LOAD=flow/scripts/top_load_corners.tcl FFN_SPEF_DIR=$(TOP_SKEW_TIMING)/parasitics; \
+	$(call top_run,$(TOP)/15_eco.odb,$@,top_skew); fi
+
+$(TOP)/final.inputs: FORCE $(TOP)/16_skew.odb
+	$(call stamp,$(TOP)/16_skew.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
 
 $(TOP)/final.odb: export FFN_THREADS = $(THREADS)
 $(TOP)/final.odb: $(TOP)/final.inputs
-	$(call top_run,$(TOP)/15_eco.odb,$@,top_final)
+	$(call top_run,$(TOP)/16_skew.odb,$@,top_final)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 	. $(TOP)/flow.env && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -179,7 +200,8 @@ $(TOP)/final.gds: $(TOP)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/gds.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: top-final top-gds top-routed top-eco
+.PHONY: top-final top-gds top-routed top-eco top-skew
+top-skew: $(TOP)/16_skew.odb
 top-final: $(TOP)/final.odb
 top-routed: $(TOP)/routed.odb
 top-eco: $(TOP)/15_eco.odb
