@@ -321,9 +321,32 @@ estimate.
      - 132,919 with fill
      - 26,350 (with fill)
      - 78.2%
+   * - Fourth routed top, routed repair with the slice launch margin (3396830)
+     - ffn_unit
+     - GDS, sign-off timing with --only
+     - -5.1
+     - -5.1
+     - +2.7
+     - 0
+     - 0 (router)
+     - 132,922 with fill
+     - 26,350 (with fill)
+     - 78.2%
+   * - Fourth routed top, capture clock delay after the repair (bbb0f40)
+     - ffn_unit
+     - GDS, sign-off run with --only (no DRC); slack, clocks, LVS pass; flat timing passes
+     - +11.0
+     - 0
+     - +4.0
+     - 0
+     - 0 (router)
+     - 132,925 with fill
+     - 26,350 (with fill)
+     - 78.2%
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
-third top's flow, clock-span-top-route.rst. The physical ECO runs are recorded in
+third top's flow, clock-span-top-route.rst; the fourth top's last two stages, the routed repair
+with the slice launch margin and the capture clock delay, are in slice-launch-top-eco.rst. The physical ECO runs are recorded in
 eco-layout-dev.rst (on the first routed top) and eco-layout-top2.rst (A and B on the second
 routed top, with the workload on their netlists).
 

@@ -34,9 +34,19 @@ The design is **not signed off**.
   balanced as a group and the late ones' clock stages mended on sign-off's parasitics, a run of
   the sign-off command with `--only` (no DRC, no benches) passes clocks (slew 27.5 ps at TT,
   port skew 32.9 ps at SS), LVS, equivalence, the RTL check, IR drop (0.72%) and hold (+2.8 ps
-  at FF), and misses setup by 2.5 ps at SS on one output, `res_data[276]`. Flat timing misses by
-  15.3 ps from the slices' `drn_valid` into a result-stage gate copy. It has no whole sign-off
-  run, so the third top's whole run below is still the top's last verdict.
+  at FF), and missed setup by 2.5 ps at SS on one output, `res_data[276]`; flat timing missed
+  by 15.3 ps from the slices' `drn_valid` into a result-stage gate copy.
+- **Fourth top, last two stages** (flow at commit bbb0f40, runs/slice-launch-top-eco.rst): the
+  routed repair applies a late derate of 1.14 to the slice instances for paths launched from
+  them (their views read 51.7 ps less delay to `drn_valid` than flat timing) with a 20 ps setup
+  margin, and a new stage delays the clock pin of each register that sizing cannot bring above
+  10 ps (three registers in u_activation). A run of the sign-off command with `--only`
+  (parasitics, slack, clocks, electrical, lvs, routing; no DRC, no benches) passes every item:
+  setup +11.0 ps at SS, hold +4.0 ps at FF. `make flat-timing` passes in both modes (func setup
+  +0.6 ps at SS, hold +4.5 ps func and +2.7 ps shift at FF, 0 unconstrained endpoints).
+  signoff/pending is empty. A whole sign-off run of this database with `--record` was started
+  at the end of this session; until its result is committed, the third top's whole run below
+  is the top's last verdict.
 - **ECO A and B** have been laid out on the second routed top (runs/eco-layout-top2.rst): A
   adds 39 cells and B 275, neither moves any, and both pass equivalence, the RTL check,
   [frozen], slack, the supply comparison and the scan shift. Their clocks check is open with
@@ -68,12 +78,12 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | clock latency and port-register skew, slice | at most 50 ps skew | mean register arrival 338 ps at SS; skew 34.4 ps | slice sign-off, 3c1493c |
 | clock slew, slice | at most 60 ps at TT | 59.2 ps | slice sign-off, 3c1493c |
 | flat timing, slice alone | no negative slack | func setup +13.4 ps at SS, hold +4.8 ps at FF; shift passes; 0 unconstrained | `make flat-timing FLAT_LEVEL=ffn_slice`, 3c1493c |
-| core clock, top | 1.0 GHz | third top: setup +4.5 ps at SS, +119.4 ps at TT, +172.4 ps at FF; fourth top: -2.5 ps at SS on one output (open), +129.0 ps at TT, +187.3 ps at FF | whole top sign-off run, third routed top, 01c8fab; fourth top, run with `--only`, c55de6b |
-| hold, top | 8 ps uncertainty | third top: +5.1 ps at SS, +5.9 ps at TT, +2.1 ps at FF; fourth top: +11.7, +8.8 and +2.8 ps | same runs |
+| core clock, top | 1.0 GHz | fourth top after the capture clock delay: setup +11.0 ps at SS, +129.9 ps at TT, +187.4 ps at FF; third top: +4.5, +119.4 and +172.4 ps | fourth top, sign-off run with `--only`, bbb0f40; whole top sign-off run, third routed top, 01c8fab |
+| hold, top | 8 ps uncertainty | fourth top: +12.2 ps at SS, +9.8 ps at TT, +4.0 ps at FF; third top: +5.1, +5.9 and +2.1 ps | same runs |
 | clock latency and port-register skew, top | at most 50 ps skew | fourth top: mean register arrival 620.3 ps at SS; skew 32.9 ps at SS, 26.3 ps at TT, 22.0 ps at FF, 0 of 2,102 port registers over (third top: 63.0 ps, open) | fourth top, sign-off run with `--only`, c55de6b; third top's whole run, 01c8fab |
 | clock slew, top | at most 60 ps at TT | fourth top: 27.5 ps (third top: 68.5 ps, open; clean build of f1190e5: 76.6 ps) | same runs |
 | data slew, top | 320 ps | 0 pins over (65 on the second top); slice data inputs within 120 ps | same run |
-| flat timing, top with four slices | no negative slack | fourth top: func setup -15.3 ps at SS, TNS -66.8 ps (`u_slice0` drain's `drn_valid` into a result-stage gate copy's enable), hold +4.5 ps at FF; shift hold +1.4 ps at FF; 0 unconstrained endpoints in both modes (open). Third top: -3.9, -1.0 and -2.9 ps; clean build of f1190e5: -26.8 ps at SS into `u_slice3` | `make flat-timing`, c55de6b; 01c8fab; runs/clock-span-top-route.rst |
+| flat timing, top with four slices | no negative slack | fourth top after the capture clock delay: func setup +0.6 ps at SS (`u_slice0` drain's `drn_valid` into a result-stage gate copy's enable), +134.8 ps at TT; hold +4.5 ps func and +2.7 ps shift at FF; 0 unconstrained endpoints in both modes (pass). Before: -15.3 ps (c55de6b), -5.1 ps (3396830); third top -3.9 ps; clean build of f1190e5 -26.8 ps | `make flat-timing`, bbb0f40; runs/slice-launch-top-eco.rst |
 | picker loop | one cycle | base +134.2 ps at SS on the third top; ECO A +124.0 ps and ECO B +110.9 ps on the second top (sign-off parasitics) | `make targets`, 01c8fab; `make eco-a-picker-loop`, runs/eco-layout-top2.rst |
 | score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets-latency`, 66c7eaf |
 | partition utilization | 47% | 48.0% (band 45% to 49%) | `make targets`, 3c1493c |
@@ -146,15 +156,13 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 ## Open items
 
-- Top, setup: the fourth top misses by 2.5 ps at SS on one output, `res_data[276]` from
-  `u_result_stage/read_entry`, after the routed repair (sizing and swaps only). The top's clocks
-  now pass in a run with `--only`; the fourth top has no whole sign-off run (DRC, power,
-  benches) and no record in runs/signoff.csv.
-- Flat timing of the whole unit (own check, flow extraction): the fourth top misses by 15.3 ps
-  at SS from the slices' `drn_valid` outputs into the result stage's gate copies. The paths into
-  the slices, which missed by 26.8 ps on the clean build of the third top's flow because a view
-  carries the slice's own clock path without its 5% derate, now pass under the flow's 45 ps
-  margin. Three attempts so far.
+- Top: the fourth top's final database (flow at bbb0f40) passes setup, hold, clocks, LVS and
+  routing in a run with `--only` and passes flat timing, but its whole sign-off run (DRC, power,
+  benches, mutants) with `--record` had not ended when this was written, so the top is not
+  signed off. Flat timing passes the `drn_valid` path by 0.6 ps only, and the slice late
+  derate of 1.14 that the routed repair uses was fitted on that one path. The stages after
+  routing, the routed repair and the capture clock delay, were run on this machine's build
+  only, not from a clean checkout.
 - The fourth top's combined IR drop with the slice was not measured; its picker loop reads
   +152.1 ps at SS, its channels and SLVT share pass, and the other targets rows that name
   01c8fab are the third top's. Its scan shift passes (20 chains, 18,847 flops) and it
@@ -170,6 +178,8 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 - ECO A and B: laid out and checked on the second routed top, and A again on the clean build
   of the third top's flow (39 cells added, none moved). Neither revision has a whole sign-off
   run (DRC, power, IR drop, gate-level bench) or a hand-off folder, and neither has been laid
-  out on the fourth top.
+  out on the fourth top's final database. Their layout stage routes every signal net again and
+  has no repair, which moved a path of the base by up to 20 ps; a revision's slack may miss
+  there by that much.
 - `make signoff` has not run to its end from a clean checkout, so there is no release 1.0.
 - The integration notes' latency table comes from the development base.
