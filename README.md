@@ -96,7 +96,7 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | power | reported | slice 114.5 mW, top 473.1 mW with the four slices (estimates, typical SRAM views) | slice sign-off 3c1493c, top run 01c8fab |
 | scan | every chain shifts | slice: 4 chains, 3,186 flops (3c1493c); top with four slices: 20 chains, 18,847 flops (01c8fab); ECO A and B on the second top: 18,847 and 18,850 flops; no mismatch | `make scan-shift`, `scan_shift.py` on the ECO listings |
 | reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state`, 1717d2b |
-| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,000 routed, 6,821 of them hold buffers (3c1493c); top 35,672 and 53,783, 11,726 of them hold buffers (01c8fab) | `make cell-breakdown`, doc/plan.rst section Routed size |
+| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,000 routed, 6,821 of them hold buffers (3c1493c); top 35,672 and 54,128 routed on the fourth top's final database, 11,746 of them hold buffers (bbb0f40; third top 53,783, 01c8fab) | `make cell-breakdown`, doc/plan.rst section Routed size |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
 group is one 64-bit word, and 48 would issue three neurons at a time and pays off only above 8
@@ -165,8 +165,8 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
   only, not from a clean checkout.
 - The fourth top's combined IR drop with the slice was not measured; its picker loop reads
   +152.1 ps at SS, its channels and SLVT share pass, and the other targets rows that name
-  01c8fab are the third top's. Its scan shift passes (20 chains, 18,847 flops) and it
-  has 54,125 routed cells, 11,746 of them hold buffers (runs/clock-span-top-route.rst).
+  01c8fab are the third top's. Its final database (bbb0f40) passes the scan shift (20 chains,
+  18,847 flops) and has 54,128 routed cells, 11,746 of them hold buffers.
 - The clean `make signoff` of f1190e5 was stopped in ECO B to free the cores; its sign-off steps
   did not run. ECO A on it passed equiv, rtl, structure, frozen and slack, with its clocks check
   open like its base's.
