@@ -17,16 +17,16 @@ ffn_slice,wire_length_um,328584
 ffn_unit-base,bench_conflict_stall_cycles,384
 ffn_unit-base,bench_cycles_per_token,127.91
 ffn_unit-base,bench_lone_issue_cycles,288
-ffn_unit-base,cell_area_um2,6682.58
+ffn_unit-base,cell_area_um2,6734.4
 ffn_unit-base,core_area_um2,150807
 ffn_unit-base,die_area_um2,152521
 ffn_unit-base,excepted_endpoints,3182
 ffn_unit-base,exceptions,9
-ffn_unit-base,hold_slack_ns,0.002105
+ffn_unit-base,hold_slack_ns,0.003974
 ffn_unit-base,max_delays_ns,23.8
 ffn_unit-base,period_ns,1
-ffn_unit-base,power_mw,473.064
-ffn_unit-base,setup_slack_ns,0.004453
+ffn_unit-base,power_mw,15.6096
+ffn_unit-base,setup_slack_ns,0.011014
 ffn_unit-base,synth_cells,35672
-ffn_unit-base,timed_endpoints,29181
-ffn_unit-base,wire_length_um,436257
+ffn_unit-base,timed_endpoints,29233
+ffn_unit-base,wire_length_um,440756

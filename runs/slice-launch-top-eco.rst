@@ -122,8 +122,15 @@ of 1.14 was fitted on one path, so the margin that it leaves on other slice outp
 flat timing, which times every path, is the check that covers them. The ``drn_valid`` path
 passes flat timing by 0.6 ps only.
 
-What was not run on this database when this record was written: the whole sign-off run (DRC,
-power, benches, mutants), scan shift, targets, the cell breakdown and the combined IR drop. The
+Whole sign-off run of this database with ``--record`` (build/signoff/ffn_unit, -j 10, 53 min):
+28 checks pass, among them drc (3 of 3, 2,485 s), lvs, slack (36 of 36), clocks, ir, power,
+bench, gatesim (22 of 22) and mutants; ``levels`` fails: "ffn_slice: no run of its own has
+judged this GDS". The machine had been replaced and the slice's whole run was not repeated on
+it, so the top cannot count the slice's run; its recorded power_mw, 15.6 mW, therefore leaves
+out the four slices (the third top's run read 473.1 mW with them). ``make scan-shift-top``: 20
+chains, 18,847 flops, pass. ``make cell-breakdown``: 54,128 routed cells, 11,746 hold buffers
+(after the breakdown learned the ``clock_skew_`` buffers, on which it had failed as
+unclassified). Not run on this database: targets and the combined IR drop. The
 routed repair's gate (``TOP_ECO_GATE_PS``) reads sign-off's slack on the views alone, so a top
 whose routed stage passes there but misses flat timing would skip the repair; here it ran,
 since sign-off's slack of the routed stage failed.

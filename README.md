@@ -44,9 +44,13 @@ The design is **not signed off**.
   (parasitics, slack, clocks, electrical, lvs, routing; no DRC, no benches) passes every item:
   setup +11.0 ps at SS, hold +4.0 ps at FF. `make flat-timing` passes in both modes (func setup
   +0.6 ps at SS, hold +4.5 ps func and +2.7 ps shift at FF, 0 unconstrained endpoints).
-  signoff/pending is empty. A whole sign-off run of this database with `--record` was started
-  at the end of this session; until its result is committed, the third top's whole run below
-  is the top's last verdict.
+  signoff/pending is empty. A whole sign-off run of this database with `--record` (figures in
+  runs/signoff.csv) passed 28 checks, DRC (3 of 3), LVS, slack (36 of 36), clocks, IR drop,
+  power, the benches, gate-level simulation and mutants among them, and failed one: `levels`,
+  since the slice's own sign-off run of its GDS was not on this machine (it had been replaced
+  and the slice's run was not repeated). For the same reason its recorded power, 15.6 mW, leaves
+  out the four slices (the third top's run, with them, read 473.1 mW). So the top is
+  **SIGNOFF FAIL** on `levels` alone; the slice's run and then the top's must be repeated.
 - **ECO A and B** have been laid out on the second routed top (runs/eco-layout-top2.rst): A
   adds 39 cells and B 275, neither moves any, and both pass equivalence, the RTL check,
   [frozen], slack, the supply comparison and the scan shift. Their clocks check is open with
@@ -156,10 +160,10 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 ## Open items
 
-- Top: the fourth top's final database (flow at bbb0f40) passes setup, hold, clocks, LVS and
-  routing in a run with `--only` and passes flat timing, but its whole sign-off run (DRC, power,
-  benches, mutants) with `--record` had not ended when this was written, so the top is not
-  signed off. Flat timing passes the `drn_valid` path by 0.6 ps only, and the slice late
+- Top: the fourth top's final database (flow at bbb0f40) fails its whole sign-off run on
+  `levels` alone: the slice's own run of its GDS was not on this machine. Its recorded power
+  (15.6 mW) leaves out the slices for the same reason. Every other check passes, and flat
+  timing passes. Flat timing passes the `drn_valid` path by 0.6 ps only, and the slice late
   derate of 1.14 that the routed repair uses was fitted on that one path. The stages after
   routing, the routed repair and the capture clock delay, were run on this machine's build
   only, not from a clean checkout.
