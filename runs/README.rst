@@ -334,7 +334,7 @@ estimate.
      - 78.2%
    * - Fourth routed top, capture clock delay after the repair (bbb0f40)
      - ffn_unit
-     - GDS, sign-off run with --only (no DRC); slack, clocks, LVS pass; flat timing passes
+     - GDS, whole sign-off run: 28 checks pass (DRC, LVS, slack, clocks among them), levels fails (no slice run on this machine); flat timing passes
      - +11.0
      - 0
      - +4.0
