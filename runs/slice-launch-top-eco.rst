@@ -130,7 +130,12 @@ it, so the top cannot count the slice's run; its recorded power_mw, 15.6 mW, the
 out the four slices (the third top's run read 473.1 mW with them). ``make scan-shift-top``: 20
 chains, 18,847 flops, pass. ``make cell-breakdown``: 54,128 routed cells, 11,746 hold buffers
 (after the breakdown learned the ``clock_skew_`` buffers, on which it had failed as
-unclassified). Not run on this database: targets and the combined IR drop. The
+unclassified). Not run on this database: targets and the combined IR drop.
+
+After that run, the slice's whole sign-off run was repeated on this machine (build/signoff/
+ffn_slice): SIGNOFF PASS, its record check 17 of 17 (the figures of commit 298cedf). The top's
+``levels`` check, run alone with ``--only levels``, then passes. The top's whole run was not
+repeated, so the top's last whole verdict is the FAIL above. The
 routed repair's gate (``TOP_ECO_GATE_PS``) reads sign-off's slack on the views alone, so a top
 whose routed stage passes there but misses flat timing would skip the repair; here it ran,
 since sign-off's slack of the routed stage failed.

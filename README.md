@@ -50,7 +50,9 @@ The design is **not signed off**.
   since the slice's own sign-off run of its GDS was not on this machine (it had been replaced
   and the slice's run was not repeated). For the same reason its recorded power, 15.6 mW, leaves
   out the four slices (the third top's run, with them, read 473.1 mW). So the top is
-  **SIGNOFF FAIL** on `levels` alone; the slice's run and then the top's must be repeated.
+  **SIGNOFF FAIL** on `levels` alone. The slice's whole run was then repeated here (SIGNOFF
+  PASS, its 17 recorded figures unchanged), and a run of the top with `--only levels` passes;
+  the top's whole run has not been repeated since, so the top is not signed off.
 - **ECO A and B** have been laid out on the second routed top (runs/eco-layout-top2.rst): A
   adds 39 cells and B 275, neither moves any, and both pass equivalence, the RTL check,
   [frozen], slack, the supply comparison and the scan shift. Their clocks check is open with
