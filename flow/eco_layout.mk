@@ -155,9 +155,11 @@ eco-b-timing: $(ECO_B)/final.gds
 	$(call eco_signoff,b,$(ECO_TIMING_CHECKS),timing)
 
 # PICKER LOOP
-# The picker loop of a revision, timed on the sign-off command's SS parasitics when its timing
-# run exists and on the flow's own extraction otherwise.
-eco_picker_spef = $(firstword $(wildcard build/signoff/eco_$(1)_timing/parasitics/SS.spef) $(2)/final.spef)
+# The picker loop of a revision, timed on the sign-off command's SS parasitics when its whole
+# run or its timing run exists, and on the flow's own extraction otherwise. The report names
+# the file read.
+eco_picker_spef = $(firstword $(wildcard build/signoff/ffn_unit-eco_$(1)/parasitics/SS.spef \
+	build/signoff/eco_$(1)_timing/parasitics/SS.spef) $(2)/final.spef)
 
 .PHONY: eco-a-picker-loop eco-b-picker-loop
 eco-a-picker-loop eco-b-picker-loop: eco-%-picker-loop: build/ffn_unit_eco_%/final.odb
@@ -171,6 +173,14 @@ eco-a-picker-loop eco-b-picker-loop: eco-%-picker-loop: build/ffn_unit_eco_%/fin
 eco-a-scan-shift eco-b-scan-shift: eco-%-scan-shift: build/ffn_unit_eco_%/scan_chains.txt
 	$(MAKE) scan-shift-top SHIFT_TOP_NETLIST=build/ffn_unit_eco_$*/final.v \
 		SHIFT_TOP_CHAINS=build/ffn_unit_eco_$*/scan_chains.txt
+
+# FLAT TIMING
+# Each revision's final netlist and SPEF with the four slices' netlists and SPEF, in both
+# modes, as for the base.
+.PHONY: eco-a-flat-timing eco-b-flat-timing
+eco-a-flat-timing eco-b-flat-timing: eco-%-flat-timing: build/ffn_unit_eco_%/final.odb
+	$(MAKE) flat-timing FLAT_LEVEL=ffn_unit FLAT_DIR=build/checks/flat_timing_eco_$* \
+		FLAT_TOP_NETLIST=build/ffn_unit_eco_$*/final.v FLAT_TOP_SPEF=build/ffn_unit_eco_$*/final.spef
 
 # SUPPLY WIRING
 # The power grid is not a [frozen] item, so each revision's VDD and VSS shapes are compared with
@@ -198,5 +208,5 @@ signoff-eco: $(ECO_A)/final.gds $(ECO_B)/final.gds
 
 signoff-eco-checks: $(ECO_A)/final.gds $(ECO_B)/final.gds
 	$(MAKE) -k eco-a-picker-loop eco-b-picker-loop eco-a-scan-shift eco-b-scan-shift \
-		supply-compare supply-compare-fails eco-workload eco-workload-fails
+		eco-a-flat-timing eco-b-flat-timing supply-compare supply-compare-fails eco-workload eco-workload-fails
 

@@ -14,6 +14,7 @@ if {![file exists $::env(FFN_SPEF)]} {
     exit 2
 }
 read_spef $::env(FFN_SPEF)
+puts "picker loop: parasitics read from $::env(FFN_SPEF)"
 
 # LOOP REGISTERS
 # Registers whose names fall under the picker and the queue. Their paths among themselves

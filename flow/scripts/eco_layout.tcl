@@ -436,11 +436,14 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTING
-# Global routing is incremental, so only the touched nets get new guides. The detailed router,
-# run incrementally on the first routed base, stopped twice in its third pass on DRT-1231 (a pin
-# without an access point) at untouched flops 70 um from the change, each time after about
-# 25 minutes. It therefore routes every signal net again over the guides, which the base's own
-# detailed routing does without that error. Clock nets keep their wires unless touched.
+# Global routing is incremental, so only the touched nets get new guides, and detailed routing
+# is incremental too: nets that kept their wires are not routed again, so the start database's
+# timing holds outside the change. Routing every signal net again moved base paths by up to
+# 20 ps on the fourth routed top, more than its setup margin at SS. On the first routed base
+# the incremental detailed route stopped twice on DRT-1231 (a pin without an access point) at
+# untouched flops 70 um from the change; if it stops, every signal net's wires are removed and
+# the detailed route runs again over the guides, which the base's own detailed routing does
+# without that error. Clock nets keep their wires unless touched.
 dict for {name value} $touched {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -450,15 +453,19 @@ dict for {name value} $touched {
 puts "eco: [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$tag.rpt
 
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+set route_mode incremental
+if {[catch {detailed_route -output_drc $reports/eco_${tag}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "eco: incremental detailed route stopped: $message"
+    set route_mode "full, after the incremental route stopped"
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+    puts "eco: wires of $unrouted more signal nets removed for the detailed router"
+    detailed_route -output_drc $reports/eco_${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 }
-puts "eco: wires of $unrouted more signal nets removed for the detailed router"
-
-detailed_route -output_drc $reports/eco_${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
     error "eco: unrouted nets remain"
 }
@@ -492,7 +499,7 @@ foreach inst [$block getInsts] {
 set lines [list \
     "eco $tag: [llength $added] cells added, [dict size $spares_used] spares used, [llength $moved] moved, [llength $removed] removed" \
     "eco $tag: added plus moved [expr {[llength $added] + [llength $moved]}], limit 400" \
-    "eco $tag: [dict size $touched] nets rerouted" \
+    "eco $tag: [dict size $touched] nets rerouted, detailed route $route_mode" \
     "eco $tag: fill [dict size $fill_before] cells before, $fill_after after, $fill_same in the same place"]
 foreach {spare gate} $spares_used {
     lappend lines "eco $tag: spare $spare serves $gate"
