@@ -25,7 +25,7 @@ ffn_unit-base,exceptions,9
 ffn_unit-base,hold_slack_ns,0.003974
 ffn_unit-base,max_delays_ns,23.8
 ffn_unit-base,period_ns,1
-ffn_unit-base,power_mw,15.6096
+ffn_unit-base,power_mw,473.788
 ffn_unit-base,setup_slack_ns,0.011014
 ffn_unit-base,synth_cells,35672
 ffn_unit-base,timed_endpoints,29233
