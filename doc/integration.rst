@@ -12,9 +12,9 @@ The block is built in three revisions (base, A and B) with one outline, one pin 
 one power grid. ``make handoff`` writes every revision's views into build/handoff/REVISION/.
 
 Figures that come from a routed database are taken from the hand-off run of the current base,
-the third routed top (flow at commit 01c8fab) on the fifth slice run's views (commit 3c1493c),
-as ``make handoff`` wrote them into build/handoff/base/figures.txt. A new base needs that run
-again and the figures copied from it.
+the fourth routed top's final database (flow at commit bbb0f40) on the fifth slice run's views
+(commit 3c1493c), as ``make handoff`` wrote them into build/handoff/base/figures.txt at commit
+1762210. A new base needs that run again and the figures copied from it.
 
 Ports
 -----
@@ -77,7 +77,9 @@ has no room to cross these buses, so the order must be kept at the chip level. W
 group the bits ascend from west to east. The exact position and layer of every pin, from west
 to east, is in ``ffn_unit.north_pins.txt``, read from the routed database.
 
-Third routed top (flow at commit 01c8fab), from ``make handoff`` (figures.txt):
+Fourth routed top (flow at commit bbb0f40), from ``make handoff`` (figures.txt). The minimum
+for ``clk`` is the arrival at a slice's clock pin; the maximum is the latest register, in the
+top or behind a slice pin:
 
 .. list-table::
    :header-rows: 1
@@ -88,26 +90,32 @@ Third routed top (flow at commit 01c8fab), from ``make handoff`` (figures.txt):
      - ``hclk`` min / max, rise (ps)
      - slice insertion, ``clk`` rise, min / max (ps)
    * - SS
-     - 254.3 / 722.2
-     - 283.2 / 781.1
+     - 253.0 / 679.4
+     - 282.0 / 744.2
      - 46.5 / 62.5
      - 237.2 / 371.8
    * - TT
-     - 186.9 / 557.6
-     - 198.0 / 594.6
-     - 35.7 / 49.3
+     - 185.8 / 514.2
+     - 196.9 / 542.4
+     - 35.7 / 49.2
      - 183.6 / 286.6
    * - FF
-     - 147.4 / 460.3
-     - 151.8 / 488.4
-     - 29.7 / 42.2
+     - 146.4 / 418.4
+     - 150.8 / 442.0
+     - 29.7 / 42.1
      - 153.3 / 247.5
 
-The unit's own Liberty views give ``max_clock_tree_path`` for ``clk`` rise of 687.8, 531.1 and
-438.4 ps at SS, TT and FF, 4 to 5% below the measured figures above. On the development base
-the TT and FF views read 296.1 and 241.8 ps against about 680 and 559 ps measured. That gap is
-gone on this base, and its cause was not found. Clock balancing at the chip level should still
-take the table.
+The sign-off command's clocks check puts the mean arrival of the 2,102 ``clk`` port registers
+at 619.1, 468.2 and 380.8 ps at SS, TT and FF, with a port-register skew of 32.3, 25.7 and
+21.5 ps.
+
+The unit's own Liberty views give ``min_clock_tree_path`` and ``max_clock_tree_path`` for
+``clk`` rise of 256.8 / 276.7, 195.6 / 212.3 and 154.1 / 181.5 ps at SS, TT and FF. That is
+close to the arrival at the slices' clock pins and about 340 ps below the registers' mean at
+SS. On the third routed top the views read 687.8 ps at SS, 4% below the measured maximum, and
+on the development base they fell short as they do here; the cause in ``write_timing_model``
+was not found. Clock balancing at the chip level must take the measured table and the mean
+register arrival above, not the views' clock tree path.
 
 Port budgets
 ------------
@@ -178,8 +186,8 @@ The block is fed from its M7 straps, which are its supply pins in the LEF. They 
 south over the whole block, VDD and VSS in pairs, 0.544 um wide with 0.448 um between the two
 nets of a pair. The flow's settings set the pairs at a pitch of 5.4 um.
 
-On the third routed top the LEF has 88 full-height VSS straps and 87 full-height VDD straps at
-a pitch of 5.4 um, with one shorter VDD shape.
+On the fourth routed top the LEF has 88 full-height VSS straps and 87 full-height VDD straps
+at a pitch of 5.4 um, with one shorter VDD shape.
 
 The specification's static IR-drop limit of 3% per rail covers the block as a whole, from the
 M7 straps to the cells. It is split as 1.5% in the slices and 1.5% in the top, because their
@@ -196,7 +204,7 @@ chain listings (``ffn_unit.scan_chains.txt`` for chains 16 to 19 and
 ``ffn_slice.scan_chains.txt`` for chains 0 to 3 of a slice) give every flop's position and
 whether the chain inverts at it.
 
-Third routed top:
+Fourth routed top (the same counts as the third):
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +227,7 @@ Third routed top:
      - 88
 
 That makes 18,847 flops in all. Every chain shifted without a mismatch in the project's scan
-simulation of the third routed top (``make scan-shift``, 01c8fab). Revision B adds three flops
-to chain 17 (2,008), on the second routed top.
+simulation of the fourth routed top's final database (``make scan-shift``, flow at bbb0f40).
 
 Register map by revision
 ------------------------

@@ -847,9 +847,17 @@ steps below, and ``ECO_BASE=folder`` points A at another routed base (a folder w
   that no clock gate drives and is stitched into the chain after the nearest flop of that
   leaf. The chain listing (``scan_chains.txt``) is traced again from the finished database by
   flow/scripts/eco_chains.tcl, which follows each flop's clock through clock gates to its port.
-* Global routing is incremental. The detailed router routes every signal net again over the
-  guides, with clock nets keeping their wires, and fill, the final stage and the GDS follow
-  as for the base.
+* The patch carries each new cone as synthesis wrote it, without the buffers that the base's
+  repair gave its wide nets. Each touched net whose driver's slew on the placement estimate
+  exceeds 240 ps at SS (75% of the specification's 320 ps) gets BUFx4 buffers, each driving at
+  most 24 of its loads from their centre, and only those buffers move in a second
+  legalization. On the fourth routed top, A's tail_shift driver (a NOR2x1 under 37 queue
+  loads) read 501 ps at SS in the sign-off command's electrical check before this step.
+* Global and detailed routing are incremental: only the nets that the patch touched lose their
+  wires, so the start database's timing holds outside the change. If the detailed router
+  stops (it stopped twice on DRT-1231, a pin without an access point, on the first routed
+  base), every signal net's wires are removed and it runs again over the guides; the stage's
+  summary says which way it routed. Fill, the final stage and the GDS follow as for the base.
 
 The frozen items are checked by the sign-off command's ``frozen`` check against the start
 database that the stage copies beside its results. The power grid is not one of them, so

@@ -427,6 +427,108 @@ dict for {name status} $start_status {
     }
 }
 
+# SLEW
+# The patch copies each new cone as synthesis wrote it, without the buffers that the base's
+# repair gave its wide nets: on the fourth routed top, ECO A's new tail_shift driver (a NOR2x1
+# under 37 loads in the queue) reached 501 ps at SS, against the specification's 320 ps limit.
+# Each touched net whose driver's slew on the placement estimate exceeds eco_slew_target ps
+# gets buffers, each driving at most eco_buffer_loads of its loads (taken in order of x) from
+# the centre of those loads. Only the buffers move in the legalization that follows.
+set eco_slew_target 240
+set eco_buffer_loads 24
+set eco_buffer_cell BUFx4_ASAP7_75t_R
+estimate_parasitics -placement
+set slew_buffers 0
+set slew_nets {}
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+dict for {name value} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver_iterms {}
+    set load_iterms {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend driver_iterms $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend load_iterms $iterm
+        }
+    }
+    if {[llength $driver_iterms] != 1 || [[[[lindex $driver_iterms 0] getInst] getMaster] isBlock]} continue
+    set drivers [sta_pin [lindex $driver_iterms 0]]
+    set sta_net [get_nets -of_objects $drivers]
+    set slew [get_property $drivers slew_max]
+    if {$slew <= $eco_slew_target} continue
+    set loads {}
+    foreach iterm $load_iterms {
+        lappend loads [list {*}[centre [$iterm getInst]] [sta_pin $iterm]]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    puts [format "eco: %s driven by %s at %.1f ps (target %d), %d loads" $name \
+        [get_full_name $drivers] $slew $eco_slew_target [llength $loads]]
+    lappend slew_nets $name
+    for {set first 0} {$first < [llength $loads]} {incr first $eco_buffer_loads} {
+        set group [lrange $loads $first [expr {$first + $eco_buffer_loads - 1}]]
+        set xs [lmap load $group {lindex $load 0}]
+        set ys [lmap load $group {lindex $load 1}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+        set pins [lmap load $group {lindex $load 2}]
+        incr slew_buffers
+        insert_buffer -buffer_cell $eco_buffer_cell -net $sta_net -load_pins $pins -location [list $x $y] \
+            -buffer_name eco_${tag}_slew_$slew_buffers -net_name eco_${tag}_slew_net_$slew_buffers
+        # insert_buffer may prefix the names with a module, so the buffer is found as the new
+        # driver of the group's first load.
+        set buffer NULL
+        set first_load [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
+        set load_net [[$first_load findITerm [get_property [lindex $pins 0] lib_pin_name]] getNet]
+        foreach iterm [$load_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $eco_buffer_cell} {
+            error "eco: no buffer made on $name"
+        }
+        lappend added [$buffer getName]
+        touch $load_net
+        puts [format "eco: %s drives %d loads of %s from (%.1f, %.1f) um" [$buffer getName] [llength $pins] $name $x $y]
+    }
+}
+if {$slew_buffers} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach name $added {
+        set inst [$block findInst $name]
+        if {[string match *_slew_* $name]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    foreach name $added {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
+    dict for {name status} $start_status {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus $status
+        }
+    }
+    estimate_parasitics -placement
+    foreach name $added {
+        if {![string match *_slew_* $name]} continue
+        set inst [$block findInst $name]
+        set out [sta_pin [$inst findITerm Y]]
+        set in [sta_pin [$inst findITerm A]]
+        puts [format "eco: %s input %.1f ps, output %.1f ps" $name [get_property $in slew_max] [get_property $out slew_max]]
+    }
+}
+puts "eco: $slew_buffers buffers on [llength $slew_nets] nets over $eco_slew_target ps"
+
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -499,6 +601,7 @@ foreach inst [$block getInsts] {
 set lines [list \
     "eco $tag: [llength $added] cells added, [dict size $spares_used] spares used, [llength $moved] moved, [llength $removed] removed" \
     "eco $tag: added plus moved [expr {[llength $added] + [llength $moved]}], limit 400" \
+    "eco $tag: $slew_buffers slew buffers on [llength $slew_nets] nets" \
     "eco $tag: [dict size $touched] nets rerouted, detailed route $route_mode" \
     "eco $tag: fill [dict size $fill_before] cells before, $fill_after after, $fill_same in the same place"]
 foreach {spare gate} $spares_used {
