@@ -93,8 +93,15 @@ $(2)/patch.tcl: $(2)/synth.v $(3)/final.v $(ECO_BASE)/synth.v eco/eco_$(1)_point
 $(2)/eco.odb: $(2)/patch.tcl $(2)/start.odb flow/scripts/eco_layout.tcl $(ECO_LATE_COMMON)
 	export FFN_ECO_PATCH=$(2)/patch.tcl FFN_ECO_TAG=$(1); $$(call eco_run,$(2),$(2)/start.odb,$$@,eco_layout)
 
-$(2)/final.odb: $(2)/eco.odb flow/scripts/top_final.tcl
-	$$(call eco_run,$(2),$(2)/eco.odb,$$@,top_final)
+# Threshold swaps on the paths that the routing left under the base repair's setup margin.
+$(2)/eco_vt.spef: $(2)/eco.odb flow/scripts/eco_extract.tcl $(ECO_LATE_COMMON)
+	$$(call eco_run,$(2),$(2)/eco.odb,$$@,eco_extract)
+
+$(2)/eco_vt.odb: $(2)/eco.odb $(2)/eco_vt.spef flow/scripts/eco_vt.tcl $(ECO_LATE_COMMON)
+	export FFN_ECO_SPEF=$(2)/eco_vt.spef; $$(call eco_run,$(2),$(2)/eco.odb,$$@,eco_vt)
+
+$(2)/final.odb: $(2)/eco_vt.odb flow/scripts/top_final.tcl
+	$$(call eco_run,$(2),$(2)/eco_vt.odb,$$@,top_final)
 
 # The final stage writes the netlist and DEF beside the database; B's cone script reads A's.
 $(2)/final.v $(2)/final.def: $(2)/final.odb
