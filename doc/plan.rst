@@ -857,7 +857,17 @@ steps below, and ``ECO_BASE=folder`` points A at another routed base (a folder w
   wires, so the start database's timing holds outside the change. If the detailed router
   stops (it stopped twice on DRT-1231, a pin without an access point, on the first routed
   base), every signal net's wires are removed and it runs again over the guides; the stage's
-  summary says which way it routed. Fill, the final stage and the GDS follow as for the base.
+  summary says which way it routed.
+* The detailed router also reroutes some neighbours of the changed nets, clock trunks among
+  them: on the fourth routed top, B's routing clocked the result stage's gate copy g_entry[1]
+  copy14 3.5 ps earlier, and flat timing read the base's drn_valid path at -1.0 ps at SS.
+  flow/scripts/eco_vt.tcl therefore reads the routed revision with the flow's extraction
+  (written by flow/scripts/eco_extract.tcl in a session of its own) and the base repair's late
+  derate of 1.14 on the slices, and swaps each regular-threshold data cell on the paths under
+  20 ps of setup at SS to its low-threshold twin, which has the same outline and pins. No cell
+  moves and no wire changes. A swap that leaves under 5 ps of hold through the cell, with the
+  test ports free, is undone.
+* Fill, the final stage and the GDS follow as for the base.
 
 The frozen items are checked by the sign-off command's ``frozen`` check against the start
 database that the stage copies beside its results. The power grid is not one of them, so

@@ -134,8 +134,31 @@ unclassified). Not run on this database: targets and the combined IR drop.
 
 After that run, the slice's whole sign-off run was repeated on this machine (build/signoff/
 ffn_slice): SIGNOFF PASS, its record check 17 of 17 (the figures of commit 298cedf). The top's
-``levels`` check, run alone with ``--only levels``, then passes. The top's whole run was not
-repeated, so the top's last whole verdict is the FAIL above. The
-routed repair's gate (``TOP_ECO_GATE_PS``) reads sign-off's slack on the views alone, so a top
+``levels`` check, run alone with ``--only levels``, then passes.
+
+Whole run repeated
+------------------
+
+The top's whole run was then repeated on the same database with the slice's run in place
+(``signoff run signoff/ffn_unit.toml --out build/signoff/ffn_unit -j 8 --record``, 50 min,
+DRC 3,017 s; figures committed at 1762210)::
+
+    SIGNOFF PASS ffn_unit-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Excerpts of its report:
+
+- slack: setup +11.0 / +129.9 / +187.4 ps at SS / TT / FF (func; SS: u_activation
+  scale_b[6] to product_b[1][27]; TT and FF: wgt_valid into gate copy 53's enable); hold
+  +12.2 / +9.8 / +4.0 ps (FF: result_stage entry_data[643] into a scan input); output setup
+  +37.9 ps at SS; shift mode hold +4.0 ps at FF.
+- clocks: port-register skew 32.3 / 25.7 / 21.5 ps at SS / TT / FF (mean arrival 619.1 /
+  468.2 / 380.8 ps, 0 of 2,102 port registers over); clock slew 27.5 ps at TT.
+- ir: VDD 1.42% (8.96 mV at u_slice0), VSS 1.42% (8.93 mV at u_slice1).
+- power: 473.8 mW at SS on the workload, with the four slices (estimate: abstract SRAM views).
+- drc: 258 rules, 0 markers; routing: 0 violations, 0 opens of 55,961 nets; lvs 7 of 7.
+
+``make targets`` on this database (and the slice's): 7 of 7 pass, the combined IR drop VDD
+2.28% and VSS 2.25% (limit 3%), the picker loop +163.0 ps at SS on the flow's extraction.
+The routed repair's gate (``TOP_ECO_GATE_PS``) reads sign-off's slack on the views alone, so a top
 whose routed stage passes there but misses flat timing would skip the repair; here it ran,
 since sign-off's slack of the routed stage failed.
