@@ -77,6 +77,9 @@ has no room to cross these buses, so the order must be kept at the chip level. W
 group the bits ascend from west to east. The exact position and layer of every pin, from west
 to east, is in ``ffn_unit.north_pins.txt``, read from the routed database.
 
+Clock latency
+~~~~~~~~~~~~~
+
 Fourth routed top (flow at commit bbb0f40), from ``make handoff`` (figures.txt). The minimum
 for ``clk`` is the arrival at a slice's clock pin; the maximum is the latest register, in the
 top or behind a slice pin:
@@ -227,7 +230,10 @@ Fourth routed top (the same counts as the third):
      - 88
 
 That makes 18,847 flops in all. Every chain shifted without a mismatch in the project's scan
-simulation of the fourth routed top's final database (``make scan-shift``, flow at bbb0f40).
+simulation of the fourth routed top's final database (``make scan-shift``, flow at bbb0f40). Revision
+B adds its three flops to chain 17 (2,008 flops, 18,850 in all), and both revisions' chains
+shifted without a mismatch (``make eco-a-scan-shift``, ``make eco-b-scan-shift``, flow at
+67c5e5d).
 
 Register map by revision
 ------------------------
@@ -386,7 +392,7 @@ rerun the flow. A revision whose database is missing stops it with a message nam
 
 On the development base, the flat SDC read back into a new session gave the same setup and
 hold slack at SS and FF as the source files (setup -123.38 ps at SS, hold -17.51 ps at FF).
-The hand-off of one revision takes about 3 minutes on two threads.
+The hand-off of one revision took about 4 minutes on two threads for each of base, A and B.
 
 What is estimated
 -----------------
@@ -400,18 +406,17 @@ which the outline rests.
 Open items
 ----------
 
-* The block is not signed off. The third routed top's whole sign-off run is OPEN on its clocks
-  check alone: clock slew 68.5 ps at TT (limit 60) and port-register skew 63.0 ps at SS (limit
-  50). Setup (+4.5 ps at SS) and hold (+2.1 ps at FF) pass. The README's table of targets
-  gives the current figures.
-* Revisions A and B have databases on the second routed top only, not on the current base, so
-  ``make handoff`` stops at revision A.
-* A fourth base is under way, with a changed clock tree (gate copies clustered within 20 um,
-  leaves cut to a 20 um span, port registers balanced as a group). Its final database passes
-  the clocks check in a run with ``--only`` (mean register arrival 620.3 ps at SS, port skew
-  32.9 ps), but it has no whole sign-off run and no hand-off run, so every figure here is still
-  the third routed top's.
+* The block is not released: ``make signoff`` has not run to its end from a clean checkout on
+  the current flow. The base (the fourth routed top's final database, flow at commit bbb0f40)
+  and revisions A and B each passed a whole run of the sign-off command in this machine's
+  build; the README's table of targets gives their figures and runs.
+* The unit's Liberty views put the ``clk`` clock tree path near the slices' clock pins, about
+  340 ps before the registers' mean arrival at SS (section Clock latency). Balance the chip's clock to
+  the measured table, not to the views.
 * A slice's timing view carries the slice's own clock path, pin to register, without on-chip
-  variation. Flat timing of a clean build of the third top's flow read 42.5 ps less setup slack
-  into ``u_slice3`` than the top on the views did. The level above should time paths into the
-  slices flat, or leave that margin on them.
+  variation, and its arc from ``clk`` to an output reads about 52 ps less than flat timing at SS
+  (the ``drn_valid`` output of the drain). The level above should time paths into and out of the
+  slices flat, or leave that margin on them. Flat timing of the base passes the ``drn_valid``
+  path by 0.6 ps only.
+* The hand-off SPEF is the flow's own extraction. The sign-off command extracts its own, and
+  the two differ by a few ps on a path.

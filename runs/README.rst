@@ -343,12 +343,68 @@ estimate.
      - 132,925 with fill
      - 26,350 (with fill)
      - 78.2%
+   * - Fourth routed top, whole sign-off run repeated with the slice's run (1762210)
+     - ffn_unit
+     - GDS, whole sign-off run: SIGNOFF PASS, 29 checks; flat timing and targets pass
+     - +11.0
+     - 0
+     - +4.0
+     - 0
+     - 0 (router)
+     - 132,925 with fill
+     - 26,350 (with fill)
+     - 78.2%
+   * - ECO A on the fourth top, incremental route, before the slew buffers (c1fbf5f)
+     - ffn_unit-eco_a
+     - GDS, whole sign-off run stopped after electrical failed (37 pins over 320 ps)
+     - +10.6 (flow)
+     - 0
+     - +3.1 (flow)
+     - 0
+     - 0 (router)
+     - 39 added
+     - not measured
+     - not measured
+   * - ECO B on that A, flat timing (c6254a9)
+     - ffn_unit-eco_b
+     - GDS, flat timing failed: func setup -1.0 ps at SS
+     - -1.0 (flat)
+     - -1.0 (flat)
+     - +4.5 (flat)
+     - 0
+     - 0 (router)
+     - 275 added
+     - not measured
+     - not measured
+   * - ECO A with slew buffers and threshold swaps (67c5e5d)
+     - ffn_unit-eco_a
+     - GDS, whole sign-off run: SIGNOFF PASS, 30 checks; flat timing passes
+     - +10.8
+     - 0
+     - +3.1
+     - 0
+     - 0 (router)
+     - 41 added, 0 moved
+     - not measured
+     - not measured
+   * - ECO B on that A (67c5e5d)
+     - ffn_unit-eco_b
+     - GDS, whole sign-off run: SIGNOFF PASS, 31 checks; flat timing passes
+     - +13.0
+     - 0
+     - +3.5
+     - 0
+     - 0 (router)
+     - 275 added, 0 moved
+     - not measured
+     - not measured
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
 third top's flow, clock-span-top-route.rst; the fourth top's last two stages, the routed repair
 with the slice launch margin and the capture clock delay, are in slice-launch-top-eco.rst. The physical ECO runs are recorded in
-eco-layout-dev.rst (on the first routed top) and eco-layout-top2.rst (A and B on the second
-routed top, with the workload on their netlists).
+eco-layout-dev.rst (on the first routed top), eco-layout-top2.rst (A and B on the second
+routed top, with the workload on their netlists) and eco-layout-top4.rst (A and B on the
+fourth top's final database, with their whole sign-off runs).
 
 Runs of the benches alone reach no layout and are not in the table. Their records are
 eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and

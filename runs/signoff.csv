@@ -30,3 +30,37 @@ ffn_unit-base,setup_slack_ns,0.011014
 ffn_unit-base,synth_cells,35672
 ffn_unit-base,timed_endpoints,29233
 ffn_unit-base,wire_length_um,440756
+ffn_unit-eco_a,bench_conflict_stall_cycles,256
+ffn_unit-eco_a,bench_cycles_per_token,127.91
+ffn_unit-eco_a,bench_lone_issue_cycles,352
+ffn_unit-eco_a,cell_area_um2,6738.73
+ffn_unit-eco_a,core_area_um2,150807
+ffn_unit-eco_a,die_area_um2,152521
+ffn_unit-eco_a,eco_cells_added_or_moved,41
+ffn_unit-eco_a,excepted_endpoints,3182
+ffn_unit-eco_a,exceptions,9
+ffn_unit-eco_a,hold_slack_ns,0.003148
+ffn_unit-eco_a,max_delays_ns,23.8
+ffn_unit-eco_a,period_ns,1
+ffn_unit-eco_a,power_mw,473.806
+ffn_unit-eco_a,setup_slack_ns,0.010831
+ffn_unit-eco_a,synth_cells,35770
+ffn_unit-eco_a,timed_endpoints,29233
+ffn_unit-eco_a,wire_length_um,441143
+ffn_unit-eco_b,bench_conflict_stall_cycles,256
+ffn_unit-eco_b,bench_cycles_per_token,127.91
+ffn_unit-eco_b,bench_lone_issue_cycles,352
+ffn_unit-eco_b,cell_area_um2,6761.8
+ffn_unit-eco_b,core_area_um2,150807
+ffn_unit-eco_b,die_area_um2,152521
+ffn_unit-eco_b,eco_cells_added_or_moved,275
+ffn_unit-eco_b,excepted_endpoints,3190
+ffn_unit-eco_b,exceptions,9
+ffn_unit-eco_b,hold_slack_ns,0.003508
+ffn_unit-eco_b,max_delays_ns,23.8
+ffn_unit-eco_b,period_ns,1
+ffn_unit-eco_b,power_mw,473.808
+ffn_unit-eco_b,setup_slack_ns,0.012952
+ffn_unit-eco_b,synth_cells,36007
+ffn_unit-eco_b,timed_endpoints,29245
+ffn_unit-eco_b,wire_length_um,444004

@@ -16,53 +16,32 @@ scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing
 Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black
 the partitions and red the signal pins.
 
-The design is **not signed off**.
+Both levels and both ECO revisions pass the sign-off command in stage-by-stage builds on this
+machine. They are **not released**: `make signoff` has not run to its end from a clean
+checkout on the current flow.
 
 - **Slice: SIGNOFF PASS.** The fifth routed slice (flow at commit 3c1493c) passed a whole run of
   the sign-off command, DRC and LVS included, and its figures are recorded in runs/signoff.csv
-  (commit 298cedf). Its flat timing and scan shift pass.
-- **Top: SIGNOFF OPEN.** The third routed top (flow at commit 01c8fab, on the fifth slice's
-  views) passed 28 checks in a whole run of the sign-off command, DRC, LVS, setup and hold at
-  every corner, data slew, IR drop, the benches and mutants among them (runs/slew-top-route.rst,
-  figures in runs/signoff.csv). Only the clocks check is open: clock slew 68.5 ps at TT
-  (limit 60) and port-register skew 63.0 ps at SS (limit 50). Flat timing with the four slices
-  still misses by 3.9 ps of setup and 2.9 ps of hold.
-- **Fourth routed top** (flow at commit c55de6b, runs/clock-span-top-route.rst): both clock
-  misses are cured at their causes. The tree builder had clustered the 448 gate copies as
-  macros within 514 um, and register leaves ran 40 to 55 um along the rows under the predictor
-  SRAM. With gate copies clustered within 20 um, leaves cut to a 20 um span, port registers
-  balanced as a group and the late ones' clock stages mended on sign-off's parasitics, a run of
-  the sign-off command with `--only` (no DRC, no benches) passes clocks (slew 27.5 ps at TT,
-  port skew 32.9 ps at SS), LVS, equivalence, the RTL check, IR drop (0.72%) and hold (+2.8 ps
-  at FF), and missed setup by 2.5 ps at SS on one output, `res_data[276]`; flat timing missed
-  by 15.3 ps from the slices' `drn_valid` into a result-stage gate copy.
-- **Fourth top, last two stages** (flow at commit bbb0f40, runs/slice-launch-top-eco.rst): the
-  routed repair applies a late derate of 1.14 to the slice instances for paths launched from
-  them (their views read 51.7 ps less delay to `drn_valid` than flat timing) with a 20 ps setup
-  margin, and a new stage delays the clock pin of each register that sizing cannot bring above
-  10 ps (three registers in u_activation). A run of the sign-off command with `--only`
-  (parasitics, slack, clocks, electrical, lvs, routing; no DRC, no benches) passes every item:
-  setup +11.0 ps at SS, hold +4.0 ps at FF. `make flat-timing` passes in both modes (func setup
-  +0.6 ps at SS, hold +4.5 ps func and +2.7 ps shift at FF, 0 unconstrained endpoints).
-  signoff/pending is empty. A whole sign-off run of this database with `--record` (figures in
-  runs/signoff.csv) passed 28 checks, DRC (3 of 3), LVS, slack (36 of 36), clocks, IR drop,
-  power, the benches, gate-level simulation and mutants among them, and failed one: `levels`,
-  since the slice's own sign-off run of its GDS was not on this machine (it had been replaced
-  and the slice's run was not repeated). For the same reason its recorded power, 15.6 mW, leaves
-  out the four slices (the third top's run, with them, read 473.1 mW). So the top is
-  **SIGNOFF FAIL** on `levels` alone. The slice's whole run was then repeated here (SIGNOFF
-  PASS, its 17 recorded figures unchanged), and a run of the top with `--only levels` passes;
-  the top's whole run has not been repeated since, so the top is not signed off.
-- **ECO A and B** have been laid out on the second routed top (runs/eco-layout-top2.rst): A
-  adds 39 cells and B 275, neither moves any, and both pass equivalence, the RTL check,
-  [frozen], slack, the supply comparison and the scan shift. Their clocks check is open with
-  the base's. On the clean build of the third top's flow, ECO A again added 39 cells and moved
-  none, routed with 0 violations, and passed equiv, rtl, structure, frozen and slack (setup
-  +12.5 ps, hold +3.4 ps); its clocks check is open with that base's (76.6 ps, 71.3 ps). B was
-  not laid out there, and neither revision has a whole sign-off run.
-- `make signoff` was started from a clean clone of commit f1190e5 and reached the top's GDS and
-  ECO A's final database; it was stopped in ECO B for the cores, before its sign-off steps. So
-  there is no release. Every figure below comes from the stage-by-stage builds named in its row.
+  (commit 298cedf). The whole run was repeated on this machine with the same verdict and
+  figures (4bbd49b). Its flat timing and scan shift pass.
+- **Top (base): SIGNOFF PASS.** The fourth routed top's final database (flow at commit
+  bbb0f40, on the fifth slice's views) passed a whole run of the sign-off command with
+  `--record`: 29 checks, DRC (258 rules, 0 markers), LVS, slack (36 of 36), clocks, IR drop,
+  power, the benches, gate-level simulation and mutants among them (figures in runs/signoff.csv,
+  commit 1762210; record runs/slice-launch-top-eco.rst). Setup +11.0 ps at SS, hold +4.0 ps at
+  FF. `make flat-timing` passes in both modes (func setup +0.6 ps at SS), `make targets` passes
+  7 of 7 and `make scan-shift` passes.
+- **ECO A and ECO B: SIGNOFF PASS** (ffn_unit-eco_a 30 checks, ffn_unit-eco_b 31 checks,
+  figures in runs/signoff.csv, flow at commit 67c5e5d), each laid out on the routed database
+  of the revision before it (A on the fourth top's final database, B on A's), each in a whole
+  run of the sign-off command with its own configuration (`-D variant=eco_a`, `eco_b`) and
+  `--record` (runs/eco-layout-top4.rst). A adds 41 cells (2 of them slew buffers) and B 275;
+  neither moves a cell. Both pass equivalence against the resynthesized patched RTL, the RTL
+  check, [frozen], flat timing with the four slices, the picker loop, the scan shift with the
+  revision's chain listing, and the supply comparison. A's result stream equals the base's on
+  the workload, on the final netlists, with 256 conflict stall and 352 lone-issue cycles
+  against the base's 384 and 288.
+- `make handoff` wrote the views of base, A and B, and `make handoff-check` passes on all three.
 
 signoff/pending lists each open miss with its figure and cause.
 
@@ -74,33 +53,33 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bench on RTL and netlists | every run passes | slice: bench, gate-level and equivalence pass (3c1493c); top: RTL bench, gate-level bench, RTL check and equivalence pass on the third routed top (01c8fab) | slice sign-off 298cedf; top whole sign-off run, 01c8fab |
+| function, bench on RTL and netlists | every run passes | slice: bench, gate-level and equivalence pass (3c1493c); top: RTL bench, gate-level bench, RTL check and equivalence pass on the fourth routed top, and on ECO A and B | slice sign-off 298cedf; whole sign-off runs of base (1762210), A and B (runs/eco-layout-top4.rst) |
 | throughput, 8 winners, no conflict | at most 128 cycles per token | 127.91 | bench `workload`, slice sign-off, 298cedf |
-| bank-conflict and lone-issue cycles, random winners | reported | base 384 and 288, ECO A 256 and 352 with identical result streams, on RTL and on the second top's final netlists of base and A (both as the model predicts) | `make eco-workload`, 57f26b2 (RTL); runs/eco-layout-top2.rst (netlists) |
-| mutants caught | 26 of 30, 14 of 20 control | top 28 of 30 and 16 of 20 (01c8fab); slice passes (3c1493c) | whole top sign-off run; slice sign-off |
-| coverage | 90% lines and branches | top 100% and 99.4% (01c8fab); slice 100% and 100% (3c1493c) | whole top sign-off run; slice sign-off |
+| bank-conflict and lone-issue cycles, random winners | reported | base 384 and 288, ECO A 256 and 352 with identical result streams, on RTL and on the final netlists of the fourth top and of A laid out on it (both as the model predicts) | `make eco-workload`, 57f26b2 (RTL); runs/eco-layout-top4.rst (netlists) |
+| mutants caught | 26 of 30, 14 of 20 control | top 28 of 30 and 16 of 20; slice passes (3c1493c) | whole top sign-off run, 1762210; slice sign-off |
+| coverage | 90% lines and branches | top 100% and 99.4%; slice 100% and 100% (3c1493c) | whole top sign-off run, 1762210; slice sign-off |
 | core clock, slice | 1.0 GHz, setup uncertainty 30 ps | setup +13.4 ps at SS, +143.3 ps at TT, +215.4 ps at FF | slice sign-off, fifth routed slice, 3c1493c |
 | hold, slice | 8 ps uncertainty | +31.0 ps at SS, +21.6 ps at TT, +5.3 ps at FF | slice sign-off, 3c1493c |
 | clock latency and port-register skew, slice | at most 50 ps skew | mean register arrival 338 ps at SS; skew 34.4 ps | slice sign-off, 3c1493c |
 | clock slew, slice | at most 60 ps at TT | 59.2 ps | slice sign-off, 3c1493c |
 | flat timing, slice alone | no negative slack | func setup +13.4 ps at SS, hold +4.8 ps at FF; shift passes; 0 unconstrained | `make flat-timing FLAT_LEVEL=ffn_slice`, 3c1493c |
-| core clock, top | 1.0 GHz | fourth top after the capture clock delay: setup +11.0 ps at SS, +129.9 ps at TT, +187.4 ps at FF; third top: +4.5, +119.4 and +172.4 ps | fourth top, sign-off run with `--only`, bbb0f40; whole top sign-off run, third routed top, 01c8fab |
-| hold, top | 8 ps uncertainty | fourth top: +12.2 ps at SS, +9.8 ps at TT, +4.0 ps at FF; third top: +5.1, +5.9 and +2.1 ps | same runs |
-| clock latency and port-register skew, top | at most 50 ps skew | fourth top: mean register arrival 620.3 ps at SS; skew 32.9 ps at SS, 26.3 ps at TT, 22.0 ps at FF, 0 of 2,102 port registers over (third top: 63.0 ps, open) | fourth top, sign-off run with `--only`, c55de6b; third top's whole run, 01c8fab |
-| clock slew, top | at most 60 ps at TT | fourth top: 27.5 ps (third top: 68.5 ps, open; clean build of f1190e5: 76.6 ps) | same runs |
-| data slew, top | 320 ps | 0 pins over (65 on the second top); slice data inputs within 120 ps | same run |
-| flat timing, top with four slices | no negative slack | fourth top after the capture clock delay: func setup +0.6 ps at SS (`u_slice0` drain's `drn_valid` into a result-stage gate copy's enable), +134.8 ps at TT; hold +4.5 ps func and +2.7 ps shift at FF; 0 unconstrained endpoints in both modes (pass). Before: -15.3 ps (c55de6b), -5.1 ps (3396830); third top -3.9 ps; clean build of f1190e5 -26.8 ps | `make flat-timing`, bbb0f40; runs/slice-launch-top-eco.rst |
-| picker loop | one cycle | base +134.2 ps at SS on the third top; ECO A +124.0 ps and ECO B +110.9 ps on the second top (sign-off parasitics) | `make targets`, 01c8fab; `make eco-a-picker-loop`, runs/eco-layout-top2.rst |
+| core clock, top | 1.0 GHz | base (fourth top): setup +11.0 ps at SS, +129.9 ps at TT, +187.4 ps at FF; ECO A +10.8, +129.8 and +187.1 ps; ECO B +13.0, +130.3 and +187.8 ps | whole sign-off runs: base 1762210 (flow bbb0f40), A and B (flow 67c5e5d) |
+| hold, top | 8 ps uncertainty | base: +12.2 ps at SS, +9.8 ps at TT, +4.0 ps at FF; ECO A +12.1, +8.9 and +3.1 ps; ECO B +13.4, +9.2 and +3.5 ps | same runs |
+| clock latency and port-register skew, top | at most 50 ps skew | base: mean register arrival 619.1 ps at SS; skew 32.3 ps at SS, 25.7 ps at TT, 21.5 ps at FF, 0 of 2,102 port registers over | whole top sign-off run, 1762210 |
+| clock slew, top | at most 60 ps at TT | base: 27.5 ps | whole top sign-off run, 1762210 |
+| data slew, top | 320 ps | base: 0 pins over; slice data inputs within 120 ps (worst 115.7 ps at SS); A before its slew buffers: 37 pins over (501 ps), after: 0 | whole top sign-off run, 1762210; runs/eco-layout-top4.rst |
+| flat timing, top with four slices | no negative slack | base: func setup +0.6 ps at SS (`u_slice0` drain's `drn_valid` into a result-stage gate copy's enable), hold +4.5 ps func and +2.7 ps shift at FF; A: +10.8 ps, +4.5 ps and +1.9 ps; B: +13.0 ps, +4.5 ps and +2.2 ps; 0 unconstrained endpoints in both modes (pass). B before the threshold-swap stage: -1.0 ps | `make flat-timing`, bbb0f40; `make eco-a-flat-timing`, `make eco-b-flat-timing`, 67c5e5d |
+| picker loop | one cycle | base +163.0 ps at SS (flow's extraction); ECO A +161.4 ps and ECO B +162.0 ps (sign-off parasitics) | `make targets`, 1762210; `make eco-a-picker-loop`, `make eco-b-picker-loop`, 67c5e5d |
 | score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets-latency`, 66c7eaf |
 | partition utilization | 47% | 48.0% (band 45% to 49%) | `make targets`, 3c1493c |
-| channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets`, 01c8fab |
-| SLVT share | at most 28% per level | slice 0% (0 of 41,000 cells); top 0% (0 of 53,783 cells) | `make targets`, 3c1493c and 01c8fab |
-| layers | slice M1-M6, top M1-M7 | routing check passes at both levels | slice sign-off; top run, 01c8fab |
+| channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets`, 1762210 |
+| SLVT share | at most 28% per level | slice 0% (0 of 41,000 cells); top 0% (0 of 54,128 cells) | `make targets`, 1762210 |
+| layers | slice M1-M6, top M1-M7 | routing check passes at both levels and on A and B | slice sign-off; whole top sign-off runs |
 | static IR drop, slice | 1.5% per rail | VDD 0.86%, VSS 0.83% | slice sign-off, 3c1493c |
-| static IR drop, top | 1.5% per rail | third top 1.42% (VDD 8.96 mV at u_slice0); fourth top 0.72% (4.5 mV) | whole top run, 01c8fab; fourth top, run with `--only`, c55de6b |
-| static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets`, 01c8fab |
-| power | reported | slice 114.5 mW, top 473.1 mW with the four slices (estimates, typical SRAM views) | slice sign-off 3c1493c, top run 01c8fab |
-| scan | every chain shifts | slice: 4 chains, 3,186 flops (3c1493c); top with four slices: 20 chains, 18,847 flops (01c8fab); ECO A and B on the second top: 18,847 and 18,850 flops; no mismatch | `make scan-shift`, `scan_shift.py` on the ECO listings |
+| static IR drop, top | 1.5% per rail | base: VDD 1.42% (8.96 mV at u_slice0), VSS 1.42% (8.93 mV at u_slice1) | whole top sign-off run, 1762210 |
+| static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets`, 1762210 |
+| power | reported | slice 114.5 mW, top 473.8 mW with the four slices (estimates, typical SRAM views) | slice sign-off 3c1493c, whole top sign-off run 1762210 |
+| scan | every chain shifts | slice: 4 chains, 3,186 flops (3c1493c); top with four slices: 20 chains, 18,847 flops (bbb0f40); ECO A and B: 18,847 and 18,850 flops; no mismatch | `make scan-shift`, `make eco-a-scan-shift`, `make eco-b-scan-shift` |
 | reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state`, 1717d2b |
 | size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,000 routed, 6,821 of them hold buffers (3c1493c); top 35,672 and 54,128 routed on the fourth top's final database, 11,746 of them hold buffers (bbb0f40; third top 53,783, 01c8fab) | `make cell-breakdown`, doc/plan.rst section Routed size |
 
@@ -141,9 +120,9 @@ results and is not committed.
 | `make eco-workload`, `make eco-workload-fails` | the workload on the base and ECO A with their result streams compared, and the same with one result bit flipped |
 | `make handoff`, `make handoff-check`, `make handoff-check-fails` | each revision's views for chip integration in build/handoff/REVISION from its final database and the slice's views (GDS, LEF, Liberty and clock latency at SS, TT and FF, netlist, SPEF, flat SDC per mode, north pin order, scan chains), stopping on a revision without a database; the check fails on a missing or empty file, which the -fails target shows |
 | `make eco-patch-fails` | shows that a patch whose context has changed is refused |
-| `make eco-a-gds`, `make eco-b-gds` | the physical ECO: each revision's RTL resynthesized, its changed cones copied into the routed database of the revision before it, routed, filled and streamed to build/ffn_unit_eco_a and build/ffn_unit_eco_b (`ECO_BASE` names another routed base) |
+| `make eco-a-gds`, `make eco-b-gds` | the physical ECO: each revision's RTL resynthesized, its changed cones copied into the routed database of the revision before it, its wide new nets buffered, the changed nets routed incrementally, threshold swaps on paths under the base repair's margin, fill and GDS in build/ffn_unit_eco_a and build/ffn_unit_eco_b (`ECO_BASE` names another routed base) |
 | `make eco-a-check`, `make eco-b-check` | the sign-off command's equiv, rtl, structure and frozen checks on revision A or B |
-| `make eco-a-timing`, `make eco-a-picker-loop`, `make eco-a-scan-shift` | the sign-off command's timing of revision A, its picker loop, and the shift through its new chain listing (likewise for B) |
+| `make eco-a-timing`, `make eco-a-picker-loop`, `make eco-a-scan-shift`, `make eco-a-flat-timing` | the sign-off command's timing of revision A, its picker loop, the shift through its new chain listing, and its flat timing with the four slices (likewise for B) |
 | `make supply-compare`, `make supply-compare-fails` | each revision's VDD and VSS shapes against its start database, and the same with one strap moved in a copy |
 | `python3 tests/make_cases.py --check` | regenerates the bench's cases and compares them with the committed ones |
 
@@ -162,30 +141,21 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 ## Open items
 
-- Top: the fourth top's final database (flow at bbb0f40) fails its whole sign-off run on
-  `levels` alone: the slice's own run of its GDS was not on this machine. Its recorded power
-  (15.6 mW) leaves out the slices for the same reason. Every other check passes, and flat
-  timing passes. Flat timing passes the `drn_valid` path by 0.6 ps only, and the slice late
-  derate of 1.14 that the routed repair uses was fitted on that one path. The stages after
-  routing, the routed repair and the capture clock delay, were run on this machine's build
-  only, not from a clean checkout.
-- The fourth top's combined IR drop with the slice was not measured; its picker loop reads
-  +152.1 ps at SS, its channels and SLVT share pass, and the other targets rows that name
-  01c8fab are the third top's. Its final database (bbb0f40) passes the scan shift (20 chains,
-  18,847 flops) and has 54,128 routed cells, 11,746 of them hold buffers.
-- The clean `make signoff` of f1190e5 was stopped in ECO B to free the cores; its sign-off steps
-  did not run. ECO A on it passed equiv, rtl, structure, frozen and slack, with its clocks check
-  open like its base's.
-- The third top carries 11,726 hold buffers against 9,218 on the second, from its 15 ps hold
-  margin.
+- No release: `make signoff` has not run to its end from a clean checkout on the current flow
+  (the last attempt, of f1190e5, was stopped in ECO B). It takes more than five hours, most of
+  it in the whole sign-off runs of the top and the two revisions. Every verdict above comes
+  from stage-by-stage builds on this machine: the top's stages after routing (the routed
+  repair and the capture clock delay) and both revisions' ECO stages have not run from a clean
+  checkout.
+- Flat timing passes the base's `drn_valid` path by 0.6 ps only. The slice late derate of 1.14
+  that the routed repair and the revisions' threshold-swap stage use was fitted on that one
+  path.
+- The unit's Liberty views give a `clk` clock tree path of 256.8 to 276.7 ps at SS, about the
+  arrival at the slices' clock pins, while the registers sit at a mean of 619.1 ps; the cause
+  in `write_timing_model` was not found. doc/integration.rst gives the measured latency for the
+  chip's clock balancing.
+- The hand-off SPEF is the flow's own extraction, not the sign-off command's.
+- The top carries 11,746 hold buffers of 54,128 routed cells (doc/plan.rst, section Routed size).
 - The result stage changed after the RTL freeze (commit 8cc8d8b, reason in the commit): with
   an output register, `res_ready` gated 512 registers across the die and missed setup by
   140 ps.
-- ECO A and B: laid out and checked on the second routed top, and A again on the clean build
-  of the third top's flow (39 cells added, none moved). Neither revision has a whole sign-off
-  run (DRC, power, IR drop, gate-level bench) or a hand-off folder, and neither has been laid
-  out on the fourth top's final database. Their layout stage routes every signal net again and
-  has no repair, which moved a path of the base by up to 20 ps; a revision's slack may miss
-  there by that much.
-- `make signoff` has not run to its end from a clean checkout, so there is no release 1.0.
-- The integration notes' latency table comes from the development base.
