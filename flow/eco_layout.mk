@@ -208,10 +208,14 @@ supply-compare-fails: $(ECO_A)/final.odb
 # SIGN-OFF OF THE REVISIONS
 # ECO A is laid out on the base's routed database and B on A's, each with its own sign-off
 # configuration (the variants of signoff/ffn_unit.toml) and its own checks.
-.PHONY: signoff-eco signoff-eco-checks
-signoff-eco: $(ECO_A)/final.gds $(ECO_B)/final.gds
-	signoff run signoff/ffn_unit.toml -D variant=eco_a --out build/signoff/ffn_unit-eco_a -j 8
-	signoff run signoff/ffn_unit.toml -D variant=eco_b --out build/signoff/ffn_unit-eco_b -j 8
+.PHONY: signoff-eco signoff-eco-a signoff-eco-b signoff-eco-checks
+signoff-eco: signoff-eco-a signoff-eco-b
+
+signoff-eco-a: $(ECO_A)/final.gds
+	signoff run signoff/ffn_unit.toml -D variant=eco_a --out build/signoff/ffn_unit-eco_a -j $(SIGNOFF_JOBS)
+
+signoff-eco-b: $(ECO_B)/final.gds
+	signoff run signoff/ffn_unit.toml -D variant=eco_b --out build/signoff/ffn_unit-eco_b -j $(SIGNOFF_JOBS)
 
 signoff-eco-checks: $(ECO_A)/final.gds $(ECO_B)/final.gds
 	$(MAKE) -k eco-a-picker-loop eco-b-picker-loop eco-a-scan-shift eco-b-scan-shift \
