@@ -43,7 +43,8 @@ checkout on the current flow.
   against the base's 384 and 288.
 - `make handoff` wrote the views of base, A and B, and `make handoff-check` passes on all three.
 
-signoff/pending lists each open miss with its figure and cause.
+signoff/pending is empty: no check of the sign-off command is open on any level or revision.
+The open items are listed at the end of this file.
 
 ## Targets and measured results
 
@@ -82,6 +83,7 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | scan | every chain shifts | slice: 4 chains, 3,186 flops (3c1493c); top with four slices: 20 chains, 18,847 flops (bbb0f40); ECO A and B: 18,847 and 18,850 flops; no mismatch | `make scan-shift`, `make eco-a-scan-shift`, `make eco-b-scan-shift` |
 | reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state`, 1717d2b |
 | size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,000 routed, 6,821 of them hold buffers (3c1493c); top 35,672 and 54,128 routed on the fourth top's final database, 11,746 of them hold buffers (bbb0f40; third top 53,783, 01c8fab) | `make cell-breakdown`, doc/plan.rst section Routed size |
+| ECO cells and equivalence | at most 400 added or moved per ECO; each proved equivalent | A 41 added, 0 moved; B 275 added, 0 moved; equiv (against the resynthesized patched RTL) and rtl (against the patched design) pass on both | whole sign-off runs of A and B, flow 67c5e5d (runs/eco-layout-top4.rst) |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
 group is one 64-bit word, and 48 would issue three neurons at a time and pays off only above 8
