@@ -230,28 +230,34 @@ slice-abstract: $(SLICE_VIEWS)
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, and the project's own checks.
 # It takes hours and runs outside CI. A failing part does not stop the others.
+# SIGNOFF_FLAGS goes to every whole run: the release is `make signoff SIGNOFF_FLAGS="--release
+# --record"`, which applies the release bars and writes the figures to runs/signoff.csv.
 .PHONY: signoff signoff-slice signoff-top signoff-checks
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+SIGNOFF_SLICE = signoff run signoff/ffn_slice.toml --out build/signoff/ffn_slice $(SIGNOFF_FLAGS)
 signoff-slice: $(SLICE_VIEWS) $(SLICE)/final.gds
-	signoff run signoff/ffn_slice.toml --out build/signoff/ffn_slice -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_SLICE) -j $(SIGNOFF_JOBS)
 
 signoff-top: $(TOP)/final.gds
-	signoff run signoff/ffn_unit.toml --out build/signoff/ffn_unit -j $(SIGNOFF_JOBS)
+	signoff run signoff/ffn_unit.toml --out build/signoff/ffn_unit -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-checks: $(TOP)/final.gds
 	$(MAKE) -k scan-shift scan-shift-fails four-state four-state-fails flat-timing \
 		flat-timing-fails targets targets-fails cell-breakdown cell-breakdown-fails
 
-# The ECO revisions' sign-off targets are in flow/eco_layout.mk. The slice's run comes first,
-# since the top's levels check reads it; the runs of base, A and B then go side by side, five
-# jobs each, as DRC takes most of each (about 50 minutes at eight jobs alone). A failing part
-# does not stop the others, and make fails at the end if any part failed.
+# The ECO revisions' sign-off targets are in flow/eco_layout.mk. The slice's run goes beside the
+# top's layout (five jobs next to the flow's eight threads), since the top's levels check reads
+# it. It is called without make, so that two makes never stamp the slice's views at once. The
+# runs of base, A and B then go side by side, five jobs each, as DRC takes most of each (about
+# 50 minutes at eight jobs alone). A failing part does not stop the others, and make fails at
+# the end if any part failed.
 signoff:
 	$(MAKE) THREADS=8 ROUTE_THREADS=8 slice-abstract
-	$(MAKE) THREADS=8 top-gds
-	$(MAKE) THREADS=8 eco-a-gds eco-b-gds
 	status=0; \
-	$(MAKE) signoff-slice || status=1; \
+	$(SIGNOFF_SLICE) -j 5 & slice=$$!; \
+	{ $(MAKE) THREADS=8 top-gds && $(MAKE) THREADS=8 eco-a-gds eco-b-gds; } || status=1; \
+	wait $$slice || status=1; \
 	$(MAKE) -k -j 3 SIGNOFF_JOBS=5 signoff-top signoff-eco-a signoff-eco-b || status=1; \
 	$(MAKE) -k signoff-checks signoff-eco-checks handoff handoff-check || status=1; \
 	exit $$status
