@@ -230,17 +230,20 @@ slice-abstract: $(SLICE_VIEWS)
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, and the project's own checks.
 # It takes hours and runs outside CI. A failing part does not stop the others.
-# SIGNOFF_FLAGS goes to every whole run: the release is `make signoff SIGNOFF_FLAGS="--release
-# --record"`, which applies the release bars and writes the figures to runs/signoff.csv.
+# SIGNOFF_FLAGS goes to every whole run: the release is `make signoff SIGNOFF_FLAGS=--release`,
+# which applies the release bars and compares the figures with runs/signoff.csv. The sign-off
+# command refuses --record beside --release (a release compares with the record, which is
+# written in a run of its own), so make drops --record from such a pair.
 .PHONY: signoff signoff-slice signoff-top signoff-checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_SLICE = signoff run signoff/ffn_slice.toml --out build/signoff/ffn_slice $(SIGNOFF_FLAGS)
+SIGNOFF_RUN_FLAGS = $(if $(filter --release,$(SIGNOFF_FLAGS)),$(filter-out --record,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
+SIGNOFF_SLICE = signoff run signoff/ffn_slice.toml --out build/signoff/ffn_slice $(SIGNOFF_RUN_FLAGS)
 signoff-slice: $(SLICE_VIEWS) $(SLICE)/final.gds
 	$(SIGNOFF_SLICE) -j $(SIGNOFF_JOBS)
 
 signoff-top: $(TOP)/final.gds
-	signoff run signoff/ffn_unit.toml --out build/signoff/ffn_unit -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ffn_unit.toml --out build/signoff/ffn_unit -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
 
 signoff-checks: $(TOP)/final.gds
 	$(MAKE) -k scan-shift scan-shift-fails four-state four-state-fails flat-timing \

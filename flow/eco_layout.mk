@@ -212,10 +212,10 @@ supply-compare-fails: $(ECO_A)/final.odb
 signoff-eco: signoff-eco-a signoff-eco-b
 
 signoff-eco-a: $(ECO_A)/final.gds
-	signoff run signoff/ffn_unit.toml -D variant=eco_a --out build/signoff/ffn_unit-eco_a -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ffn_unit.toml -D variant=eco_a --out build/signoff/ffn_unit-eco_a -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
 
 signoff-eco-b: $(ECO_B)/final.gds
-	signoff run signoff/ffn_unit.toml -D variant=eco_b --out build/signoff/ffn_unit-eco_b -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ffn_unit.toml -D variant=eco_b --out build/signoff/ffn_unit-eco_b -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
 
 signoff-eco-checks: $(ECO_A)/final.gds $(ECO_B)/final.gds
 	$(MAKE) -k eco-a-picker-loop eco-b-picker-loop eco-a-scan-shift eco-b-scan-shift \
