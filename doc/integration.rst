@@ -116,9 +116,16 @@ The unit's own Liberty views give ``min_clock_tree_path`` and ``max_clock_tree_p
 ``clk`` rise of 256.8 / 276.7, 195.6 / 212.3 and 154.1 / 181.5 ps at SS, TT and FF. That is
 close to the arrival at the slices' clock pins and about 340 ps below the registers' mean at
 SS. On the third routed top the views read 687.8 ps at SS, 4% below the measured maximum, and
-on the development base they fell short as they do here; the cause in ``write_timing_model``
-was not found. Clock balancing at the chip level must take the measured table and the mean
-register arrival above, not the views' clock tree path.
+on the development base they fell short as they do here. A session at SS on this machine's
+stage build of the same database (flow at commit bbb0f40, constraints read as the hand-off
+reads them) wrote the same view and measured the arrivals: the two SS figures are the arrivals
+at the slices' clock pins with the 5% derate taken off, 256.8 = 243.95 / 0.95 ps (the earliest,
+``u_slice3``, early) and 276.7 = 290.49 / 1.05 ps (the latest, ``u_slice0``, late). For
+``hclk``, which reaches no slice, the views give the registers' arrivals the same way
+(49.0 = 46.52 / 0.95 and 59.5 = 62.45 / 1.05 ps). So ``write_timing_model`` takes the clock
+tree path of ``clk`` to the slices' clock pins and leaves out the top's registers and clock
+gates, which reach 650 ps; why it does so was not found. Clock balancing at the chip level must
+take the measured table and the mean register arrival above, not the views' clock tree path.
 
 Port budgets
 ------------
