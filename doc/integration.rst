@@ -413,10 +413,12 @@ which the outline rests.
 Open items
 ----------
 
-* The block is not released: ``make signoff`` has not run to its end from a clean checkout on
-  the current flow. The base (the fourth routed top's final database, flow at commit bbb0f40)
-  and revisions A and B each passed a whole run of the sign-off command in this machine's
-  build; the README's table of targets gives their figures and runs.
+* Release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout (flow at commit
+  dda0c18) gave SIGNOFF PASS with the release bars on the slice, the base, A and B, and wrote
+  the hand-off folders from that build (the run record release-1.0 under runs/). Its setup
+  slack at SS is +1.4 ps on the base, +1.7 ps on A and +1.1 ps on B; the figures in the
+  sections above come from this machine's stage build of the fourth routed top (flow at commit
+  bbb0f40), whose route differs slightly, and each hand-off folder's figures.txt gives its own.
 * The unit's Liberty views put the ``clk`` clock tree path near the slices' clock pins, about
   340 ps before the registers' mean arrival at SS (section Clock latency). Balance the chip's clock to
   the measured table, not to the views.

@@ -404,7 +404,8 @@ third top's flow, clock-span-top-route.rst; the fourth top's last two stages, th
 with the slice launch margin and the capture clock delay, are in slice-launch-top-eco.rst. The physical ECO runs are recorded in
 eco-layout-dev.rst (on the first routed top), eco-layout-top2.rst (A and B on the second
 routed top, with the workload on their netlists) and eco-layout-top4.rst (A and B on the
-fourth top's final database, with their whole sign-off runs).
+fourth top's final database, with their whole sign-off runs). The release, ``make signoff`` from a clean
+checkout with the release bars on every level and revision, is recorded in release-1.0.rst.
 
 Runs of the benches alone reach no layout and are not in the table. Their records are
 eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and

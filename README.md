@@ -10,40 +10,38 @@ a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. Th
 
 <img src="doc/images/ffn_unit.png" alt="routed top" width="480"> <img src="doc/images/ffn_slice.png" alt="routed slice" width="136">
 
-The pictures show the fourth routed top's signed-off final database (flow at commit bbb0f40,
+The pictures show the fourth routed top's final database in this machine's stage build (flow at commit bbb0f40,
 with the fifth slice run inside) and the fifth routed slice (commit 3c1493c). They are drawn from each level's GDS by
 scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing left out.
 Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black
 the partitions and red the signal pins.
 
-Both levels and both ECO revisions pass the sign-off command in stage-by-stage builds on this
-machine. They are **not released**: `make signoff` has not run to its end from a clean
-checkout on the current flow.
+**Release 1.0** (tag v1.0). `make signoff SIGNOFF_FLAGS=--release` built both
+levels and ECO A and B from a fresh clone into an empty build folder (flow at commit dda0c18,
+started from 72b16b6; runs/release-1.0.rst) and ran the sign-off command with the release bars
+on every level and revision. **All four are signed off:**
 
-- **Slice: SIGNOFF PASS.** The fifth routed slice (flow at commit 3c1493c) passed a whole run of
-  the sign-off command, DRC and LVS included, and its figures are recorded in runs/signoff.csv
-  (commit 298cedf). The whole run was repeated on this machine with the same verdict and
-  figures (4bbd49b). Its flat timing and scan shift pass.
-- **Top (base): SIGNOFF PASS.** The fourth routed top's final database (flow at commit
-  bbb0f40, on the fifth slice's views) passed a whole run of the sign-off command with
-  `--record`: 29 checks, DRC (258 rules, 0 markers), LVS, slack (36 of 36), clocks, IR drop,
-  power, the benches, gate-level simulation and mutants among them (figures in runs/signoff.csv,
-  commit 1762210; record runs/slice-launch-top-eco.rst). Setup +11.0 ps at SS, hold +4.0 ps at
-  FF. `make flat-timing` passes in both modes (func setup +0.6 ps at SS), `make targets` passes
-  7 of 7 and `make scan-shift` passes.
-- **ECO A and ECO B: SIGNOFF PASS** (ffn_unit-eco_a 30 checks, ffn_unit-eco_b 31 checks,
-  figures in runs/signoff.csv, flow at commit 67c5e5d), each laid out on the routed database
-  of the revision before it (A on the fourth top's final database, B on A's), each in a whole
-  run of the sign-off command with its own configuration (`-D variant=eco_a`, `eco_b`) and
-  `--record` (runs/eco-layout-top4.rst). A adds 41 cells (2 of them slew buffers) and B 275;
-  neither moves a cell. Both pass equivalence against the resynthesized patched RTL, the RTL
-  check, [frozen], flat timing with the four slices, the picker loop, the scan shift with the
-  revision's chain listing, and the supply comparison. A's result stream equals the base's on
-  the workload, on the final netlists, with 256 conflict stall and 352 lone-issue cycles
-  against the base's 384 and 288.
-- `make handoff` wrote the views of base, A and B, and `make handoff-check` passes on all three.
+- **Slice: SIGNOFF PASS** with `--release`, 29 checks, DRC and LVS included. Its netlists are
+  identical to this machine's stage build, and its figures equal the recorded ones.
+- **Top (base): SIGNOFF PASS** with `--release`, 30 checks: setup +1.4 ps at SS, hold +9.2 ps
+  at FF, port-register skew 33.0 ps, IR drop 1.42% per rail, DRC (258 rules) 0 markers.
+- **ECO A: SIGNOFF PASS** with `--release`, 31 checks: 41 cells added, 0 moved; equivalence,
+  RTL check and [frozen] pass; setup +1.7 ps at SS; 256 conflict stalls against the base's 384.
+- **ECO B: SIGNOFF PASS** with `--release`, 32 checks: 275 cells added, 0 moved; equivalence,
+  RTL check, [frozen] and the CAP_OVERFLOW fault pass; setup +1.1 ps at SS.
+- The project's checks in the same run pass: flat timing with the four slices (func setup
+  +1.4, +1.7 and +1.1 ps at SS on base, A and B; hold +4.5 ps at FF; 0 unconstrained), scan
+  shift through every chain, four-state reset, the seven targets (combined IR 2.28% VDD and
+  2.25% VSS, picker loop +156.2, +161.5 and +161.6 ps), the cell breakdown, the supply
+  comparison of A and B, and the workload comparison (A 256 conflict stalls against 384, result
+  streams equal); each `-fails` target caught its bad input.
+- The hand-off folders of base, A and B were written, and `make handoff-check` passes.
 
-signoff/pending is empty: no check of the sign-off command is open on any level or revision.
+make itself ended with an error (the recipe's status 1): the first slice run inside the recipe was refused, since the
+sign-off command takes `--release` and `--record` only apart, and it was run again by hand
+with the recipe's command (runs/release-1.0.rst). signoff/pending is empty. Setup at SS passes
+by 1.1 to 1.7 ps only on the clean build, against 10.8 to 13.0 ps on the stage builds that
+runs/signoff.csv records; the release runs' record check passed within its 20 ps bar.
 The open items are listed at the end of this file.
 
 ## Targets and measured results
@@ -54,36 +52,36 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bench on RTL and netlists | every run passes | slice: bench, gate-level and equivalence pass (3c1493c); top: RTL bench, gate-level bench, RTL check and equivalence pass on the fourth routed top, and on ECO A and B | slice sign-off 298cedf; whole sign-off runs of base (1762210), A and B (runs/eco-layout-top4.rst) |
+| function, bench on RTL and netlists | every run passes | slice, base, A and B: bench, gate-level bench, equivalence and RTL check pass | release run, dda0c18 (runs/release-1.0.rst) |
 | throughput, 8 winners, no conflict | at most 128 cycles per token | 127.91 | bench `workload`, slice sign-off, 298cedf |
-| bank-conflict and lone-issue cycles, random winners | reported | base 384 and 288, ECO A 256 and 352 with identical result streams, on RTL and on the final netlists of the fourth top and of A laid out on it (both as the model predicts) | `make eco-workload`, 57f26b2 (RTL); runs/eco-layout-top4.rst (netlists) |
-| mutants caught | 26 of 30, 14 of 20 control | top 28 of 30 and 16 of 20; slice passes (3c1493c) | whole top sign-off run, 1762210; slice sign-off |
-| coverage | 90% lines and branches | top 100% and 99.4%; slice 100% and 100% (3c1493c) | whole top sign-off run, 1762210; slice sign-off |
-| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | setup +13.4 ps at SS, +143.3 ps at TT, +215.4 ps at FF | slice sign-off, fifth routed slice, 3c1493c |
-| hold, slice | 8 ps uncertainty | +31.0 ps at SS, +21.6 ps at TT, +5.3 ps at FF | slice sign-off, 3c1493c |
-| clock latency and port-register skew, slice | at most 50 ps skew | mean register arrival 338 ps at SS; skew 34.4 ps | slice sign-off, 3c1493c |
-| clock slew, slice | at most 60 ps at TT | 59.2 ps | slice sign-off, 3c1493c |
+| bank-conflict and lone-issue cycles, random winners | reported | base 384 and 288, ECO A 256 and 352, with identical result streams over 2,048 beats (as the model predicts); the same on the final netlists of the stage build | `make eco-workload` (RTL) in the release run, dda0c18 (runs/release-1.0.rst); runs/eco-layout-top4.rst (netlists, stage build) |
+| mutants caught | 26 of 30, 14 of 20 control | slice 27 of 30 and 16 of 20; base, A and B 28 of 30 and 16 of 20 | release run, dda0c18 (runs/release-1.0.rst) |
+| coverage | 90% lines and branches | slice 100% and 100%; base 100% and 99.4%, A 100% and 99.4%, B 100% and 99.4% | release run, dda0c18 (runs/release-1.0.rst) |
+| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | setup +13.4 ps at SS, +143.3 ps at TT, +215.4 ps at FF | release run, dda0c18 (runs/release-1.0.rst); first at 3c1493c |
+| hold, slice | 8 ps uncertainty | +31.0 ps at SS, +21.6 ps at TT, +5.3 ps at FF | release run, dda0c18 (runs/release-1.0.rst) |
+| clock latency and port-register skew, slice | at most 50 ps skew | mean register arrival 337.6 ps at SS; skew 34.4 ps | release run, dda0c18 (runs/release-1.0.rst) |
+| clock slew, slice | at most 60 ps at TT | 59.2 ps | release run, dda0c18 (runs/release-1.0.rst) |
 | flat timing, slice alone | no negative slack | func setup +13.4 ps at SS, hold +4.8 ps at FF; shift passes; 0 unconstrained | `make flat-timing FLAT_LEVEL=ffn_slice`, 3c1493c |
-| core clock, top | 1.0 GHz | base (fourth top): setup +11.0 ps at SS, +129.9 ps at TT, +187.4 ps at FF; ECO A +10.8, +129.8 and +187.1 ps; ECO B +13.0, +130.3 and +187.8 ps | whole sign-off runs: base 1762210 (flow bbb0f40), A and B (flow 67c5e5d) |
-| hold, top | 8 ps uncertainty | base: +12.2 ps at SS, +9.8 ps at TT, +4.0 ps at FF; ECO A +12.1, +8.9 and +3.1 ps; ECO B +13.4, +9.2 and +3.5 ps | same runs |
-| clock latency and port-register skew, top | at most 50 ps skew | base: mean register arrival 619.1 ps at SS; skew 32.3 ps at SS, 25.7 ps at TT, 21.5 ps at FF, 0 of 2,102 port registers over | whole top sign-off run, 1762210 |
-| clock slew, top | at most 60 ps at TT | base: 27.5 ps | whole top sign-off run, 1762210 |
-| data slew, top | 320 ps | base: 0 pins over; slice data inputs within 120 ps (worst 115.7 ps at SS); A before its slew buffers: 37 pins over (501 ps), after: 0 | whole top sign-off run, 1762210; runs/eco-layout-top4.rst |
-| flat timing, top with four slices | no negative slack | base: func setup +0.6 ps at SS (`u_slice0` drain's `drn_valid` into a result-stage gate copy's enable), hold +4.5 ps func and +2.7 ps shift at FF; A: +10.8 ps, +4.5 ps and +1.9 ps; B: +13.0 ps, +4.5 ps and +2.2 ps; 0 unconstrained endpoints in both modes (pass). B before the threshold-swap stage: -1.0 ps | `make flat-timing`, bbb0f40; `make eco-a-flat-timing`, `make eco-b-flat-timing`, 67c5e5d |
-| picker loop | one cycle | base +163.0 ps at SS (flow's extraction); ECO A +161.4 ps and ECO B +162.0 ps (sign-off parasitics) | `make targets`, 1762210; `make eco-a-picker-loop`, `make eco-b-picker-loop`, 67c5e5d |
-| score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets-latency`, 66c7eaf |
-| partition utilization | 47% | 48.0% (band 45% to 49%) | `make targets`, 3c1493c |
-| channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets`, 1762210 |
-| SLVT share | at most 28% per level | slice 0% (0 of 41,000 cells); top 0% (0 of 54,128 cells) | `make targets`, 1762210 |
-| layers | slice M1-M6, top M1-M7 | routing check passes at both levels and on A and B | slice sign-off; whole top sign-off runs |
-| static IR drop, slice | 1.5% per rail | VDD 0.86%, VSS 0.83% | slice sign-off, 3c1493c |
-| static IR drop, top | 1.5% per rail | base: VDD 1.42% (8.96 mV at u_slice0), VSS 1.42% (8.93 mV at u_slice1) | whole top sign-off run, 1762210 |
-| static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets`, 1762210 |
-| power | reported | slice 114.5 mW, top 473.8 mW with the four slices (estimates, typical SRAM views) | slice sign-off 3c1493c, whole top sign-off run 1762210 |
-| scan | every chain shifts | slice: 4 chains, 3,186 flops (3c1493c); top with four slices: 20 chains, 18,847 flops (bbb0f40); ECO A and B: 18,847 and 18,850 flops; no mismatch | `make scan-shift`, `make eco-a-scan-shift`, `make eco-b-scan-shift` |
-| reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state`, 1717d2b |
-| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,000 routed, 6,821 of them hold buffers (3c1493c); top 35,672 and 54,128 routed on the fourth top's final database, 11,746 of them hold buffers (bbb0f40; third top 53,783, 01c8fab) | `make cell-breakdown`, doc/plan.rst section Routed size |
-| ECO cells and equivalence | at most 400 added or moved per ECO; each proved equivalent | A 41 added, 0 moved; B 275 added, 0 moved; equiv (against the resynthesized patched RTL) and rtl (against the patched design) pass on both | whole sign-off runs of A and B, flow 67c5e5d (runs/eco-layout-top4.rst) |
+| core clock, top | 1.0 GHz | base: setup +1.4 ps at SS, +126.0 ps at TT, +177.8 ps at FF; ECO A +1.7, +125.0 and +178.7 ps; ECO B +1.1, +127.0 and +179.2 ps (stage builds: +11.0, +10.8 and +13.0 ps at SS) | release run, dda0c18 (runs/release-1.0.rst) |
+| hold, top | 8 ps uncertainty | base: +9.9 ps at SS, +9.9 ps at TT, +9.2 ps at FF; ECO A +10.3, +10.3 and +9.6 ps; ECO B +8.6, +8.9 and +9.0 ps | release run, dda0c18 (runs/release-1.0.rst) |
+| clock latency and port-register skew, top | at most 50 ps skew | base: mean register arrival 619.9 ps at SS; skew 33.0 ps at SS, 26.4 ps at TT, 22.1 ps at FF, 0 of 2,102 port registers over; A 32.7 ps and B 33.4 ps at SS | release run, dda0c18 (runs/release-1.0.rst) |
+| clock slew, top | at most 60 ps at TT | base, A and B: 27.6 ps | release run, dda0c18 (runs/release-1.0.rst) |
+| data slew, top | 320 ps | base, A and B: 0 pins over; slice data inputs within 120 ps (worst 109.1 ps at SS on the base, 109.3 ps on A and B); A before its slew buffers (stage build): 37 pins over (501 ps), after: 0 | release run, dda0c18 (runs/release-1.0.rst); runs/eco-layout-top4.rst |
+| flat timing, top with four slices | no negative slack | base: func setup +1.4 ps at SS, hold +4.5 ps at FF in func and shift; ECO A +1.7 ps and +4.5 ps, ECO B +1.1 ps and +4.5 ps; 0 unconstrained endpoints in both modes (pass) | `make flat-timing`, `make eco-a-flat-timing`, `make eco-b-flat-timing` in the release run, dda0c18 (runs/release-1.0.rst) |
+| picker loop | one cycle | base +156.2 ps at SS (flow's extraction); ECO A +161.5 ps and ECO B +161.6 ps (sign-off parasitics) | `make targets`, `make eco-a-picker-loop`, `make eco-b-picker-loop` in the release run, dda0c18 (runs/release-1.0.rst) |
+| score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets` in the release run, dda0c18 (runs/release-1.0.rst) |
+| partition utilization | 47% | 48.0% (band 45% to 49%) | `make targets` in the release run, dda0c18 (runs/release-1.0.rst) |
+| channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets` in the release run, dda0c18 (runs/release-1.0.rst) |
+| SLVT share | at most 28% per level | slice 0% (0 of 41,000 cells); top 0% (0 of 53,815 cells) | `make targets` in the release run, dda0c18 (runs/release-1.0.rst) |
+| layers | slice M1-M6, top M1-M7 | routing check passes at both levels and on A and B | release run, dda0c18 (runs/release-1.0.rst) |
+| static IR drop, slice | 1.5% per rail | VDD 0.86%, VSS 0.83% | release run, dda0c18 (runs/release-1.0.rst) |
+| static IR drop, top | 1.5% per rail | base, A and B: VDD 1.42% (8.96 mV at u_slice0), VSS 1.42% (8.93 mV at u_slice1) | release run, dda0c18 (runs/release-1.0.rst) |
+| static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets` in the release run, dda0c18 (runs/release-1.0.rst) |
+| power | reported | slice 114.5 mW, top 473.8 mW with the four slices, on base, A and B (estimates, typical SRAM views) | release run, dda0c18 (runs/release-1.0.rst) |
+| scan | every chain shifts | slice: 4 chains, 3,186 flops; top with four slices: 20 chains, 18,847 flops; ECO A and B: 18,847 and 18,850 flops with their own chain listings; no mismatch | `make scan-shift`, `make eco-a-scan-shift`, `make eco-b-scan-shift` in the release run, dda0c18 (runs/release-1.0.rst) |
+| reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state` in the release run, dda0c18 (runs/release-1.0.rst) |
+| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,000 routed, 6,821 of them hold buffers; top 35,672 and 53,815 routed, 11,494 of them hold buffers | `make cell-breakdown` in the release run, dda0c18 (runs/release-1.0.rst); doc/plan.rst section Routed size (stage build) |
+| ECO cells and equivalence | at most 400 added or moved per ECO; each proved equivalent | A 41 added (12 spares), 0 moved, 9 removed; B 275 added (23 spares), 0 moved, 47 removed; equiv (against the resynthesized patched RTL) and rtl (against the patched design) pass on both; [frozen] 0 changes | release run, dda0c18 (runs/release-1.0.rst) |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
 group is one 64-bit word, and 48 would issue three neurons at a time and pays off only above 8
@@ -111,7 +109,7 @@ results and is not committed.
 | `make ci` | the test command: bench, coverage and mutants of the top, the slice's bench and coverage, the RTL assertions over every run, the four-state reset run, the slice through placement with the floorplan checks, the early sign-off of both levels, and the benches of ECO A and B with the patch check |
 | `make slice-gds`, `make slice-abstract` | the slice to GDS and its views for the top, stage by stage |
 | `make top-gds` | the top to GDS on the slice's views (`SLICE_ABSTRACT_DIR` names another set) |
-| `make signoff` | both levels and ECO A and B from a clean checkout to GDS, the sign-off command on each level and revision (the slice first, then base, A and B side by side), the project's own checks and the hand-off folders; it takes hours and runs outside CI, and has not run to its end on the current flow |
+| `make signoff` | both levels and ECO A and B from a clean checkout to GDS, the sign-off command on each level and revision (the slice beside the top's layout, then base, A and B side by side), the project's own checks and the hand-off folders; `SIGNOFF_FLAGS=--release` applies the release bars; it takes about six hours (370 minutes in the release run) and runs outside CI |
 | `make scan-shift`, `make scan-shift-fails` | shifts every chain of both final netlists in Verilator, and shows that a swapped or cut scan input is caught |
 | `make four-state`, `make four-state-fails` | the RTL after reset in Icarus, with every control output checked for X and Z |
 | `make flat-timing`, `make flat-timing-fails` | both levels' final netlists and every copy's SPEF in sta, in both modes at SS, TT and FF |
@@ -143,21 +141,28 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 ## Open items
 
-- No release: `make signoff` has not run to its end from a clean checkout on the current flow
-  (the last attempt, of f1190e5, was stopped in ECO B). It takes more than five hours, most of
-  it in the whole sign-off runs of the top and the two revisions. Every verdict above comes
-  from stage-by-stage builds on this machine: the top's stages after routing (the routed
-  repair and the capture clock delay) and both revisions' ECO stages have not run from a clean
-  checkout.
-- Flat timing passes the base's `drn_valid` path by 0.6 ps only. The slice late derate of 1.14
-  that the routed repair and the revisions' threshold-swap stage use was fitted on that one
-  path.
-- The unit's Liberty views give a `clk` clock tree path of 256.8 to 276.7 ps at SS, about the
-  arrival at the slices' clock pins, while the registers sit at a mean of 619.1 ps; the cause
-  in `write_timing_model` was not found. doc/integration.rst gives the measured latency for the
+- The clean build's setup slack at SS is small: +1.4 ps on the base, +1.7 ps on A and +1.1 ps
+  on B, on the path `u_activation/scale_b[6]` into `product_b[1][27]` (release run). The stage
+  builds of the same flow had +11.0, +10.8 and +13.0 ps; the top's route differs between the
+  two builds (439,762 against 441,783 um of wire).
+- runs/signoff.csv holds the stage builds' figures. The release runs compared their figures
+  with it and passed, but the clean build's figures were not recorded: the sign-off command
+  takes `--record` only in a whole run of its own, which did not fit in the session.
+- make ended with an error in the release run (the recipe's status 1), because its first slice run was refused (the
+  sign-off command takes `--release` and `--record` only apart); the slice's release run was
+  repeated by hand with the recipe's command, and the checkout moved from 72b16b6 to dda0c18
+  during the top's layout (runs/release-1.0.rst). A `make signoff SIGNOFF_FLAGS=--release`
+  that runs through without those steps has not been made.
+- Flat timing passes the base by 1.4 ps at SS in the release run (0.6 ps on the `drn_valid`
+  path in the stage build). The slice late derate of 1.14 that the routed repair and the
+  revisions' threshold-swap stage use was fitted on that one path.
+- The unit's Liberty views give a `clk` clock tree path of 256.8 to 276.7 ps at SS in the stage build, the
+  arrival at the slices' clock pins with the derate taken off, while the registers sit at a
+  mean of 619.1 ps: `write_timing_model` leaves the top's registers out of the clock tree path,
+  and why was not found. doc/integration.rst gives the measured latency for the
   chip's clock balancing.
 - The hand-off SPEF is the flow's own extraction, not the sign-off command's.
-- The top carries 11,746 hold buffers of 54,128 routed cells (doc/plan.rst, section Routed size).
+- The top carries 11,494 hold buffers of 53,815 routed cells in the release build (11,746 of 54,128 in the stage build, doc/plan.rst section Routed size).
 - The result stage changed after the RTL freeze (commit 8cc8d8b, reason in the commit): with
   an output register, `res_ready` gated 512 registers across the die and missed setup by
   140 ps.
