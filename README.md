@@ -16,7 +16,7 @@ scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing
 Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black
 the partitions and red the signal pins.
 
-**Release 1.0** (tag v1.0). `make signoff SIGNOFF_FLAGS=--release` built both
+**Release 1.0** (commit ec7d61d, tag v1.0). `make signoff SIGNOFF_FLAGS=--release` built both
 levels and ECO A and B from a fresh clone into an empty build folder (flow at commit dda0c18,
 started from 72b16b6; runs/release-1.0.rst) and ran the sign-off command with the release bars
 on every level and revision. **All four are signed off:**
