@@ -1,7 +1,16 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-THREADS := 4
+# THREADS
+# Every build of every level runs OpenROAD and the flow's synthesis at this one thread count,
+# the stage targets and `make signoff` alike. Detailed routing and the repairs give other
+# databases at other counts, so the count is fixed here, and make stops where another one is
+# given on its command line. The checks' and the sign-off command's job counts do not build.
+THREADS := 8
+ifeq ($(origin THREADS),command line)
+$(error THREADS is fixed at 8 in the Makefile, so that every build is the same build)
+endif
+export FFN_THREADS := $(THREADS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: FORCE
@@ -89,9 +98,7 @@ $(eval $(call slice_stage,8,global_place,7_scan.odb))
 $(eval $(call slice_stage,9,place,8_global_place.odb))
 
 # SLICE CLOCK TREE AND ROUTING
-# From the clock tree on, every stage loads the SS and FF views together. Detailed routing may
-# take more threads than the others (ROUTE_THREADS=8 on a quiet machine).
-ROUTE_THREADS ?= 4
+# From the clock tree on, every stage loads the SS and FF views together.
 SLICE_LATE_COMMON := $(SLICE_COMMON) flow/scripts/load_corners.tcl flow/scripts/clock_balance.tcl \
 	flow/scripts/clock_gates.tcl flow/ffn_slice/clock.tcl
 
@@ -110,7 +117,6 @@ endef
 $(eval $(call slice_stage,10,scan_chains,9_place.odb))
 $(eval $(call slice_late_stage,11,cts,10_scan_chains.odb,cts))
 $(eval $(call slice_late_stage,12,global_route,11_cts.odb,global-route))
-$(SLICE)/13_route.odb: export FFN_THREADS = $(ROUTE_THREADS)
 $(eval $(call slice_late_stage,13,route,12_global_route.odb,route))
 $(eval $(call slice_late_stage,14,fill,13_route.odb,fill))
 
@@ -139,7 +145,6 @@ $(SLICE_ECO_TIMING)/parasitics/FF.spef: $(SLICE)/routed.odb
 $(SLICE)/15_eco.inputs: FORCE $(SLICE)/routed.odb
 	$(call stamp,$(SLICE)/routed.odb flow/scripts/eco_repair.tcl flow/ffn_slice/eco.tcl $(SLICE_LATE_COMMON))
 
-$(SLICE)/15_eco.odb: export FFN_THREADS = $(ROUTE_THREADS)
 $(SLICE)/15_eco.odb: $(SLICE)/15_eco.inputs $(SLICE_ECO_TIMING)/parasitics/FF.spef
 	@mkdir -p $(SLICE)/logs $(SLICE)/reports
 	export FFN_LOAD=flow/scripts/load_corners.tcl FFN_ECO_CONFIG=flow/ffn_slice/eco.tcl \
@@ -256,10 +261,10 @@ signoff-checks: $(TOP)/final.gds
 # 50 minutes at eight jobs alone). A failing part does not stop the others, and make fails at
 # the end if any part failed.
 signoff:
-	$(MAKE) THREADS=8 ROUTE_THREADS=8 slice-abstract
+	$(MAKE) slice-abstract
 	status=0; \
 	$(SIGNOFF_SLICE) -j 5 & slice=$$!; \
-	{ $(MAKE) THREADS=8 top-gds && $(MAKE) THREADS=8 eco-a-gds eco-b-gds; } || status=1; \
+	{ $(MAKE) top-gds && $(MAKE) eco-a-gds eco-b-gds; } || status=1; \
 	wait $$slice || status=1; \
 	$(MAKE) -k -j 3 SIGNOFF_JOBS=5 signoff-top signoff-eco-a signoff-eco-b || status=1; \
 	$(MAKE) -k signoff-checks signoff-eco-checks handoff handoff-check || status=1; \

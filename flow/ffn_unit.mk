@@ -108,7 +108,6 @@ define top_late_stage
 $(TOP)/$(1)_$(2).inputs: FORCE $(TOP)/$(3) $(TOP)/flow.env
 	$$(call stamp,$(TOP)/$(3) flow/scripts/$(4).tcl $(6) $(TOP_LATE_COMMON))
 
-$(TOP)/$(1)_$(2).odb: export FFN_THREADS = $(THREADS)
 $(TOP)/$(1)_$(2).odb: $(TOP)/$(1)_$(2).inputs $(TOP)/$(3)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$$(call top_run,$(TOP)/$(3),$$@,$(4))
@@ -129,7 +128,6 @@ $(eval $(call top_late_stage,14,fill,13_route.odb,top_fill,fill))
 $(TOP)/routed.inputs: FORCE $(TOP)/14_fill.odb
 	$(call stamp,$(TOP)/14_fill.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
 
-$(TOP)/routed.odb: export FFN_THREADS = $(THREADS)
 $(TOP)/routed.odb: $(TOP)/routed.inputs
 	$(call top_run,$(TOP)/14_fill.odb,$@,top_final)
 
@@ -145,7 +143,6 @@ $(TOP_ECO_TIMING)/parasitics/FF.spef: $(TOP)/routed.odb
 $(TOP)/15_eco.inputs: FORCE $(TOP)/routed.odb
 	$(call stamp,$(TOP)/routed.odb flow/scripts/eco_repair.tcl flow/ffn_unit/eco.tcl $(TOP_LATE_COMMON))
 
-$(TOP)/15_eco.odb: export FFN_THREADS = $(ROUTE_THREADS)
 # The repair runs only where sign-off's timing of the routed database fails, or passes with less
 # setup or hold slack than the repair's margins (flow/ffn_unit/eco.tcl): on the third routed top,
 # sign-off read hold +2.1 ps at FF and flat timing with the four slices -2.9 ps.
@@ -170,7 +167,6 @@ $(TOP_SKEW_TIMING)/parasitics/FF.spef: $(TOP)/15_eco.odb
 $(TOP)/16_skew.inputs: FORCE $(TOP)/15_eco.odb
 	$(call stamp,$(TOP)/15_eco.odb flow/scripts/top_skew.tcl $(TOP_LATE_COMMON))
 
-$(TOP)/16_skew.odb: export FFN_THREADS = $(ROUTE_THREADS)
 $(TOP)/16_skew.odb: $(TOP)/16_skew.inputs $(TOP_SKEW_TIMING)/parasitics/FF.spef
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	if python3 scripts/slack_passed.py $(TOP_SKEW_TIMING)/report.json; then cp $(TOP)/15_eco.odb $@; else \
@@ -180,7 +176,6 @@ $(TOP)/16_skew.odb: $(TOP)/16_skew.inputs $(TOP_SKEW_TIMING)/parasitics/FF.spef
 $(TOP)/final.inputs: FORCE $(TOP)/16_skew.odb
 	$(call stamp,$(TOP)/16_skew.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
 
-$(TOP)/final.odb: export FFN_THREADS = $(THREADS)
 $(TOP)/final.odb: $(TOP)/final.inputs
 	$(call top_run,$(TOP)/16_skew.odb,$@,top_final)
 

@@ -1,5 +1,5 @@
 source $::env(FFN_CONFIG)
-set_thread_count 4
+set_thread_count $::env(FFN_THREADS)
 
 set level $::env(FFN_LEVEL)
 set corner $::env(FFN_CORNER)

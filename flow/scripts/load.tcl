@@ -1,5 +1,5 @@
 source $::env(FFN_CONFIG)
-set_thread_count 4
+set_thread_count $::env(FFN_THREADS)
 
 foreach lib $::env(FFN_LIBS) {
     read_liberty $lib

@@ -1,5 +1,5 @@
 source $::env(FFN_CONFIG)
-set_thread_count [expr {[info exists ::env(FFN_THREADS)] ? $::env(FFN_THREADS) : 4}]
+set_thread_count $::env(FFN_THREADS)
 
 # CORNERS
 # From the clock tree on, repair sees SS and FF together. The FF views are the SS list with the

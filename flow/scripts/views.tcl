@@ -1,5 +1,5 @@
 source $::env(FFN_CONFIG)
-set_thread_count 4
+set_thread_count $::env(FFN_THREADS)
 
 set build $::env(FFN_BUILD)
 set level $::env(FFN_LEVEL)
