@@ -32,6 +32,13 @@ SLICE_CONFIG := flow/ffn_slice/config.mk
 
 # DFFHQx4 is the only flop with a Q output, and it has no scan twin: keep it out so that
 # every flop maps to DFFHQN and the scan swap finds an SDFH for each.
+# The platform's *xp* also bars the kit's hold cells. Hold repair alone frees HB4xp67 in RVT
+# (hold_cells in each level's settings), which gives the most delay per area of the kit's
+# buffers at FF: 45 to 53 ps in 0.102 um2 at 1.5 fF and a 20 ps edge, against 17 to 18 ps in
+# 0.073 um2 for BUFx2, so 1.9 times as much. HB1xp67 to HB3xp67 give less, and the LVT cells
+# a fifth less. Its edge stays near 50 ps at SS. At SS it takes 2.0 times its FF delay
+# against 1.8 for BUFx2, so a hold path gives up about a tenth more setup for each picosecond
+# of hold (scripts/hold_cells.py).
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -100,7 +107,7 @@ $(eval $(call slice_stage,9,place,8_global_place.odb))
 # SLICE CLOCK TREE AND ROUTING
 # From the clock tree on, every stage loads the SS and FF views together.
 SLICE_LATE_COMMON := $(SLICE_COMMON) flow/scripts/load_corners.tcl flow/scripts/clock_balance.tcl \
-	flow/scripts/clock_gates.tcl flow/ffn_slice/clock.tcl
+	flow/scripts/clock_gates.tcl flow/ffn_slice/clock.tcl flow/scripts/hold_repair.tcl flow/scripts/scan_order.tcl
 
 define slice_late_stage
 $(SLICE)/$(1)_$(2).inputs: FORCE $(SLICE)/$(3) $(SLICE)/flow.env

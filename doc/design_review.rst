@@ -230,5 +230,88 @@ what that review found.
      - The scan chains are stitched by location before the clock tree, so scan hops cross
        leaves and need hold buffers, most of them on scan paths into SI.
      - moderate
-     - Listed as a weakness. Reordering the chains after the tree is not done.
-     - slice and top hold buffer counts in runs/
+     - The chains are stitched again on the clock leaves once the tree is balanced (plan,
+       section Modes and scan). Rows T1 to T7 below review that order.
+     - slice and top hold buffer counts in runs/hold-recovery.rst
+
+Scan order
+----------
+
+The scan order on the clock leaves (plan, section Modes and scan) was reviewed with the clocking
+of the plan, by working concrete cases through the plan, the requirements and the kit's Liberty
+alone: a hop between leaves at FF, a lockup latch between the slices' chains and the top's, and
+an ECO's new flop joining a chain. With the SDFHx1 (LVT) clock to QN of 31.0 ps early and an SI
+hold time of 6.8 ps, a hop with no skew and 1 ps of wire has 17.1 ps of hold slack at FF, and
+the 5% derates take 0.1 ps for each picosecond of clock path that launch and capture do not
+share. No chain crosses between a slice and the top, so no lockup latch is needed. If a slice's
+chain were joined to a top chain, a DLLx1 clocked from the launching side would be, since the
+derates alone on 450 ps of unshared clock give -27.9 ps. Rows T1 to T7 list what the review
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covering run
+   * - T1
+     - Sorting a window's leaves by mean arrival does not make its hops safe at sign-off. Two
+       leaves of equal arrival whose clock paths part 200 ps above them read -2.9 ps at FF from
+       the derates alone, and a launch leaf that routing makes 12 ps early reads -4.3 ps.
+     - moderate
+     - The plan now says that hold repair, at FF with the scan enable free, covers every hop,
+       and that the order lowers the number of hops that need it. Ordering on FF arrivals after
+       the clock repairs was not tried.
+     - sign-off hold at FF of the slice and the top, runs/hold-recovery.rst
+   * - T2
+     - An ECO's new flop was chained after the nearest flop of its leaf. Where that flop was
+       the last of its leaf, the new flop's hop into the old successor crossed into another
+       leaf with no delay cell. At a window boundary with 40 ps of skew that hop reads -34.9 ps
+       at FF, and the ECO repairs no hold.
+     - high
+     - The new flop is chained after a flop of its leaf whose successor is on the same leaf,
+       so both of its hops stay within the leaf, and its SI takes the old hop's net with its
+       hold cells (flow/scripts/eco_layout.tcl). The nearest flop serves only where no such pair
+       exists, which the stage's log names.
+     - ECO A and B sign-off hold, runs/hold-recovery.rst
+   * - T3
+     - One new flop flips the polarity of every flop after it in its chain, so a fixed chain
+       length or polarity would be wrong after an ECO.
+     - low
+     - None needed. Each revision's listing is traced again from its own database
+       (flow/scripts/eco_chains.tcl) and the scan-shift run follows it. No target fixes a
+       chain's length or polarity.
+     - ``make eco-a-scan-shift``, ``make eco-b-scan-shift``
+   * - T4
+     - The chains are balanced within a partition but not across the unit. A slice chain holds
+       797 flops and a top ``clk`` chain about three times as many, so the top sets the shift
+       length.
+     - low
+     - Not changed. The scan pins, chain count and balance of release 1.0 stay as they are. A
+       new split needs a change of the slice's pins.
+     - scan-shift listings
+   * - T5
+     - Only a chain's end is kept off a synchronizer's first stage. Mid-chain, a first stage
+       drives the SI of an unrelated flop besides its own second stage.
+     - low
+     - Not changed. The crossings check passes it, since scan_en holds every SI path off in
+       mode ``func``. Stitching each first stage straight into its second stage was not done.
+     - sign-off crossings check
+   * - T6
+     - The plan gave no shift-mode budget for ``scan_in`` and ``scan_out``, on which the first
+       flop's hold delay depends.
+     - low
+     - Both modes time them from the registers' mean arrival with 300 ps at most and 0 at
+       least (flow/ffn_unit.common.sdc, flow/ffn_slice.ports.sdc), which the plan now states.
+     - sign-off port checks in both modes
+   * - T7
+     - SDFH has only QN, so every scan hop loads a functional net, and ordering by arrival
+       lengthens the hops. At SS the clock to QN rises by 6 to 7 ps for each fF.
+     - low
+     - Setup repair runs after the new order at the tree and global-route stages. The slice's
+       hops grew from 6.6 to 22.8 mm, 5% of its routed wire.
+     - slice and top setup at SS and the picker loop, runs/hold-recovery.rst
+

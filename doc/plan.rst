@@ -375,7 +375,33 @@ Modes and scan
 Mode ``func`` has ``scan_en`` and ``test_mode`` low. Mode ``shift`` has both high and runs both
 clocks at 10 ns. Clock gates are ICG cells in a wrapper with their test enable on ``scan_en``.
 Each slice has 4 chains and the top has 4 more, 3 on ``clk`` and 1 on ``hclk``, for 20 in all.
-No chain mixes clocks or partitions.
+No chain mixes clocks or partitions. A slice's chains run from the top's ``scan_in`` pins 0 to
+15 straight to the slice's pins and back to ``scan_out``, so no hop crosses between a slice and
+the top. In both modes ``scan_in`` and ``scan_out`` are timed from the registers' mean clock
+arrival, with 300 ps at most and 0 at least outside.
+
+The chains are stitched twice. After placement each chain takes a strip of flops in an order by
+location (flow/scripts/scan_chains.tcl, flow/scripts/top_scan_chains.tcl). Once the clock tree
+is built and balanced, the same flops of each chain are stitched again on the clock leaves
+(flow/scripts/scan_order.tcl):
+
+* A leaf is the net that drives a group of clock pins, a leaf buffer's or a gate copy's output.
+  A leaf's flops stay together, in their order by location, so a hop within a leaf sees only
+  the skew of the leaf's own wire.
+* The leaves follow their flops' mean position in the location order and are cut into windows
+  of at least 64 flops. Within a window the leaves go from the latest mean clock arrival (SS,
+  placement estimate) to the earliest, so a hop between two leaves of a window launches no
+  earlier than it captures on that estimate.
+* Hold repair still covers every hop, at FF with the scan enable free, since the derates on
+  the clock paths that two leaves do not share, and the routes, can leave a hop short. The
+  order lowers the number of hops that need it.
+* The hop from the earliest leaf of a window into the latest leaf of the next launches earlier
+  than it captures. Hold repair gives it one or two delay cells. A lockup latch (DLLx1, 0.219 um2)
+  would take the area of two HB4xp67 cells (0.102 um2 each) there, so none is used.
+* The scan pins, the chain count and each chain's flops stay as they were, so the chains keep
+  their balance. The ``hclk`` chain keeps its order. At the top, no chain ends on a
+  synchronizer's first stage. Each build writes its own chain listing (``scan_chains.txt``),
+  which the scan-shift simulation follows.
 
 Floorplan
 ---------
@@ -845,7 +871,7 @@ steps below, and ``ECO_BASE=folder`` points A at another routed base (a folder w
   master matches a free spare within 30 um uses the spare instead. Every start cell is locked
   for legalization, so only new cells move. A new flop joins the nearest leaf of its clock
   that no clock gate drives and is stitched into the chain after the nearest flop of that
-  leaf. The chain listing (``scan_chains.txt``) is traced again from the finished database by
+  leaf whose successor is on the same leaf, so that both of its hops stay within the leaf. The chain listing (``scan_chains.txt``) is traced again from the finished database by
   flow/scripts/eco_chains.tcl, which follows each flop's clock through clock gates to its port.
 * The patch carries each new cone as synthesis wrote it, without the buffers that the base's
   repair gave its wide nets. Each touched net whose driver's slew on the placement estimate

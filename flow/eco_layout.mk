@@ -73,7 +73,8 @@ eco_run = cd $(CURDIR) && . $(1)/flow.env && \
 	$(OPENROAD) flow/scripts/$(4).tcl 2>&1 | tee $(1)/logs/$(4).log; \
 	test $${PIPESTATUS[0]} -eq 0 && test -f $(3)
 
-ECO_LATE_COMMON = flow/ffn_unit/settings.tcl flow/scripts/load.tcl flow/scripts/top_load_corners.tcl $(TOP_SDC)
+ECO_LATE_COMMON = flow/ffn_unit/settings.tcl flow/scripts/load.tcl flow/scripts/top_load_corners.tcl \
+	flow/scripts/hold_repair.tcl $(TOP_SDC)
 
 # $(1): revision letter, $(2): its folder, $(3): folder of its start database
 define eco_layout

@@ -102,7 +102,8 @@ $(eval $(call top_stage,10,scan_chains,9_place.odb,top_scan_chains))
 # From the clock tree on, every stage loads the SS and FF views together, the
 # slice's own included.
 TOP_LATE_COMMON = $(TOP_COMMON) flow/scripts/top_load_corners.tcl $(SLICE_ABSTRACT_DIR)/ffn_slice_FF.lib \
-	flow/scripts/clock_balance.tcl flow/scripts/clock_gates.tcl flow/ffn_unit/clock.tcl
+	flow/scripts/clock_balance.tcl flow/scripts/clock_gates.tcl flow/ffn_unit/clock.tcl \
+	flow/scripts/hold_repair.tcl flow/scripts/scan_order.tcl
 
 define top_late_stage
 $(TOP)/$(1)_$(2).inputs: FORCE $(TOP)/$(3) $(TOP)/flow.env
@@ -154,9 +155,13 @@ $(TOP)/15_eco.odb: $(TOP)/15_eco.inputs $(TOP_ECO_TIMING)/parasitics/FF.spef
 		FFN_SPEF_DIR=$(TOP_ECO_TIMING)/parasitics; $(call top_run,$(TOP)/routed.odb,$@,eco_repair); fi
 
 # TOP CAPTURE CLOCK DELAY
-# Where sign-off's timing of the repaired database still misses setup on a register, that
-# register's clock pin gets a delay buffer, and only the changed nets are routed again
-# (flow/scripts/top_skew.tcl). Where it passes, the repaired database goes on as it is.
+# The routed repair routes every signal net again after it has repaired on sign-off's parasitics
+# of the routed database, so its own last figure does not hold: in the release 1.0 build it
+# ended at +20.1 ps of setup at SS, and sign-off read +1.4 ps on the rerouted database. Where
+# sign-off's timing of the repaired database reads less setup slack than the capture clock
+# stage's target (skew_target, 10 ps), each register under it gets a delay buffer on its clock
+# pin, and only the changed nets are routed again (flow/scripts/top_skew.tcl). Otherwise the
+# repaired database goes on as it is.
 TOP_SKEW_TIMING := build/signoff/ffn_unit_repaired
 
 $(TOP_SKEW_TIMING)/parasitics/FF.spef: $(TOP)/15_eco.odb
@@ -169,7 +174,7 @@ $(TOP)/16_skew.inputs: FORCE $(TOP)/15_eco.odb
 
 $(TOP)/16_skew.odb: $(TOP)/16_skew.inputs $(TOP_SKEW_TIMING)/parasitics/FF.spef
 	@mkdir -p $(TOP)/logs $(TOP)/reports
-	if python3 scripts/slack_passed.py $(TOP_SKEW_TIMING)/report.json; then cp $(TOP)/15_eco.odb $@; else \
+	if python3 scripts/slack_passed.py $(TOP_SKEW_TIMING)/report.json --margin-ps 10 --setup-only; then cp $(TOP)/15_eco.odb $@; else \
 	export FFN_LOAD=flow/scripts/top_load_corners.tcl FFN_SPEF_DIR=$(TOP_SKEW_TIMING)/parasitics; \
 	$(call top_run,$(TOP)/15_eco.odb,$@,top_skew); fi
 

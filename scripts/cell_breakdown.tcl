@@ -70,6 +70,7 @@ set name_rules {
     {^hold\d+$}                                 hold_buffers
     {^(input|output)\d+$}                       port_buffers
     {^(rebuffer|split|clone|wire|load_slew|place)\d*$} repair_buffers
+    {^slew_split_\d+$}                          repair_buffers
 }
 
 proc classify {inst} {

@@ -1,8 +1,8 @@
 """Exit 0 when every slack item of a sign-off report passed, pending rows aside.
 
 With --margin-ps M, the report's worst setup and hold slack (figures setup_slack_ns and
-hold_slack_ns) must also be at least M ps, so that a database that passes by less than the
-repair's own margins is still repaired.
+hold_slack_ns, or setup alone with --setup-only) must also be at least M ps, so that a database
+that passes by less than the repair's own margins is still repaired.
 """
 import argparse
 import json
@@ -11,6 +11,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("report")
 parser.add_argument("--margin-ps", type=float, default=None)
+parser.add_argument("--setup-only", action="store_true")
 args = parser.parse_args()
 
 report = json.load(open(args.report))
@@ -26,7 +27,7 @@ if failed:
     sys.exit(1)
 if args.margin_ps is not None:
     figures = report.get("figures", {})
-    for name in ("setup_slack_ns", "hold_slack_ns"):
+    for name in ("setup_slack_ns",) if args.setup_only else ("setup_slack_ns", "hold_slack_ns"):
         if name not in figures:
             print(f"slack: no figure {name} in {args.report}")
             sys.exit(2)

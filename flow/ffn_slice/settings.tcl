@@ -49,6 +49,9 @@ set strap_pitch 5.4
 
 # SCAN
 set scan_swaps {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# The chains are stitched again on the clock leaves in windows of at least this many flops
+# (flow/scripts/scan_order.tcl).
+set scan_window_flops 64
 
 # PLACEMENT
 # The cells fill about a quarter of the free rows. A target density of 0.55 keeps the adder
@@ -70,3 +73,14 @@ set clock_macro_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_target_quantile 0.9
 set clock_leaf_tolerance 15
+
+# HOLD REPAIR
+# On the release 1.0 slice, the placement estimate read hold at FF above sign-off's extraction
+# by at most 5.4 ps on 95% of the 4,334 endpoints under 40 ps, 9.3 ps on 97% and 31.7 ps at
+# worst, and the global-route estimate by 6.1, 9.8 and 28.9 ps (scripts/hold_gap.py). The worst
+# lie in the down lane, where the gated and ungated trunks part at the root and read about
+# 25 ps further apart once routed. The margins cover 97% of the endpoints, and the repair on
+# sign-off's parasitics (flow/ffn_slice/eco.tcl) takes the rest.
+set hold_cells {HB4xp67_ASAP7_75t_R}
+set cts_hold_margin 10
+set global_route_hold_margin 10

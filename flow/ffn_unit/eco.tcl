@@ -10,6 +10,9 @@
 # gets 20 ps.
 set eco_setup_margin 20
 set eco_hold_margin 10
+set eco_slew_margin 0
+set eco_slew_limit 320
+set eco_split_buffer BUFx12_ASAP7_75t_R
 
 # SLICE LAUNCH MARGIN
 # The slices' views lack part of the delay that flat timing reads from a slice's clock pin to its

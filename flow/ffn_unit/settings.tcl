@@ -58,6 +58,9 @@ set scan_swaps {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # The slices' chains use scan_in and scan_out 0 to 15.
 set clk_scan_chains {16 17 18}
 set hclk_scan_chain 19
+# The clk chains are stitched again on the clock leaves in windows of at least this many flops
+# (flow/scripts/scan_order.tcl).
+set scan_window_flops 64
 set column_width 2.16
 set sync_first_stage {*_sync/meta*}
 
@@ -84,8 +87,16 @@ set buffered_test_ports {scan_en test_mode}
 # REPAIR
 set cts_setup_margin 20
 set global_route_setup_margin 10
-# With 10 ps, sign-off read hold +0.5 ps at FF on the second routed top, and flat timing -2.5 ps.
-set hold_margin 15
+# On the fourth routed top, the placement and global-route estimates read hold at FF above
+# sign-off's extraction by at most 7.7 and 8.2 ps on 99% of the 9,092 and 9,275 endpoints under
+# 40 ps, and by 28.1 and 29.6 ps at worst (scripts/hold_gap.py). The margin covers 99% of them,
+# and the repair on sign-off's parasitics (flow/ffn_unit/eco.tcl) takes the rest.
+# The top repairs hold with the stock buffers. With HB4xp67 freed, hold repair put it on the
+# weight stream's address inputs ahead of their logic cones, where it took 108 to 162 ps at SS,
+# and setup at SS fell from -8.8 to -113.1 ps at the tree stage and to -126.2 ps at global route.
+# Guarding its setup with -setup_margin 20 in a first pass changed nothing.
+set hold_cells {}
+set hold_margin 8
 # repair_design at the clock tree and global route stages splits wires longer than this and
 # aims this far (percent) under each slew limit. Without a length limit, nets that broadcast to
 # the four slices along their 350 um pin row kept slews up to 411 ps at SS on the second routed

@@ -38,6 +38,13 @@ source flow/scripts/clock_balance.tcl
 read_sdc $::env(FFN_SDC)
 report_corners cts_unrepaired
 
+# SCAN ORDER
+# The chains are stitched again over the balanced leaves (flow/scripts/scan_order.tcl).
+source flow/scripts/scan_order.tcl
+order_scan_chains {{0 ""} {1 ""} {2 ""} {3 ""}} $scan_window_flops $::env(FFN_BUILD)/scan_chains.txt
+estimate_parasitics -placement
+report_corners cts_ordered
+
 # ELECTRICAL REPAIR
 # Every input gets a buffer at its pin, so that the top's driver never sees the slice's logic
 # directly. As at placement, the scan enable is freed so that its net gets buffered.
@@ -54,14 +61,12 @@ estimate_parasitics -placement
 
 # SETUP AND HOLD AT BOTH CORNERS
 # Hold is repaired with the scan enable free, so that the shift paths from QN to SI are timed
-# alongside the functional ones. In the second routed run, scan paths repaired to a 10 ps margin
-# read -12.2 ps at FF once routed, so the margin is wider here and again at global route, and
-# also covers the few picoseconds that flat timing at the top reads worse than the block alone.
+# alongside the functional ones.
 repair_timing -setup -repair_tns 100 -setup_margin 20
 foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]
 }
-repair_timing -hold -hold_margin 20
+repair_hold $cts_hold_margin
 foreach port $flow_free_ports {
     set_case_analysis 0 [get_ports $port]
 }

@@ -348,8 +348,11 @@ foreach net [$block getNets] {
 }
 
 # SCAN
-# The new flop goes into the chain after the nearest flop of its leaf, so that the chain's
-# order and length barely change. Its scan input takes what fed the next flop.
+# The new flop goes into the chain after the nearest flop of its leaf whose successor in the
+# chain is on the same leaf, so that both of its hops stay within the leaf, where the chains
+# are ordered by leaf and the ECO repairs no hold. Its scan input takes what fed the next flop,
+# and with it any hold cells of that hop. Where no such pair is found, the nearest flop of the
+# leaf serves.
 proc chain_successor {flop} {
     set work [list [[$flop findITerm QN] getNet]]
     while {[llength $work]} {
@@ -376,19 +379,23 @@ foreach entry $flops {
     lassign $target_of($name) x y
     set best ""
     set best_distance ""
-    foreach leaf $leaves {
-        lassign $leaf net root sinks
-        if {$root ne $clock} continue
-        foreach sink $sinks {
-            lassign [centre $sink] sink_x sink_y
-            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
-                set next [chain_successor $sink]
-                if {$next eq ""} continue
-                set best [list $net $sink $next]
-                set best_distance $distance
+    foreach same_leaf {1 0} {
+        foreach leaf $leaves {
+            lassign $leaf net root sinks
+            if {$root ne $clock} continue
+            foreach sink $sinks {
+                lassign [centre $sink] sink_x sink_y
+                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set next [chain_successor $sink]
+                    if {$next eq ""} continue
+                    if {$same_leaf && [[[$next getInst] findITerm CLK] getNet] ne $net} continue
+                    set best [list $net $sink $next]
+                    set best_distance $distance
+                }
             }
         }
+        if {$best ne ""} break
     }
     if {$best eq ""} {
         error "eco: no leaf of $clock with a chained flop for $name"
@@ -401,7 +408,7 @@ foreach entry $flops {
     [$flop findITerm SI] connect [$next getNet]
     touch [$next getNet]
     move_pin $next [[$flop findITerm QN] getNet]
-    puts "eco: $name on [$leaf_net getName], chained after [$previous getName]"
+    puts "eco: $name on [$leaf_net getName], chained after [$previous getName], before [[$next getInst] getName]"
 }
 
 # LEGALIZATION

@@ -41,7 +41,47 @@ foreach inst $locked {
 foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]
 }
-repair_design
+repair_design -slew_margin $eco_slew_margin
+
+# SLEW SPLITS
+# repair_design leaves a long net whose driver is already its largest buffer over the limit: the
+# first build with the hold cells kept the scan enable of three of the up lane's gate copies at
+# 323.1 ps at FF on sign-off's parasitics, behind a BUFx24. Each net that still has a load over
+# eco_slew_limit ps gets a buffer at the centre of its half of the loads farther from its driver.
+set split_count 0
+set split_nets {}
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $eco_slew_limit} {
+        dict set split_nets [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
+    }
+}
+dict for {name net} $split_nets {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $loads] < 2 || [llength $driver] != 1} continue
+    set points [lmap load $loads {
+        set box [[sta::sta_to_db_pin $load] getBBox]
+        list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set middle [expr {[llength $points] / 2}]
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set driver_at [expr {$axis == 1 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    set low [lrange $points 0 [expr {$middle - 1}]]
+    set high [lrange $points $middle end]
+    set far [expr {abs([lindex $high end $axis] - $driver_at) >= abs([lindex $low 0 $axis] - $driver_at) ? $high : $low}]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / double([llength $far]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 2}]] / double([llength $far]) / $dbu}]
+    incr split_count
+    insert_buffer -buffer_cell $eco_split_buffer -load_pins [lmap point $far {lindex $point 0}] \
+        -location [list $x $y] -buffer_name slew_split_$split_count -net_name slew_split_net_$split_count
+}
+puts "eco: $split_count nets split for slew"
 foreach port $flow_free_ports {
     set_case_analysis 0 [get_ports $port]
 }
@@ -49,7 +89,7 @@ repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]
 }
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+repair_hold $eco_hold_margin -max_buffer_percent 10
 foreach port $flow_free_ports {
     set_case_analysis 0 [get_ports $port]
 }

@@ -30,9 +30,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 10
 foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]
 }
-# In the second routed run, scan paths repaired here to a 10 ps margin read -12.2 ps at FF once
-# routed, so the margin is 25 ps.
-repair_timing -hold -hold_margin 25
+repair_hold $global_route_hold_margin
 foreach port $flow_free_ports {
     set_case_analysis 0 [get_ports $port]
 }

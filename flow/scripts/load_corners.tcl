@@ -23,6 +23,7 @@ set_wire_rc -clock -layer M5
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(FFN_DONT_USE)
+source flow/scripts/hold_repair.tcl
 set reports $::env(FFN_BUILD)/reports
 
 proc report_corners {stage} {

@@ -243,6 +243,15 @@ estimate_parasitics -placement
 read_sdc $::env(FFN_SDC)
 report_corners cts_unrepaired
 
+# SCAN ORDER
+# The top's chains are stitched again over the balanced leaves (flow/scripts/scan_order.tcl);
+# the hclk chain keeps its order.
+source flow/scripts/scan_order.tcl
+order_scan_chains [concat [lmap chain $clk_scan_chains {list $chain clk}] [list [list $hclk_scan_chain hclk]]] \
+    $scan_window_flops $::env(FFN_BUILD)/scan_chains.txt
+estimate_parasitics -placement
+report_corners cts_ordered
+
 # GATE ENABLES
 # The copies of a gate share its enable, which now reaches copies across the whole strip. Left
 # to repair, res_ready reached the result stage's far copies through a chain of seven buffers

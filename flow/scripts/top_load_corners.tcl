@@ -52,6 +52,7 @@ set_wire_rc -clock -layer M5
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(FFN_DONT_USE)
+source flow/scripts/hold_repair.tcl
 set reports $::env(FFN_BUILD)/reports
 
 # Frees the test ports for repair, which skips nets that case analysis holds.
@@ -194,7 +195,7 @@ proc repair_hold_off_enables {margin} {
     if {[llength $nets]} {
         set_dont_touch $nets
     }
-    repair_timing -hold -hold_margin $margin -max_buffer_percent 60
+    repair_hold $margin -max_buffer_percent 60
     if {[llength $nets]} {
         unset_dont_touch $nets
     }

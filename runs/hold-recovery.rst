@@ -1,0 +1,140 @@
+Hold recovery
+=============
+
+Release 1.0 carried 6,821 hold buffers in each slice and 11,494 in the top, all of them BUFx2,
+18% of the unit's routed cells. This record covers the first rebuild that attacks them at their
+causes. Every figure that includes the SRAMs rests on their abstract, typical-only views and is
+an estimate. The "before" figures are release 1.0's own (runs/release-1.0.rst), from the clean
+build of commit dda0c18.
+
+Causes
+------
+
+We read the slice's hold repair first. At the tree stage it found 3,275 endpoints under its
+20 ps margin and inserted 2,964 buffers, and global route another 1,246. A scan hop inside one
+leaf has about 17 ps of hold slack at FF with no delay at all (SDFHx1 clock to QN 31 ps early,
+SI hold time 5 to 7 ps, 8 ps uncertainty), so margins of 20 and 25 ps sent a buffer to nearly
+every hop. The location order also crossed leaves on 1,932 of the slice's 3,182 hops, 774 of
+them into a later leaf.
+
+The margins were set in the second routed run, from scan paths that read -12.2 ps at FF once
+routed. We measured the gap instead (scripts/hold_gap.py on the release slice's global-route
+database and the fourth routed top's, each against sign-off's extraction of its routed
+database). Endpoints whose estimate reads under 40 ps at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, estimate
+     - endpoints
+     - p90 (ps)
+     - p95 (ps)
+     - p97 (ps)
+     - p99 (ps)
+     - worst (ps)
+   * - slice, placement
+     - 4,334
+     - 2.5
+     - 5.4
+     - 9.3
+     - 22.3
+     - 31.7
+   * - slice, global route
+     - 4,175
+     - 3.4
+     - 6.1
+     - 9.8
+     - 22.9
+     - 28.9
+   * - top, placement
+     - 9,092
+     - 1.8
+     - 3.8
+     - 5.1
+     - 7.7
+     - 28.1
+   * - top, global route
+     - 9,275
+     - 2.2
+     - 3.7
+     - 5.1
+     - 8.2
+     - 29.6
+
+The slice's tail lies in the down lane. There the gated trunk and the ungated one part at the
+root, and their long first wires read 36.3 and 22.9 ps on the global-route estimate at FF but
+21.7 and 13.6 ps once extracted, while the ungated leaf wire grew from 47.4 to 54.6 ps. On
+``scale_a[57]`` the estimate read +32.0 ps and sign-off +3.8 ps.
+
+Every hold buffer was a BUFx2, because the platform's ``*xp*`` dont-use pattern also bars the
+kit's hold cells. At FF HB4xp67 (RVT) gives 45 to 53 ps in 0.102 um2, against 17 to 18 ps in
+0.073 um2 for BUFx2 (scripts/hold_cells.py, 20 ps edge, 1.5 fF).
+
+Fixes
+-----
+
+* The thread count is fixed at 8 for every build (Makefile).
+* Hold repair alone frees HB4xp67_ASAP7_75t_R (flow/scripts/hold_repair.tcl, hold_cells in
+  each level's settings). A trial on the release slice's tree-stage database, with all four
+  HB cells freed, showed that the repair takes HB4xp67 in RVT.
+* The slice repairs hold with 10 ps of margin at the tree and global-route stages, in place of
+  20 and 25, and the top with 8 ps in place of 15. The rest is left to the routed repair on
+  sign-off's parasitics, which the slice always runs (5 ps) and the top runs below 10 ps.
+* The chains are stitched again on the balanced leaves (flow/scripts/scan_order.tcl, plan
+  section Modes and scan).
+* An ECO's new flop is chained between two flops of its own leaf (flow/scripts/eco_layout.tcl).
+* The top's capture clock stage now runs wherever sign-off reads less than 10 ps of setup on
+  the repaired database, not only where it fails.
+
+Slice
+-----
+
+The slice was built from synthesis at commit a0df6e0 with the changes above in the working
+tree (``make slice-abstract``). Synthesis and placement came out as in release 1.0, and the tree
+stage's unrepaired figures are equal to the release's. The new order left 513 hops between
+leaves, 44 of them into a later leaf, and lengthened the hops from 6.6 to 22.8 mm::
+
+    scan order: hops between leaves 1932 (774 into a later leaf) before, 513 (44) after; 6645 um of hops before, 22810 um after
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - this build
+   * - hold buffers inserted, tree / global route / routed repair
+     - 2,964 / 1,246 / 12
+     - 428 / 60 / 30
+   * - global route: setup at SS, hold at FF (flow)
+     - +0.6 / +24.0 ps
+     - -8.2 / +9.3 ps
+   * - global route: wire, overflow
+     - 384,642 um, 0
+     - 390,560 um, 0
+   * - routed wire
+     - 328,669 um
+     - 336,177 um
+   * - routed: sign-off setup at SS, hold at FF, before the routed repair
+     - +11.5 / +1.9 ps
+     - +6.0 / -18.4 ps (16 endpoints)
+   * - final: setup at SS, hold at FF (flow)
+     - +13.4 / +5.3 ps (sign-off)
+     - +5.6 / +5.8 ps
+   * - hold buffers (cell breakdown)
+     - 6,821, 497.3 um2
+     - 1,002, 102.2 um2
+   * - routed cells (size)
+     - 41,000
+     - 35,335
+   * - cell area
+     - 5,066.2 um2
+     - 4,687.8 um2
+   * - utilization
+     - 48.0%
+     - 46.6%
+
+The routed database missed hold at FF on 16 endpoints by up to 18.4 ps, the first of them the
+scan hop from ``u_drain/drn_data[69]`` into ``u_down_lane/stage1_word[2]``, and the routed repair
+mended them with 30 buffers, as planned. Setup at SS fell from +13.4 to +5.6 ps. The restitched
+hops load the flops' QN nets, and the tree stage's unrepaired setup went from -472.0 to
+-482.1 ps.
