@@ -89,12 +89,23 @@ Fixes
 Slice
 -----
 
-The slice was built from synthesis at commit a0df6e0 with the changes above in the working
-tree (``make slice-abstract``). Synthesis and placement came out as in release 1.0, and the tree
-stage's unrepaired figures are equal to the release's. The new order left 513 hops between
-leaves, 44 of them into a later leaf, and lengthened the hops from 6.6 to 22.8 mm::
+The slice was built from synthesis with the changes above (``make slice-abstract``, flow of
+commit a806c4a; the first pass, before the slew split, at a0df6e0 with the rest in the working
+tree). Synthesis and placement came out as in release 1.0, and the tree stage's unrepaired
+figures equal the release's. The new order left 513 hops between leaves, 44 of them into a
+later leaf, and lengthened the hops from 6.6 to 22.8 mm::
 
     scan order: hops between leaves 1932 (774 into a later leaf) before, 513 (44) after; 6645 um of hops before, 22810 um after
+
+The first pass's routed database missed hold at FF on 16 endpoints by up to 18.4 ps, the first
+of them the scan hop from ``u_drain/drn_data[69]`` into ``u_down_lane/stage1_word[2]``, and the
+routed repair mended them with 30 buffers, as planned. Its whole sign-off run then failed the
+electrical check on three scan-enable pins of the up lane's gate copies, 323.1 ps at FF against
+320 ps, behind a BUFx24 that repair_design did not split even with a 5% slew margin. The routed
+repair now splits such nets (4 in this build), and the second whole run passed every check but
+the record, whose cell area and wire length moved beyond their bars (the record is still release
+1.0's). The tree-stage unrepaired setup went from -472.0 to -482.1 ps with the new order, since
+the hops load the QN nets.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +113,7 @@ leaves, 44 of them into a later leaf, and lengthened the hops from 6.6 to 22.8 m
    * - figure
      - release 1.0
      - this build
-   * - hold buffers inserted, tree / global route / routed repair
+   * - hold buffers inserted: tree, global route, routed repair
      - 2,964 / 1,246 / 12
      - 428 / 60 / 30
    * - global route: setup at SS, hold at FF (flow)
@@ -111,30 +122,83 @@ leaves, 44 of them into a later leaf, and lengthened the hops from 6.6 to 22.8 m
    * - global route: wire, overflow
      - 384,642 um, 0
      - 390,560 um, 0
-   * - routed wire
-     - 328,669 um
-     - 336,177 um
-   * - routed: sign-off setup at SS, hold at FF, before the routed repair
-     - +11.5 / +1.9 ps
-     - +6.0 / -18.4 ps (16 endpoints)
-   * - final: setup at SS, hold at FF (flow)
-     - +13.4 / +5.3 ps (sign-off)
-     - +5.6 / +5.8 ps
+   * - routed wire (sign-off)
+     - 328,580 um
+     - 336,295 um
+   * - sign-off setup at SS / TT / FF
+     - +13.4 / +143.3 / +215.4 ps
+     - +5.4 / +161.9 / +236.1 ps
+   * - sign-off hold at SS / TT / FF
+     - +31.0 / +21.6 / +5.3 ps
+     - +17.3 / +14.2 / +4.8 ps
+   * - register clock arrival at SS: min / mean / max
+     - 296.0 / 337.6 / 372.1 ps
+     - 296.8 / 337.1 / 373.3 ps
+   * - port skew, clock slew at TT
+     - 34.4 ps, 59.2 ps
+     - 36.1 ps, 39.8 ps
    * - hold buffers (cell breakdown)
-     - 6,821, 497.3 um2
-     - 1,002, 102.2 um2
-   * - routed cells (size)
-     - 41,000
-     - 35,335
-   * - cell area
-     - 5,066.2 um2
-     - 4,687.8 um2
+     - 6,821 cells, 497.3 um2
+     - 1,002 cells, 102.2 um2
+   * - repair buffers
+     - 3,007 cells, 341.5 um2
+     - 3,168 cells, 359.7 um2
+   * - routed cells (size), cell area
+     - 41,000, 5,066.2 um2
+     - 35,342, 4,689.2 um2
    * - utilization
      - 48.0%
      - 46.6%
+   * - power, total
+     - 114.5 mW
+     - 114.2 mW
+   * - power: SRAM models / clock / sequential / combinational
+     - 101.0 / 4.81 / 2.87 / 5.85 mW
+     - 101.0 / 4.80 / 2.94 / 5.44 mW
+   * - leakage
+     - 2.53 mW
+     - 2.52 mW
 
-The routed database missed hold at FF on 16 endpoints by up to 18.4 ps, the first of them the
-scan hop from ``u_drain/drn_data[69]`` into ``u_down_lane/stage1_word[2]``, and the routed repair
-mended them with 30 buffers, as planned. Setup at SS fell from +13.4 to +5.6 ps. The restitched
-hops load the flops' QN nets, and the tree stage's unrepaired setup went from -472.0 to
--482.1 ps.
+The logic and clock draw 13.2 mW against 13.5 mW. The SRAM figures are estimates from the
+abstract views. The clock arrivals did not move, since neither the tree nor its balance changed
+(finding 5 is not yet worked). Setup at SS fell from +13.4 to +5.4 ps.
+
+Top
+---
+
+The top was first built on the first-pass slice with HB4xp67 freed as in the slice. At the tree
+stage setup at SS fell to -113.1 ps, and at global route to -126.2 ps, on the weight stream's
+address inputs: the repair put HB4xp67 on ``wgt_addr`` ahead of the logic cones of the weight
+loader, where it took 153 to 162 ps at SS, and a second one ahead of ``wld_neuron``. That run was
+stopped during detailed routing. Two runs of the tree and global-route stages by hand then
+compared, on the same placed database, the hold cells with a first pass guarded by
+``-setup_margin 20`` (a working-copy variant of flow/scripts/hold_repair.tcl, since dropped),
+and the stock BUFx2 at the new margin and order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree stage: setup at SS, hold at FF
+     - global route: setup at SS (TNS), hold at FF
+     - cells at global route
+   * - release 1.0 (BUFx2, 15 ps)
+     - -40.0 / -1.9 ps
+     - -17.8 ps (-806), +4.1 ps
+     - 56,366
+   * - HB4xp67, 8 ps
+     - -113.1 / +5.6 ps
+     - -126.2 ps (-1,327), +0.1 ps
+     - 47,292
+   * - HB4xp67 guarded, 8 ps
+     - -113.1 / +6.3 ps
+     - not run
+     - not run
+   * - BUFx2, 8 ps
+     - -8.8 / +6.1 ps
+     - -34.0 ps (-89), -1.7 ps
+     - 50,980
+
+The guard changed nothing, so the top repairs hold with BUFx2 at 8 ps, and finding 3 applies to
+the slice alone. The worst path of the last run at global route is ``u_activation/act_slot[0]``
+into ``u_slice3``, which carries the flow's own 45 ps setup margin at the slices' clock pins.
