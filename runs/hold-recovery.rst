@@ -202,3 +202,20 @@ and the stock BUFx2 at the new margin and order:
 The guard changed nothing, so the top repairs hold with BUFx2 at 8 ps, and finding 3 applies to
 the slice alone. The worst path of the last run at global route is ``u_activation/act_slot[0]``
 into ``u_slice3``, which carries the flow's own 45 ps setup margin at the slices' clock pins.
+
+Clock latency, a first look
+---------------------------
+
+The slice's registers arrive at SS between 296.8 and 373.3 ps (mean 337.1 ps on sign-off's
+parasitics). Two trees leave the root buffer under the north pin: the gate copies' tree
+reaches its leaves at about 234 ps on sign-off's SS parasitics, and the registers' tree, which
+the tree builder delays to match, at about 231 ps. The balance step then delays every leaf
+towards the 90th percentile of the leaf means (393.7 ps on the placement estimate), so that an
+ungated register on an early leaf carries up to five BUFx2 (about 100 ps at SS). The registers
+on port paths are then brought to the latest port leaf (420.6 ps on the estimate). A run of the
+tree and global-route stages by hand with the target at the median (``clock_target_quantile
+0.5``) lowered the mean register arrival on the placement estimate from 390.7 to 362.3 ps and
+the balance buffers from 1,265 to 701, and global route read +6.3 ps of setup at SS and
++10.2 ps of hold at FF (against -8.2 and +9.3 ps). The latest register stayed at 420 to 426 ps,
+and the port registers, which set the slice's insertion delay at its pins and so the top's
+latency, are balanced to the latest port leaf either way. That change is not in the flow yet.

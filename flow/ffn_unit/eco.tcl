@@ -14,6 +14,23 @@ set eco_slew_margin 0
 set eco_slew_limit 320
 set eco_split_buffer BUFx12_ASAP7_75t_R
 
+# ENABLE INPUTS
+# Hold repair keeps off the nets of the inputs that reach clock gate enables here too, as at the
+# tree and global-route stages. In the first build with 8 ps of hold margin, the repair put a
+# BUFx2 on wgt_valid's port net, and after the routes were laid again sign-off read -11.1 ps of
+# setup at SS into the weight loader's gate copies.
+rename repair_hold repair_hold_anywhere
+proc repair_hold {margin args} {
+    set nets [enable_input_nets]
+    if {[llength $nets]} {
+        set_dont_touch $nets
+    }
+    repair_hold_anywhere $margin {*}$args
+    if {[llength $nets]} {
+        unset_dont_touch $nets
+    }
+}
+
 # SLICE LAUNCH MARGIN
 # The slices' views lack part of the delay that flat timing reads from a slice's clock pin to its
 # outputs. On the fourth routed top, the path from u_slice0's drn_valid into the enable of the

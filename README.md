@@ -44,6 +44,18 @@ by 1.1 to 1.7 ps only on the clean build, against 10.8 to 13.0 ps on the stage b
 runs/signoff.csv records; the release runs' record check passed within its 20 ps bar.
 The open items are listed at the end of this file.
 
+**After release 1.0: hold recovery, towards release 1.1 (not yet a release).** main now
+carries flow changes that cut the hold buffers at their causes (runs/hold-recovery.rst):
+every build runs at one fixed thread count (8), the slice's hold repair uses the kit's
+HB4xp67 hold cell, both levels repair hold with margins set from the measured gap between the
+flow's estimates and sign-off's extraction, and both levels stitch their scan chains again on
+the balanced clock leaves. The slice built with them (flow at commit a806c4a) passes every
+check of its whole sign-off run but the record, which still holds release 1.0's figures: 1,002
+hold buffers against 6,821, 35,342 routed cells against 41,000, setup +5.4 ps at SS and hold
++4.8 ps at FF. The top built on it is recorded in the same file. The table below gives
+release 1.0's figures, and the open items at the end of this file list what release 1.1 still
+needs.
+
 ## Targets and measured results
 
 Timing figures are at SS (0.63 V, 100 C) or FF with 5% OCV and the clock uncertainty, from
@@ -99,6 +111,8 @@ review or a failing test, written in its commit.
 
 ## Building and testing
 
+Every build runs OpenROAD and synthesis at 8 threads, fixed in the Makefile (make stops where
+another count is given), so that a stage build and `make signoff` give the same databases.
 The project needs the installed tools: `signoff` (the sign-off command; only its SIGNOFF PASS
 counts as signed off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD,
 Yosys with read_slang, Verilator, Icarus Verilog and Python 3 with NumPy. `build/` holds all
