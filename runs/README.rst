@@ -398,6 +398,72 @@ estimate.
      - 275 added, 0 moved
      - not measured
      - not measured
+   * - Hold recovery: slice with HB4xp67, 10 ps margins and the leaf scan order (a806c4a, before the slew split)
+     - ffn_slice
+     - GDS, whole sign-off run: 27 checks pass; electrical (3 scan-enable pins at 323.1 ps, FF) and record fail
+     - +5.6
+     - 0
+     - +5.4
+     - 0
+     - 0 (router)
+     - 35,335
+     - 4,687.8 (cells)
+     - 46.6%
+   * - Hold recovery: that slice with the routed repair's slew split (a806c4a)
+     - ffn_slice
+     - GDS, whole sign-off run: 28 checks pass; record fails (release 1.0's figures)
+     - +5.4
+     - 0
+     - +4.8
+     - 0
+     - 0 (router)
+     - 35,342
+     - 4,689.2 (cells)
+     - 46.6%
+   * - Hold recovery: slice tree and global route with the median balance target (by hand)
+     - ffn_slice
+     - global route
+     - +6.3 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - not routed
+     - 37,540 instances
+     - 12,687
+     - 46.5%
+   * - Hold recovery: top with HB4xp67 and 8 ps (a806c4a working tree)
+     - ffn_unit
+     - stopped in detailed route
+     - -126.2 (global route)
+     - -1,327
+     - +0.1 (global route)
+     - 0
+     - not routed
+     - 47,292
+     - 6,197 (cells)
+     - 77.8%
+   * - Hold recovery: top tree and global route with BUFx2 at 8 ps (by hand)
+     - ffn_unit
+     - global route
+     - -34.0 (flow)
+     - -89
+     - -1.7 (flow)
+     - 0
+     - not routed
+     - 50,980
+     - 6,394 (cells)
+     - 77.9%
+   * - Hold recovery: top with BUFx2 at 8 ps and the leaf scan order, on the split slice (e6c4e39), after the routed repair
+     - ffn_unit
+     - routed repair; sign-off --only parasitics,slack fails setup at SS on 13 gating checks
+     - -17.3
+     - -77.8
+     - +9.6
+     - 0
+     - 0 (router)
+     - 49,192
+     - 6,373.6 (cells)
+     - 77.9%
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
 third top's flow, clock-span-top-route.rst; the fourth top's last two stages, the routed repair
@@ -406,6 +472,7 @@ eco-layout-dev.rst (on the first routed top), eco-layout-top2.rst (A and B on th
 routed top, with the workload on their netlists) and eco-layout-top4.rst (A and B on the
 fourth top's final database, with their whole sign-off runs). The release, ``make signoff`` from a clean
 checkout with the release bars on every level and revision, is recorded in release-1.0.rst.
+The hold recovery after it is recorded in hold-recovery.rst.
 
 Runs of the benches alone reach no layout and are not in the table. Their records are
 eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and

@@ -203,6 +203,63 @@ The guard changed nothing, so the top repairs hold with BUFx2 at 8 ps, and findi
 the slice alone. The worst path of the last run at global route is ``u_activation/act_slot[0]``
 into ``u_slice3``, which carries the flow's own 45 ps setup margin at the slices' clock pins.
 
+The top was then built with ``make top-gds`` on the slice with the slew split (flow of commit
+e6c4e39). The new order left 847 hops between leaves on the three ``clk`` chains, 87 of them
+into a later leaf, and lengthened their hops from 10.8 to 38.7 mm::
+
+    scan order: hops between leaves 3737 (1226 into a later leaf) before, 847 (87) after; 10809 um of hops before, 38738 um after
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - this build
+   * - tree stage: setup at SS, hold at FF (flow)
+     - -40.0 / -1.9 ps
+     - -28.6 / +6.7 ps
+   * - global route: setup at SS (TNS), hold at FF (flow), overflow
+     - -17.8 ps (-806), +4.1 ps, 0
+     - -19.4 ps (-19), +2.7 ps, 0
+   * - routed wire
+     - 439,762 um
+     - 461,774 um
+   * - routed, sign-off: setup at SS, hold at FF
+     - not kept
+     - -4.0 / -0.9 ps
+   * - after the routed repair, sign-off: setup at SS / TT / FF
+     - +1.4 / +126.0 / +177.8 ps (final)
+     - -17.3 / +111.3 / +179.1 ps
+   * - after the routed repair, sign-off: hold at SS / TT / FF
+     - +9.9 / +9.9 / +9.2 ps (final)
+     - +16.6 / +16.1 / +9.6 ps
+   * - hold buffers (cell breakdown)
+     - 11,494 cells, 837.9 um2
+     - 7,007 cells, 510.8 um2
+   * - repair buffers
+     - 5,100 cells, 545.0 um2
+     - 5,521 cells, 581.8 um2
+   * - balance buffers
+     - 1,883 cells, 137.6 um2
+     - 1,338 cells, 97.8 um2
+   * - routed cells (size), cell area
+     - 53,815, 6,707.4 um2
+     - 49,192, 6,373.6 um2
+
+The top's figures after the routed repair are from its database before the capture clock stage
+(``15_eco.odb``), which adds no cell here. The hold buffers fell by 39%, short of the half that
+release 1.1 aims at: the top's inputs still need about a tenth of its 620 ps latency in hold
+delay, which only finding 5 lowers.
+
+Sign-off then read -17.3 ps of setup at SS on 13 gating checks, from ``wgt_valid`` into the
+weight loader's gate copies. The routed repair at 10 ps of hold margin put a BUFx2
+(``hold22857``, 48 ps at SS) behind the NAND that ``wgt_valid`` feeds, a net shared by the
+enable tree and registers that need hold delay, and the routes laid again after it took the
+rest. The first try of this build had the same buffer on the port's own net (-11.1 ps), which
+the repair now keeps off, as the tree and global-route stages do. The capture clock stage
+mends only register inputs, so it left these gating checks, and its detailed route over the
+unchanged database was still running when the session's work was committed. This miss is open.
+
 Clock latency, a first look
 ---------------------------
 

@@ -52,9 +52,10 @@ flow's estimates and sign-off's extraction, and both levels stitch their scan ch
 the balanced clock leaves. The slice built with them (flow at commit a806c4a) passes every
 check of its whole sign-off run but the record, which still holds release 1.0's figures: 1,002
 hold buffers against 6,821, 35,342 routed cells against 41,000, setup +5.4 ps at SS and hold
-+4.8 ps at FF. The top built on it is recorded in the same file. The table below gives
-release 1.0's figures, and the open items at the end of this file list what release 1.1 still
-needs.
++4.8 ps at FF. The top built on it carries 7,007 hold buffers against 11,494 and 49,192 routed
+cells against 53,815, but sign-off reads -17.3 ps of setup at SS on the weight loader's gate
+enables after its routed repair, so it is not signed off. The table below gives release 1.0's
+figures, and the open items at the end of this file list what release 1.1 still needs.
 
 ## Targets and measured results
 
@@ -154,6 +155,30 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 - runs/README.rst: the table of runs and their records.
 
 ## Open items
+
+Release 1.1 (hold recovery, runs/hold-recovery.rst), not yet made:
+
+- The top built with the hold recovery's flow (commit e6c4e39) misses setup at SS by 17.3 ps on
+  13 gating checks from `wgt_valid` into the weight loader's gate copies, after its routed
+  repair put a hold buffer on a net shared by the enable tree and registers that need hold
+  delay. Its capture clock stage mends only register inputs.
+- The top's hold buffers fell by 39% (11,494 to 7,007), short of half. The slice's fell by 85%.
+  The hold cell HB4xp67 is used only in the slice: at the top it cost -126.2 ps of setup at
+  global route.
+- The clock latency (finding 5) is measured but not lowered: slice registers at 296.8 / 337.1 /
+  373.3 ps (min, mean, max at SS), top at 586.9 / 619.9 / 645.6 ps in release 1.0. A median
+  balance target lowered the slice's mean on the placement estimate by 28 ps in a run by hand
+  and is not in the flow.
+- ECO A and B have not been rebuilt on the new base, and the scan-shift, flat-timing and
+  target checks have not run on it.
+- The closing `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, the `--record` runs
+  of its build and the tag v1.1 are not done. runs/signoff.csv still holds release 1.0's
+  figures, so a whole run on the new flow fails its record check on cell area and wire length.
+- The stage build and a `make signoff` build at the same thread count have not yet been
+  compared netlist by netlist (finding 1). The slice's synthesis and placement at 8 threads
+  came out equal to release 1.0's, whose early stages ran at 4.
+
+Release 1.0:
 
 - The clean build's setup slack at SS is small: +1.4 ps on the base, +1.7 ps on A and +1.1 ps
   on B, on the path `u_activation/scale_b[6]` into `product_b[1][27]` (release run). The stage
