@@ -464,6 +464,17 @@ estimate.
      - 49,192
      - 6,373.6 (cells)
      - 77.9%
+   * - Hold recovery: that top's routed repair with every input-to-enable net kept from hold repair (by hand)
+     - ffn_unit
+     - routed repair; sign-off --only parasitics,slack passes
+     - +6.0
+     - 0
+     - +9.6
+     - 0
+     - 0 (router)
+     - 49,193
+     - 6,373.7 (cells)
+     - 77.9%
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
 third top's flow, clock-span-top-route.rst; the fourth top's last two stages, the routed repair

@@ -159,7 +159,8 @@ the hops load the QN nets.
      - 2.53 mW
      - 2.52 mW
 
-The logic and clock draw 13.2 mW against 13.5 mW. The SRAM figures are estimates from the
+``make scan-shift-slice`` shifted every chain of the slice's final netlist on its new listing:
+4 chains, 3,186 flops, 0 mismatches. The logic and clock draw 13.2 mW against 13.5 mW. The SRAM figures are estimates from the
 abstract views. The clock arrivals did not move, since neither the tree nor its balance changed
 (finding 5 is not yet worked). Setup at SS fell from +13.4 to +5.4 ps.
 
@@ -257,8 +258,34 @@ weight loader's gate copies. The routed repair at 10 ps of hold margin put a BUF
 enable tree and registers that need hold delay, and the routes laid again after it took the
 rest. The first try of this build had the same buffer on the port's own net (-11.1 ps), which
 the repair now keeps off, as the tree and global-route stages do. The capture clock stage
-mends only register inputs, so it left these gating checks, and its detailed route over the
-unchanged database was still running when the session's work was committed. This miss is open.
+mends only register inputs, so it left these gating checks.
+
+The routed repair now keeps every net between an input and the clock gate enables that it
+reaches free of hold buffers (33 nets, flow/ffn_unit/eco.tcl). Run by hand on the same routed
+database into ``15_eco_cone.odb``, with ``signoff run --only parasitics,slack``, it passed all
+36 slack items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed repair
+     - setup at SS / TT / FF
+     - hold at SS / TT / FF
+     - hold buffers
+     - routed cells
+   * - port and port-buffer nets kept (e6c4e39)
+     - -17.3 / +111.3 / +179.1 ps
+     - +16.6 / +16.1 / +9.6 ps
+     - 7,007
+     - 49,192
+   * - every input-to-enable net kept
+     - +6.0 / +129.2 / +185.8 ps
+     - +17.2 / +16.3 / +9.6 ps
+     - 7,008
+     - 49,193
+
+The top's capture clock stage, final database, GDS and whole sign-off run on this repair have
+not been made.
 
 Clock latency, a first look
 ---------------------------

@@ -53,8 +53,8 @@ the balanced clock leaves. The slice built with them (flow at commit a806c4a) pa
 check of its whole sign-off run but the record, which still holds release 1.0's figures: 1,002
 hold buffers against 6,821, 35,342 routed cells against 41,000, setup +5.4 ps at SS and hold
 +4.8 ps at FF. The top built on it carries 7,007 hold buffers against 11,494 and 49,192 routed
-cells against 53,815, but sign-off reads -17.3 ps of setup at SS on the weight loader's gate
-enables after its routed repair, so it is not signed off. The table below gives release 1.0's
+cells against 53,815. Its routed repair passes sign-off's slack check (setup +6.0 ps at SS,
+hold +9.6 ps at FF), and its final database and whole sign-off run are not made yet. The table below gives release 1.0's
 figures, and the open items at the end of this file list what release 1.1 still needs.
 
 ## Targets and measured results
@@ -158,10 +158,12 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 Release 1.1 (hold recovery, runs/hold-recovery.rst), not yet made:
 
-- The top built with the hold recovery's flow (commit e6c4e39) misses setup at SS by 17.3 ps on
+- The top built with the hold recovery's flow (commit e6c4e39) missed setup at SS by 17.3 ps on
   13 gating checks from `wgt_valid` into the weight loader's gate copies, after its routed
   repair put a hold buffer on a net shared by the enable tree and registers that need hold
-  delay. Its capture clock stage mends only register inputs.
+  delay. With every net from an input to the gate enables kept free of hold buffers, the same
+  repair run by hand passes sign-off's slack check (setup +6.0 ps at SS, hold +9.6 ps at FF).
+  The top's capture clock stage, final database and whole sign-off run on it are not made.
 - The top's hold buffers fell by 39% (11,494 to 7,007), short of half. The slice's fell by 85%.
   The hold cell HB4xp67 is used only in the slice: at the top it cost -126.2 ps of setup at
   global route.
