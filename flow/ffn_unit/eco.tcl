@@ -14,41 +14,17 @@ set eco_slew_margin 0
 set eco_slew_limit 320
 set eco_split_buffer BUFx12_ASAP7_75t_R
 
-# ENABLE INPUTS
+# ENABLE INPUTS AND INPUT HOLD CELLS
 # Hold repair keeps off every net between an input and the clock gate enables that it reaches,
-# so that hold buffers go on the branches off those paths. In the first build with 8 ps of hold
-# margin, the repair put a BUFx2 on wgt_valid's port net, and after the routes were laid again
-# sign-off read -11.1 ps of setup at SS into the weight loader's gate copies. Kept off the port's
-# net and its buffer's alone, as at the tree and global-route stages, it went behind the next
-# NAND and sign-off read -17.3 ps.
-proc enable_cone_nets {} {
-    set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] \
-        -filter "lib_pin_name == ENA"]
-    set cone {}
-    foreach pin [get_fanin -to $enables -flat] {
-        dict set cone [get_full_name $pin] 1
-    }
-    set nets {}
-    foreach start [get_fanin -to $enables -flat -startpoints_only] {
-        if {![llength [get_ports -quiet [get_full_name $start]]]} continue
-        foreach pin [get_fanout -from $start -flat] {
-            if {![dict exists $cone [get_full_name $pin]]} continue
-            set net [get_nets -quiet -of_objects $pin]
-            if {[llength $net] && $net ne "NULL"} {
-                dict set nets [get_full_name $net] $net
-            }
-        }
-    }
-    puts "eco: [dict size $nets] nets from inputs to clock gate enables kept from hold repair"
-    return [dict values $nets]
-}
-
+# and puts the hold cells on the paths from inputs and slice outputs that reach registers through
+# nets of one load first, as at the tree and global-route stages (flow/scripts/top_load_corners.tcl).
 rename repair_hold repair_hold_anywhere
 proc repair_hold {margin args} {
-    set nets [enable_cone_nets]
+    set nets [enable_input_nets]
     if {[llength $nets]} {
         set_dont_touch $nets
     }
+    repair_input_hold $margin
     repair_hold_anywhere $margin {*}$args
     if {[llength $nets]} {
         unset_dont_touch $nets

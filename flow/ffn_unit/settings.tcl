@@ -91,11 +91,21 @@ set global_route_setup_margin 10
 # sign-off's extraction by at most 7.7 and 8.2 ps on 99% of the 9,092 and 9,275 endpoints under
 # 40 ps, and by 28.1 and 29.6 ps at worst (scripts/hold_gap.py). The margin covers 99% of them,
 # and the repair on sign-off's parasitics (flow/ffn_unit/eco.tcl) takes the rest.
-# The top repairs hold with the stock buffers. With HB4xp67 freed, hold repair put it on the
-# weight stream's address inputs ahead of their logic cones, where it took 108 to 162 ps at SS,
-# and setup at SS fell from -8.8 to -113.1 ps at the tree stage and to -126.2 ps at global route.
-# Guarding its setup with -setup_margin 20 in a first pass changed nothing.
+# HOLD CELLS
+# With HB4xp67 freed everywhere, hold repair put it on the weight stream's address inputs ahead
+# of their logic cones, where it took 108 to 162 ps at SS, and setup at SS fell from -8.8 to
+# -113.1 ps at the tree stage and to -126.2 ps at global route; guarding its setup with
+# -setup_margin 20 in a first pass changed nothing. The general repair therefore keeps the stock
+# buffers (hold_cells empty). HB4xp67 (the slice's reason: 1.9 times BUFx2's delay per area at
+# FF, about 2.0 times its FF delay at SS against 1.8) is freed only in a first pass over the
+# paths from inputs and slice outputs on which each net has one load, up to a last net of at most
+# hold_cell_loads D pins (flow/scripts/top_load_corners.tcl,
+# section Input hold cells). Judged at global route against the stage build of commit deb7e04,
+# on the same placed database: hold buffers 6,417 to 2,745 (2,020 of them HB4xp67), setup at SS
+# -19.4 to -14.0 ps, on wgt_data inputs whose cells drive the wire to their register.
 set hold_cells {}
+set input_hold_cells {HB4xp67_ASAP7_75t_R}
+set hold_cell_loads 2
 set hold_margin 8
 # repair_design at the clock tree and global route stages splits wires longer than this and
 # aims this far (percent) under each slew limit. Without a length limit, nets that broadcast to

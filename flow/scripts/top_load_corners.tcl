@@ -157,37 +157,36 @@ proc report_corners {stage} {
 # ENABLE INPUTS
 # An input port whose fan-out reaches a clock gate's enable is captured by registers near the
 # mean clock arrival and by gate copies tapped well ahead of them, so it needs hold delay on the
-# registers' branches and none on the gates'. On a first try at the third routed top, hold repair
-# with a 15 ps margin put a 47 ps buffer on wgt_valid's shared net behind its port buffer, and the
-# weight loader's gate copies then missed setup by 31.5 ps at global route. While hold is
-# repaired, the port's net and its port buffer's net are dont_touch, so that hold buffers go on
-# the branches behind them.
+# registers' branches and none on the gates'. While hold is repaired, every net between such an
+# input and the gate enables that it reaches is dont_touch, so that hold buffers go on the
+# branches off those paths. On a first try at the third routed top, hold repair with a 15 ps
+# margin put a 47 ps buffer on wgt_valid's shared net behind its port buffer, and the weight
+# loader's gate copies then missed setup by 31.5 ps at global route. Kept off the port's net and
+# its buffer's alone, the routed repair of the first hold-recovery build put a BUFx2 behind the
+# NAND that wgt_valid feeds, and sign-off read -17.3 ps of setup at SS into the same gate
+# copies; with the input hold cells the global-route stage did the same (-19.1 ps).
 proc enable_input_nets {} {
     set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] \
         -filter "lib_pin_name == ENA"]
-    set ports {}
-    foreach start [get_fanin -to $enables -flat -startpoints_only] {
-        set name [get_full_name $start]
-        if {[llength [get_ports -quiet $name]]} {
-            dict set ports $name 1
-        }
+    set cone {}
+    foreach pin [get_fanin -to $enables -flat] {
+        dict set cone [get_full_name $pin] 1
     }
+    set ports {}
     set nets {}
-    set block [ord::get_db_block]
-    foreach port [dict keys $ports] {
-        set net [[$block findBTerm $port] getNet]
-        lappend nets [get_nets [$net getName]]
-        set loads [$net getITerms]
-        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-            foreach iterm [[[lindex $loads 0] getInst] getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                    lappend nets [get_nets [[$iterm getNet] getName]]
-                }
+    foreach start [get_fanin -to $enables -flat -startpoints_only] {
+        if {![llength [get_ports -quiet [get_full_name $start]]]} continue
+        dict set ports [get_full_name $start] 1
+        foreach pin [get_fanout -from $start -flat] {
+            if {![dict exists $cone [get_full_name $pin]]} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] && $net ne "NULL"} {
+                dict set nets [get_full_name $net] $net
             }
         }
     }
-    puts "enable inputs: [join [lsort [dict keys $ports]]], [llength $nets] nets kept from hold repair"
-    return $nets
+    puts "enable inputs: [join [lsort [dict keys $ports]]], [dict size $nets] nets kept from hold repair"
+    return [dict values $nets]
 }
 
 proc repair_hold_off_enables {margin} {
@@ -195,8 +194,106 @@ proc repair_hold_off_enables {margin} {
     if {[llength $nets]} {
         set_dont_touch $nets
     }
+    repair_input_hold $margin
     repair_hold $margin -max_buffer_percent 60
     if {[llength $nets]} {
         unset_dont_touch $nets
+    }
+}
+
+# INPUT HOLD CELLS
+# The data inputs and the slices' outputs mostly reach registers by paths on which every net has
+# one load: a port buffer, splits, a register's enable select, and the register's D pin. An input needs about a
+# tenth of the mean clock latency in hold delay there, since sign-off takes the port's reference
+# register early and the capturing one late, and it has setup to spare (release 1.0 put up to six
+# BUFx2 on each stream input). The nets of such paths, each with a single load up to the last,
+# which may reach up to hold_cell_loads D pins, get the hold cells of input_hold_cells in a first
+# pass, in which every other signal net is dont_touch. The cell then drives no shared net or logic cone,
+# as it did in the trial at the tree stage where HB4xp67 took 153 to 162 ps at SS ahead of
+# wgt_addr's cones. Hold repair then runs over the whole design with the stock buffers.
+proc register_path_nets {net} {
+    set path {}
+    while {$net ne "NULL" && [llength $path] < 12} {
+        if {[llength $path] && [llength [$net getBTerms]]} break
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {![llength $loads] || [llength $loads] > $::hold_cell_loads} break
+        lappend path $net
+        set registers 0
+        foreach load $loads {
+            if {[string match SDFH* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+                incr registers
+            }
+        }
+        if {$registers == [llength $loads]} {
+            return $path
+        }
+        if {[llength $loads] != 1} break
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} break
+        set next "NULL"
+        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set next [$iterm getNet]
+            }
+        }
+        set net $next
+    }
+    return {}
+}
+
+proc input_register_nets {} {
+    set block [ord::get_db_block]
+    set found {}
+    set inputs 0
+    foreach port [all_inputs -no_clocks] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+        set path [register_path_nets [$bterm getNet]]
+        if {[llength $path]} {
+            lappend found {*}$path
+            incr inputs
+        }
+    }
+    set outputs 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "ffn_slice"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set path [register_path_nets [$iterm getNet]]
+            if {[llength $path]} {
+                lappend found {*}$path
+                incr outputs
+            }
+        }
+    }
+    puts "input hold cells: $inputs inputs and $outputs slice outputs reach registers through nets of one load, [llength $found] nets"
+    return $found
+}
+
+proc repair_input_hold {margin} {
+    if {![llength $::input_hold_cells]} {
+        return
+    }
+    set keep {}
+    foreach net [input_register_nets] {
+        dict set keep [$net getName] 1
+    }
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        if {[dict exists $keep [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    unset_dont_use $::input_hold_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 60
+    set_dont_use $::input_hold_cells
+    foreach net $held {
+        $net setDoNotTouch 0
     }
 }
