@@ -287,6 +287,76 @@ database into ``15_eco_cone.odb``, with ``signoff run --only parasitics,slack``,
 The top's capture clock stage, final database, GDS and whole sign-off run on this repair have
 not been made.
 
+The flow of commit deb7e04 was then built on with ``make top-gds`` from this routed database:
+its routed repair equalled the run by hand (sign-off --only parasitics,slack on it read the same
++6.0 ps of setup at SS and +9.6 ps of hold at FF), the capture clock stage found no register
+under 10 ps of setup and added nothing, and the final database and GDS were written with 7,008
+hold buffers. Its whole sign-off run was not made, since the next flow replaced it.
+
+Top: hold cells on the input paths
+----------------------------------
+
+Where the top's hold buffers stood after the routed repair of commit deb7e04 (a script run by
+hand on its database, walking from each hold buffer up its chain to the first other driver):
+1,916 behind ``wgt_data``, 1,102 behind ``tok_data``, 1,392 behind port buffers whose port the
+walk lost after a split, 639 behind the slices' outputs (514 on ``drn_data``), 418 behind
+register outputs and about 370 behind gates. On ``wgt_data[5]`` sign-off's FF parasitics put
+the reference register at 343.0 ps (early) and the capturing ``wld_data[5]`` at 418.3 ps
+(late), through six hold buffers and the port buffer. Every stream input needs about a tenth of
+the mean latency in hold delay, since the port's reference register is taken early and the
+capturing one late, and at 379 ps (FF) that alone is 38 ps, three BUFx2. The stream registers
+sat near the mean arrival at both corners (on average ``pin_data`` +1.9 and -3.3 ps,
+``wld_data`` +3.3 and +2.6 ps at SS and FF), so their need is that tenth and the uncertainty,
+not their place in the tree.
+
+So the top now frees HB4xp67 in a first hold pass over the paths from the data inputs and the
+slices' outputs on which every net has one load, up to a last net of at most two register D
+pins (flow/scripts/top_load_corners.tcl, section Input hold cells); every other signal net is
+dont_touch in that pass, and the stock repair follows. The tree and global-route stages, like
+the routed repair, now keep every net between an input and the clock gate enables off hold
+repair. Runs by hand of the tree and global-route stages from the same placed database (7
+threads), against the stage build of deb7e04 (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold buffers, tree stage
+     - hold buffers, global route (HB4xp67)
+     - global route: setup at SS (TNS), hold at FF (flow)
+     - cells, cell area at global route
+   * - deb7e04 (BUFx2 only)
+     - 5,861
+     - 6,417 (0)
+     - -19.4 ps (-19), +2.7 ps
+     - 51,166, 6,404 um2
+   * - HB4xp67 on 512 inputs that reach one register through buffers alone
+     - 3,842
+     - 4,481 (1,024)
+     - -19.1 ps (-217), +3.5 ps
+     - 49,232, 6,294 um2
+   * - on 1,066 inputs through nets of one load, enable cones kept at every stage
+     - 2,612
+     - 3,538 (1,688)
+     - -42.8 ps (-2,539), +4.5 ps
+     - 48,279, 6,244 um2
+   * - and on 685 slice outputs, last net up to two D pins (commit 97f1c7c)
+     - 2,526
+     - 2,745 (2,020)
+     - -14.0 ps (-84), +6.3 ps
+     - 47,500, 6,200 um2
+
+The first trial missed on ``wgt_valid`` into the weight loader's gate copies: the global-route
+stage, which kept only the port's net and its buffer's, put a BUFx2 behind the NAND that
+``wgt_valid`` feeds (47 ps at SS), as the routed repair had done before deb7e04. The second
+trial's misses were ``u_activation/act_neuron_b[2]`` into ``u_slice3`` (which carries the
+flow's 45 ps setup margin at the slices' clock pins) and ``u_result_stage/read_entry`` into
+``res_data`` (-27.0 ps), behind the same setup repair result as the base (+8.4 ps against
++10.1 ps before hold repair); we did not trace what moved them, and the third trial, which
+differs from it in the slices' output paths, did not show them. Its misses are on
+``wgt_data[228]`` to ``wgt_data[252]``, where three HB4xp67 drive the wire from the pin to the
+register and take 111 to 118 ps each at SS.
+
 Clock latency, a first look
 ---------------------------
 
@@ -303,3 +373,20 @@ the balance buffers from 1,265 to 701, and global route read +6.3 ps of setup at
 +10.2 ps of hold at FF (against -8.2 and +9.3 ps). The latest register stayed at 420 to 426 ps,
 and the port registers, which set the slice's insertion delay at its pins and so the top's
 latency, are balanced to the latest port leaf either way. That change is not in the flow yet.
+
+The top's latency was read on the routed top of commit deb7e04 with sign-off's SS parasitics
+(a script run by hand, early arrivals). The root buffer under the west pin reaches the spine at
+30 ps. The spine's seven BUFx16f stages take 23 to 25 ps each plus 5 to 8 ps of wire, and the
+nearer slices' taps carry chains of BUFx2 (eleven ahead of ``u_slice0``, 190 ps) so that every
+slice pin sees the last one's arrival, about 263 ps. The top's own tree then starts behind a
+chain of eleven BUFx2 (223 ps), which brings its registers to the slices' latest registers: the
+slice pin plus the slice view's clock tree path of 373.6 ps, set by the slice's port registers,
+which the slice balances to its latest port leaf. The top's registers thus arrive at a mean of
+618.5 ps at SS and 379.0 ps at FF.
+
+Lowering it needs a faster spine or earlier port registers in the slice. Each 100 ps of mean
+arrival takes about 10 ps of hold delay at SS and 6 ps at FF off each input, a sixth of one
+HB4xp67 at FF, and the slice's latest register sits 36 ps after its mean (373.3 against
+337.1 ps on sign-off's extraction). With the hold cells on
+the input paths (section Top: hold cells on the input paths), release 1.1 does not change
+either: finding 5 stays measured, not lowered.
