@@ -475,6 +475,61 @@ estimate.
      - 49,193
      - 6,373.7 (cells)
      - 77.9%
+   * - Hold recovery: top of commit deb7e04 (make top-gds), final database
+     - ffn_unit
+     - final; whole sign-off not run
+     - +6.0 (sign-off, routed repair)
+     - 0
+     - +9.6
+     - 0
+     - 0 (router)
+     - 49,193
+     - 6,373.7 (cells)
+     - 77.9%
+   * - Input hold cells, first trial: HB4xp67 on 512 inputs through buffers alone (by hand)
+     - ffn_unit
+     - global route
+     - -19.1 (flow)
+     - -217
+     - +3.5 (flow)
+     - 0
+     - not routed
+     - 49,232
+     - 6,294 (cells)
+     - 77.8%
+   * - Input hold cells, second trial: 1,066 inputs through nets of one load, enable cones kept (by hand)
+     - ffn_unit
+     - global route
+     - -42.8 (flow)
+     - -2,539
+     - +4.5 (flow)
+     - 0
+     - not routed
+     - 48,279
+     - 6,244 (cells)
+     - 77.8%
+   * - Input hold cells, third trial: and 685 slice outputs, last net up to two D pins (by hand)
+     - ffn_unit
+     - global route
+     - -14.0 (flow)
+     - -84
+     - +6.3 (flow)
+     - 0
+     - not routed
+     - 47,500
+     - 6,200 (cells)
+     - 77.8%
+   * - Input hold cells: top of commit 97f1c7c (make top-gds), after the routed repair
+     - ffn_unit
+     - final; sign-off --only parasitics,slack on the repair passes
+     - +8.4
+     - 0
+     - +6.9
+     - 0
+     - 0 (router)
+     - 45,237
+     - 6,153.6 (cells)
+     - 77.8%
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
 third top's flow, clock-span-top-route.rst; the fourth top's last two stages, the routed repair

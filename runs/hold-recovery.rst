@@ -357,6 +357,45 @@ differs from it in the slices' output paths, did not show them. Its misses are o
 ``wgt_data[228]`` to ``wgt_data[252]``, where three HB4xp67 drive the wire from the pin to the
 register and take 111 to 118 ps each at SS.
 
+``make top-gds`` then built the top with the flow of commit 97f1c7c (8 threads; the tree and
+global-route stages equalled the third trial's figures above). The detailed route ended with
+no violation. On the routed database sign-off read -19.3 ps of setup at SS and -7.0 / -5.8 ps of
+hold at SS / FF; the routed repair, whose first hold pass also uses the input hold cells, ended
+at +8.4 ps of setup at SS and +15.7 / +11.3 / +6.9 ps of hold at SS / TT / FF on sign-off's
+parasitics, and the capture clock stage found no register under 10 ps of setup. ``make
+cell-breakdown`` on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - commit deb7e04
+     - commit 97f1c7c
+   * - hold buffers
+     - 11,494 cells, 837.9 um2
+     - 7,008 cells, 510.9 um2
+     - 3,046 cells, 286.3 um2 (2,181 HB4xp67)
+   * - repair buffers
+     - 5,100 cells, 545.0 um2
+     - 5,521 cells, 581.8 um2
+     - 5,527 cells, 583.4 um2
+   * - balance buffers
+     - 1,883 cells, 137.6 um2
+     - 1,338 cells, 97.8 um2
+     - 1,338 cells, 97.8 um2
+   * - routed cells (size), cell area
+     - 53,815, 6,707.4 um2
+     - 49,193, 6,373.7 um2
+     - 45,237, 6,153.6 um2
+   * - routed wire
+     - 439,762 um
+     - 461,774 um
+     - 452,515 um
+
+The top's hold buffers fell by 73% against release 1.0, and the unit's (four slices and the
+top) from 38,778 to 7,054.
+
 Clock latency, a first look
 ---------------------------
 
