@@ -478,13 +478,22 @@ Routed size
 into the classes below, from the masters and from the names that the flow's steps give their
 buffers (scripts/cell_breakdown.tcl). A cell that matches no rule fails the run. The size
 counts every standard cell except fill, decap and taps, which is how the size target counts
-them. Areas are the cells' LEF footprints. The tables give the fifth routed slice (commit
-3c1493c), which is signed off, and the third routed top (flow at commit 01c8fab, on the fifth
-slice's views), each against its own synthesis, from
-``make cell-breakdown``. The clock gate rows count the copies that the flow makes of each
-synthesized gate.
+them. Areas are the cells' LEF footprints. The tables give the stage build of the hold
+recovery (runs/hold-recovery.rst): the slice with the flow of commit a806c4a and the top with
+the flow of commit 97f1c7c on that slice's views, each against its own synthesis, from ``make
+cell-breakdown``. Both levels pass every check of their whole sign-off runs but the record,
+which holds release 1.0's figures, and the top's levels check, which reads the slice's verdict.
+The clock gate rows count the copies that the flow makes of each synthesized gate.
 
-.. list-table:: Slice, fifth routed run
+Release 1.0 (flow at commit dda0c18) held 41,000 routed cells in the slice (6,821 hold buffers,
+497.3 um2; cell area 5,066.2 um2) and 53,815 in the top (11,494 hold buffers, 837.9 um2; cell
+area 6,707.4 um2). The hold recovery repairs hold with margins set from the measured gap to
+sign-off's extraction, stitches the chains again on the clock leaves, lets the slice's hold
+repair use HB4xp67, and lets the top use it on the paths from its inputs and the slices'
+outputs on which every net has one load. The slice's hold buffers fall to 1,002 and the top's
+to 3,046 (2,181 of them HB4xp67).
+
+.. list-table:: Slice, hold-recovery build (flow at commit a806c4a)
    :header-rows: 1
 
    * - class
@@ -494,7 +503,7 @@ synthesized gate.
    * - logic
      - 27,897
      - 25,798
-     - 2,762.5
+     - 2,762.2
    * - flops
      - 3,186
      - 3,186
@@ -513,12 +522,12 @@ synthesized gate.
      - 102.6
    * - hold buffers
      - 0
-     - 6,821
-     - 497.3
+     - 1,002
+     - 102.2
    * - repair buffers
      - 0
-     - 3,007
-     - 341.5
+     - 3,168
+     - 359.7
    * - port buffers
      - 0
      - 323
@@ -530,21 +539,21 @@ synthesized gate.
    * - spares
      - 0
      - 0
-     - 0
+     - 0.0
    * - fill and decap
      - 0
-     - 70,440
-     - 12,178.7
+     - 70,064
+     - 12,555.8
    * - SRAM macros
      - 18
      - 18
      - 7,958.7
    * - size
      - 31,108
-     - 41,000
-     - 5,066.2
+     - 35,342
+     - 4,689.2
 
-.. list-table:: Top, third routed run
+.. list-table:: Top, hold-recovery build (flow at commit 97f1c7c)
    :header-rows: 1
 
    * - class
@@ -554,35 +563,35 @@ synthesized gate.
    * - logic
      - 29,558
      - 26,503
-     - 2,591.1
+     - 2,590.8
    * - flops
      - 6,103
      - 6,103
      - 2,224.5
    * - clock gates
      - 9
-     - 448
-     - 137.2
+     - 466
+     - 142.7
    * - clock buffers, tree and root
      - 0
-     - 341
-     - 65.5
+     - 512
+     - 97.8
    * - clock buffers, balance step
      - 0
-     - 1,816
-     - 135.5
+     - 1,338
+     - 97.8
    * - hold buffers
      - 0
-     - 11,726
-     - 854.8
+     - 3,046
+     - 286.3
    * - repair buffers
      - 0
-     - 5,104
-     - 546.5
+     - 5,527
+     - 583.4
    * - port buffers
      - 0
      - 1,672
-     - 122.0
+     - 124.7
    * - taps and ties
      - 2
      - 2,572
@@ -593,23 +602,25 @@ synthesized gate.
      - 5.2
    * - fill and decap
      - 0
-     - 105,927
-     - 20,208.9
+     - 105,824
+     - 20,737.9
    * - SRAM macros
      - 1
      - 1
-     - 361.2
+     - 361.1
    * - partitions
      - 4
      - 4
      - 110,708.2
    * - size
      - 35,672
-     - 53,783
-     - 6,682.6
+     - 45,237
+     - 6,153.6
 
-The slice grows by 9,892 cells (32%) from synthesis to routing, and the top by 18,111 (51%).
-Against the runs that the accounts below were written for, the fifth slice holds 1,361 fewer
+In this build the slice grows by 4,234 cells (14%) from synthesis to routing, and the top by
+9,565 (27%). The paragraphs below are release 1.0's accounts. In release 1.0 the slice grew by
+9,892 cells (32%) and the top by 18,111 (51%). Against the runs that the accounts below were
+written for, the fifth slice holds 1,361 fewer
 hold buffers than the fourth, since the port registers are balanced as their own group and
 each gate copy is tapped near its registers. The third top holds 2,508 more hold buffers than
 the second (9,218), because its hold margin rose from 10 to 15 ps: on the second top the

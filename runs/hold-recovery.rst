@@ -396,6 +396,63 @@ cell-breakdown`` on the final database:
 The top's hold buffers fell by 73% against release 1.0, and the unit's (four slices and the
 top) from 38,778 to 7,054.
 
+Its whole sign-off run (``signoff run signoff/ffn_unit.toml``, 7 jobs, 47 minutes of which
+DRC took 43) passed 28 checks and failed two: ``record``, on cell area (6,153.5 against the
+recorded 6,734.4 um2) and wire length (452,516 against 440,760 um), since runs/signoff.csv
+still holds release 1.0's figures, and ``levels``, which reads the slice's verdict and found
+the slice's own run failed on its record alone. The figures, against release 1.0's (its own
+run record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - commit 97f1c7c
+   * - setup at SS / TT / FF
+     - +1.4 / +126.0 / +177.8 ps
+     - +6.2 / +123.9 / +178.4 ps
+   * - hold at SS / TT / FF
+     - +9.9 / +9.9 / +9.2 ps
+     - +15.9 / +11.6 / +7.2 ps
+   * - register arrival at SS, min / mean / max
+     - 586.9 / 619.9 / 645.6 ps
+     - 579.4 / 613.3 / 637.9 ps
+   * - port-register skew at SS
+     - 33.0 ps
+     - 24.7 ps
+   * - clock slew at TT
+     - 27.6 ps
+     - 31.3 ps
+   * - power, workload at SS (estimate)
+     - 473.8 mW
+     - 471.5 mW
+   * - the top's clock, sequential and combinational power
+     - 6.11, 3.11 and 2.51 mW (11.7 mW)
+     - 5.43, 3.12 and 2.27 mW (10.8 mW)
+   * - IR drop, VDD / VSS
+     - 1.42% / 1.42%
+     - 1.42% / 1.41%
+   * - DRC
+     - 0 markers
+     - 0 markers
+
+The power figures include the four slices and the SRAMs through their views, so they are
+estimates. The setup at SS came out 2.2 ps under the routed repair's +8.4 ps, after the
+capture clock stage's detailed route. The project's checks on this build (``make -k
+scan-shift scan-shift-fails four-state four-state-fails flat-timing flat-timing-fails targets
+targets-fails cell-breakdown cell-breakdown-fails``) all passed, and each ``-fails`` target
+caught its bad input:
+
+* scan shift through the slice's 4 chains (3,186 flops) and the top's 20 chains with the four
+  slices (18,847 flops) on the new chain listings: 0 mismatches;
+* flat timing with the four slices: func setup +5.3 ps at SS, hold +17.3 ps at SS and +5.1 ps
+  at FF, shift hold +15.9 ps at SS and +5.1 ps at FF, 0 unconstrained endpoints;
+* the seven targets: utilization 46.64%, widest channel 10.8 um, SLVT 0% at both levels,
+  combined IR drop 2.28% (VDD) and 2.25% (VSS), picker loop +110.6 ps at SS (release 1.0:
+  +156.2 ps), 7 edges from score to first weight word;
+* four-state reset: 7 of 7 control outputs known over 1,226 edges.
+
 Clock latency, a first look
 ---------------------------
 
