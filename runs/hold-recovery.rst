@@ -428,7 +428,8 @@ run record):
      - 473.8 mW
      - 471.5 mW
    * - the top's clock, sequential and combinational power
-     - 6.11, 3.11 and 2.51 mW (11.7 mW)
+     - 6.11, 3.11 and 2.51 mW (11.7 mW; the stage build of release 1.0's flow, whose total
+       was the same 473.8 mW)
      - 5.43, 3.12 and 2.27 mW (10.8 mW)
    * - IR drop, VDD / VSS
      - 1.42% / 1.42%
