@@ -454,6 +454,41 @@ caught its bad input:
   +156.2 ps), 7 edges from score to first weight word;
 * four-state reset: 7 of 7 control outputs known over 1,226 edges.
 
+ECO A and B on the new base
+---------------------------
+
+``make eco-a-gds eco-b-gds`` rebuilt both revisions on this base by their unchanged scripts:
+ECO A added 41 cells (12 spares used), moved none and removed 9 (release 1.0: 41, 12, 0 and 9);
+ECO B added 273 cells (25 spares), moved none and removed 48 (275, 23, 0 and 47). Their whole
+sign-off runs (``make -j 2 SIGNOFF_JOBS=6 signoff-eco-a signoff-eco-b``) failed only
+``record`` (cell area and wire length against release 1.0's figures) and ``levels`` (the
+slice's verdict), as the base's did; equivalence, the RTL check, [frozen] (0 changes) and, on
+B, the CAP_OVERFLOW fault passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - setup at SS / TT / FF
+     - hold at SS / TT / FF
+     - routed cells, cell area
+     - conflict stalls, lone issues
+   * - base
+     - +6.2 / +123.9 / +178.4 ps
+     - +15.9 / +11.6 / +7.2 ps
+     - 45,237, 6,153.5 um2
+     - 384, 288
+   * - ECO A
+     - +9.5 / +123.7 / +178.1 ps
+     - +16.1 / +11.7 / +7.2 ps
+     - 45,269, 6,157.9 um2
+     - 256, 352
+   * - ECO B
+     - +10.4 / +124.6 / +178.5 ps
+     - +14.9 / +10.8 / +7.2 ps
+     - 45,494, 6,180.8 um2
+     - 256, 352
+
 Clock latency, a first look
 ---------------------------
 

@@ -46,15 +46,24 @@ The open items are listed at the end of this file.
 
 **After release 1.0: hold recovery, towards release 1.1 (not yet a release).** main now
 carries flow changes that cut the hold buffers at their causes (runs/hold-recovery.rst):
-every build runs at one fixed thread count (8), the slice's hold repair uses the kit's
-HB4xp67 hold cell, both levels repair hold with margins set from the measured gap between the
-flow's estimates and sign-off's extraction, and both levels stitch their scan chains again on
-the balanced clock leaves. The slice built with them (flow at commit a806c4a) passes every
-check of its whole sign-off run but the record, which still holds release 1.0's figures: 1,002
-hold buffers against 6,821, 35,342 routed cells against 41,000, setup +5.4 ps at SS and hold
-+4.8 ps at FF. The top built on it carries 7,007 hold buffers against 11,494 and 49,192 routed
-cells against 53,815. Its routed repair passes sign-off's slack check (setup +6.0 ps at SS,
-hold +9.6 ps at FF), and its final database and whole sign-off run are not made yet. The table below gives release 1.0's
+every build runs at one fixed thread count (8); the slice's hold repair uses the kit's hold
+cell HB4xp67, and the top uses it in a first hold pass over the paths from its inputs and the
+slices' outputs on which every net has one load; both levels repair hold with margins set from
+the measured gap between the flow's estimates and sign-off's extraction, and stitch their scan
+chains again on the balanced clock leaves. In the stage build of this flow (slice at commit
+a806c4a, top at commit 97f1c7c):
+
+- slice: 1,002 hold buffers against 6,821, 35,342 routed cells against 41,000, cell area
+  4,689.2 against 5,066.2 um2; setup +5.4 ps at SS, hold +4.8 ps at FF;
+- top: 3,046 hold buffers against 11,494, 45,237 routed cells against 53,815, cell area
+  6,153.6 against 6,707.4 um2; setup +6.2 ps at SS, hold +7.2 ps at FF; power 471.5 mW
+  against 473.8 (estimates);
+- the unit: 7,054 hold buffers against 38,778.
+
+Both levels' whole sign-off runs pass every check but the record, which still holds release
+1.0's figures, and at the top the levels check, which reads the slice's verdict. The project's
+checks pass on the top (scan shift, flat timing, targets, four-state reset, cell breakdown).
+ECO A and B were rebuilt on the new base by their scripts. The table below gives release 1.0's
 figures, and the open items at the end of this file list what release 1.1 still needs.
 
 ## Targets and measured results
