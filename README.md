@@ -167,27 +167,22 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 Release 1.1 (hold recovery, runs/hold-recovery.rst), not yet made:
 
-- The top built with the hold recovery's flow (commit e6c4e39) missed setup at SS by 17.3 ps on
-  13 gating checks from `wgt_valid` into the weight loader's gate copies, after its routed
-  repair put a hold buffer on a net shared by the enable tree and registers that need hold
-  delay. With every net from an input to the gate enables kept free of hold buffers, the same
-  repair run by hand passes sign-off's slack check (setup +6.0 ps at SS, hold +9.6 ps at FF).
-  The top's capture clock stage, final database and whole sign-off run on it are not made.
-- The top's hold buffers fell by 39% (11,494 to 7,007), short of half. The slice's fell by 85%.
-  The hold cell HB4xp67 is used only in the slice: at the top it cost -126.2 ps of setup at
-  global route.
-- The clock latency (finding 5) is measured but not lowered: slice registers at 296.8 / 337.1 /
-  373.3 ps (min, mean, max at SS), top at 586.9 / 619.9 / 645.6 ps in release 1.0. A median
-  balance target lowered the slice's mean on the placement estimate by 28 ps in a run by hand
-  and is not in the flow.
-- ECO A and B have not been rebuilt on the new base, and the scan-shift, flat-timing and
-  target checks have not run on it.
-- The closing `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, the `--record` runs
-  of its build and the tag v1.1 are not done. runs/signoff.csv still holds release 1.0's
-  figures, so a whole run on the new flow fails its record check on cell area and wire length.
-- The stage build and a `make signoff` build at the same thread count have not yet been
-  compared netlist by netlist (finding 1). The slice's synthesis and placement at 8 threads
-  came out equal to release 1.0's, whose early stages ran at 4.
+- The closing `make signoff SIGNOFF_FLAGS=--release` from a fresh clone into an empty build
+  folder (about six hours), the `--record` runs of that build, the comparison of its routed
+  netlists with the stage build's (finding 1) and the tag v1.1 are not done. Until the record
+  is written again, every whole run fails its record check on cell area and wire length, and
+  the top's and the revisions' levels check fails on the slice's verdict.
+- The clock latency (finding 5) is measured, not lowered: slice registers at 296.8 / 337.1 /
+  373.3 ps (min, mean, max at SS), top at 579.4 / 613.3 / 637.9 ps (release 1.0: 586.9 / 619.9 /
+  645.6 ps). The top's mean is the spine (about 263 ps to the
+  slice pins) plus the slice's latest register path (373.6 ps); each 100 ps of it costs each
+  input about 6 ps of hold delay at FF, a sixth of one HB4xp67, so release 1.1 leaves it.
+- On the input paths the top's HB4xp67 cells drive the wire from the pin to the register and
+  take 111 to 118 ps each at SS. At global route they set the worst setup (-14.0 ps on
+  `wgt_data[228]` into `u_weight_load/wld_data[228]`), which the routed repair closed.
+- A trial of the top's input hold cells (runs/hold-recovery.rst, second trial) read -27.0 ps of
+  setup at global route from `u_result_stage/read_entry` into `res_data`, which the base did
+  not; what moved that path was not traced, and the flow's build does not show it.
 
 Release 1.0:
 
