@@ -489,6 +489,14 @@ B, the CAP_OVERFLOW fault passed.
      - 45,494, 6,180.8 um2
      - 256, 352
 
+``make -k signoff-eco-checks`` then passed on both: the picker loop at +115.9 ps of setup at
+SS on A and B (sign-off's parasitics); scan shift through 20 chains (18,847 flops on A and
+18,850 on B, with their own chain listings) with 0 mismatches; flat timing with the four slices
+at +5.3 ps of setup at SS and +5.1 ps of hold at FF in both modes, 0 unconstrained endpoints;
+the supply comparison (the same shapes on A and B, and the moved strap caught); and the
+workload on RTL (384 against 256 conflict stalls, the 2,048 result beats equal, the flipped
+bit caught).
+
 Clock latency, a first look
 ---------------------------
 
