@@ -10,8 +10,8 @@ a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. Th
 
 <img src="doc/images/ffn_unit.png" alt="routed top" width="480"> <img src="doc/images/ffn_slice.png" alt="routed slice" width="136">
 
-The pictures show the fourth routed top's final database in this machine's stage build (flow at commit bbb0f40,
-with the fifth slice run inside) and the fifth routed slice (commit 3c1493c). They are drawn from each level's GDS by
+The pictures show the top's final database in the hold recovery's stage build (flow at commit
+97f1c7c, with the slice of commit a806c4a inside) and that slice. They are drawn from each level's GDS by
 scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing left out.
 Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black
 the partitions and red the signal pins.
