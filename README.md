@@ -171,7 +171,10 @@ Release 1.1 (hold recovery, runs/hold-recovery.rst), not yet made:
   folder (about six hours), the `--record` runs of that build, the comparison of its routed
   netlists with the stage build's (finding 1) and the tag v1.1 are not done. Until the record
   is written again, every whole run fails its record check on cell area and wire length, and
-  the top's and the revisions' levels check fails on the slice's verdict.
+  the top's and the revisions' levels check fails on the slice's verdict. doc/integration.rst
+  still gives release 1.0's hand-off figures; the stage build's hand-off folders (written, and
+  `make handoff-check` passes) are not committed, and the notes are to be written again from
+  the release build's.
 - The clock latency (finding 5) is measured, not lowered: slice registers at 296.8 / 337.1 /
   373.3 ps (min, mean, max at SS), top at 579.4 / 613.3 / 637.9 ps (release 1.0: 586.9 / 619.9 /
   645.6 ps). The top's mean is the spine (about 263 ps to the
