@@ -17,36 +17,36 @@ ffn_slice,wire_length_um,336295
 ffn_unit-base,bench_conflict_stall_cycles,384
 ffn_unit-base,bench_cycles_per_token,127.91
 ffn_unit-base,bench_lone_issue_cycles,288
-ffn_unit-base,cell_area_um2,6734.4
+ffn_unit-base,cell_area_um2,6153.55
 ffn_unit-base,core_area_um2,150807
 ffn_unit-base,die_area_um2,152521
 ffn_unit-base,excepted_endpoints,3182
 ffn_unit-base,exceptions,9
-ffn_unit-base,hold_slack_ns,0.003974
+ffn_unit-base,hold_slack_ns,0.007171
 ffn_unit-base,max_delays_ns,23.8
 ffn_unit-base,period_ns,1
-ffn_unit-base,power_mw,473.788
-ffn_unit-base,setup_slack_ns,0.011014
+ffn_unit-base,power_mw,471.499
+ffn_unit-base,setup_slack_ns,0.00616
 ffn_unit-base,synth_cells,35672
-ffn_unit-base,timed_endpoints,29233
-ffn_unit-base,wire_length_um,440756
+ffn_unit-base,timed_endpoints,29217
+ffn_unit-base,wire_length_um,452516
 ffn_unit-eco_a,bench_conflict_stall_cycles,256
 ffn_unit-eco_a,bench_cycles_per_token,127.91
 ffn_unit-eco_a,bench_lone_issue_cycles,352
-ffn_unit-eco_a,cell_area_um2,6738.73
+ffn_unit-eco_a,cell_area_um2,6157.88
 ffn_unit-eco_a,core_area_um2,150807
 ffn_unit-eco_a,die_area_um2,152521
 ffn_unit-eco_a,eco_cells_added_or_moved,41
 ffn_unit-eco_a,excepted_endpoints,3182
 ffn_unit-eco_a,exceptions,9
-ffn_unit-eco_a,hold_slack_ns,0.003148
+ffn_unit-eco_a,hold_slack_ns,0.007243
 ffn_unit-eco_a,max_delays_ns,23.8
 ffn_unit-eco_a,period_ns,1
-ffn_unit-eco_a,power_mw,473.806
-ffn_unit-eco_a,setup_slack_ns,0.010831
+ffn_unit-eco_a,power_mw,471.516
+ffn_unit-eco_a,setup_slack_ns,0.009456
 ffn_unit-eco_a,synth_cells,35770
-ffn_unit-eco_a,timed_endpoints,29233
-ffn_unit-eco_a,wire_length_um,441143
+ffn_unit-eco_a,timed_endpoints,29217
+ffn_unit-eco_a,wire_length_um,452847
 ffn_unit-eco_b,bench_conflict_stall_cycles,256
 ffn_unit-eco_b,bench_cycles_per_token,127.91
 ffn_unit-eco_b,bench_lone_issue_cycles,352
