@@ -497,6 +497,20 @@ the supply comparison (the same shapes on A and B, and the moved strap caught); 
 workload on RTL (384 against 256 conflict stalls, the 2,048 result beats equal, the flipped
 bit caught).
 
+Record of the stage build
+-------------------------
+
+Since every build runs at 8 threads, the stage build is the build that the release will make
+again, and the release run compares its figures with runs/signoff.csv. The record was therefore
+written from the stage build, by whole runs with ``--record`` (``signoff run
+signoff/ffn_slice.toml --record``, then ``signoff/ffn_unit.toml`` for the base and with
+``-D variant=eco_a`` and ``eco_b``, 5 jobs each, side by side): the slice gave SIGNOFF PASS with
+28 checks, the base with 29 and ECO A with 30, their record check having nothing to compare.
+The first ECO B run was stopped by the kernel's out-of-memory killer while the three top runs
+and a CI run shared the machine (its sign-off process held 8.4 GB), and it was started again
+alone beside the other two: SIGNOFF PASS with 31 checks (the CAP_OVERFLOW fault included). The release run is to write the record once more
+from its own build, and the two are to be compared (finding 1).
+
 Clock latency, a first look
 ---------------------------
 

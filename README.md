@@ -60,10 +60,11 @@ a806c4a, top at commit 97f1c7c):
   against 473.8 (estimates);
 - the unit: 7,054 hold buffers against 38,778.
 
-Both levels' whole sign-off runs pass every check but the record, which still holds release
-1.0's figures, and at the top the levels check, which reads the slice's verdict. The project's
-checks pass on the top (scan shift, flat timing, targets, four-state reset, cell breakdown).
-ECO A and B were rebuilt on the new base by their scripts. The table below gives release 1.0's
+ECO A and B were rebuilt on the new base by their scripts (41 and 273 cells added, none
+moved). The whole sign-off runs that wrote the record of this build (`--record`) gave SIGNOFF
+PASS on the slice, the base and ECO A, and ECO B; the project's checks pass on the base,
+A and B (scan shift, flat timing, targets, four-state reset, cell breakdown, the revisions'
+picker loop, supply and workload checks), and the hand-off folders pass `make handoff-check`. The table below gives release 1.0's
 figures, and the open items at the end of this file list what release 1.1 still needs.
 
 ## Targets and measured results
@@ -169,9 +170,9 @@ Release 1.1 (hold recovery, runs/hold-recovery.rst), not yet made:
 
 - The closing `make signoff SIGNOFF_FLAGS=--release` from a fresh clone into an empty build
   folder (about six hours), the `--record` runs of that build, the comparison of its routed
-  netlists with the stage build's (finding 1) and the tag v1.1 are not done. Until the record
-  is written again, every whole run fails its record check on cell area and wire length, and
-  the top's and the revisions' levels check fails on the slice's verdict. doc/integration.rst
+  netlists with the stage build's (finding 1) and the tag v1.1 are not done. runs/signoff.csv
+  now holds the stage build's figures, written by whole runs with `--record` on the slice, the
+  base, A and B (SIGNOFF PASS on each), which the release run is compared with. doc/integration.rst
   still gives release 1.0's hand-off figures; the stage build's hand-off folders (written, and
   `make handoff-check` passes) are not committed, and the notes are to be written again from
   the release build's.
