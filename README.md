@@ -62,7 +62,7 @@ a806c4a, top at commit 97f1c7c):
 
 ECO A and B were rebuilt on the new base by their scripts (41 and 273 cells added, none
 moved). The whole sign-off runs that wrote the record of this build (`--record`) gave SIGNOFF
-PASS on the slice, the base and ECO A, and ECO B; the project's checks pass on the base,
+PASS on the slice, the base, ECO A and ECO B; the project's checks pass on the base,
 A and B (scan shift, flat timing, targets, four-state reset, cell breakdown, the revisions'
 picker loop, supply and workload checks), and the hand-off folders pass `make handoff-check`. The table below gives release 1.0's
 figures, and the open items at the end of this file list what release 1.1 still needs.
