@@ -530,6 +530,50 @@ estimate.
      - 45,237
      - 6,153.6 (cells)
      - 77.8%
+   * - Release 1.1: make signoff SIGNOFF_FLAGS=--release from a fresh clone of 9b9831b, slice
+     - ffn_slice
+     - GDS, whole sign-off run with --release: SIGNOFF PASS, 29 checks (record equal); build equal to the stage build
+     - +5.4
+     - 0
+     - +4.8
+     - 0
+     - 0 (258 rules)
+     - 35,342
+     - 4,689.2 (cells)
+     - 46.6%
+   * - Release 1.1, base
+     - ffn_unit
+     - GDS, whole sign-off run with --release: SIGNOFF PASS, 30 checks (record equal); build equal to the stage build
+     - +6.2
+     - 0
+     - +7.2
+     - 0
+     - 0 (258 rules)
+     - 45,237
+     - 6,153.6 (cells)
+     - 77.8%
+   * - Release 1.1, ECO A
+     - ffn_unit
+     - GDS, whole sign-off run with --release: SIGNOFF PASS, 31 checks (record equal); build equal to the stage build
+     - +9.5
+     - 0
+     - +7.2
+     - 0
+     - 0 (258 rules)
+     - 45,269
+     - 6,157.9 (cells)
+     - 77.8%
+   * - Release 1.1, ECO B
+     - ffn_unit
+     - GDS, whole sign-off run with --release: SIGNOFF PASS, 32 checks (record equal); build equal to the stage build
+     - +10.4
+     - 0
+     - +7.2
+     - 0
+     - 0 (258 rules)
+     - 45,494
+     - 6,180.8 (cells)
+     - 77.8%
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
 third top's flow, clock-span-top-route.rst; the fourth top's last two stages, the routed repair
@@ -538,7 +582,9 @@ eco-layout-dev.rst (on the first routed top), eco-layout-top2.rst (A and B on th
 routed top, with the workload on their netlists) and eco-layout-top4.rst (A and B on the
 fourth top's final database, with their whole sign-off runs). The release, ``make signoff`` from a clean
 checkout with the release bars on every level and revision, is recorded in release-1.0.rst.
-The hold recovery after it is recorded in hold-recovery.rst.
+The hold recovery after it is recorded in hold-recovery.rst, and release 1.1, its ``make
+signoff`` from a clean checkout with the comparison of that build with the stage build and the
+record written again from it, in release-1.1.rst.
 
 Runs of the benches alone reach no layout and are not in the table. Their records are
 eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and

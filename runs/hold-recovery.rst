@@ -508,8 +508,9 @@ signoff/ffn_slice.toml --record``, then ``signoff/ffn_unit.toml`` for the base a
 28 checks, the base with 29 and ECO A with 30, their record check having nothing to compare.
 The first ECO B run was stopped by the kernel's out-of-memory killer while the three top runs
 and a CI run shared the machine (its sign-off process held 8.4 GB), and it was started again
-alone beside the other two: SIGNOFF PASS with 31 checks (the CAP_OVERFLOW fault included). The release run is to write the record once more
-from its own build, and the two are to be compared (finding 1).
+alone beside the other two: SIGNOFF PASS with 31 checks (the CAP_OVERFLOW fault included). The release run of release 1.1
+built the same databases, file for file, and the record written again from its build left the
+file unchanged (release-1.1.rst).
 
 Clock latency, a first look
 ---------------------------
