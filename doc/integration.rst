@@ -11,10 +11,11 @@ give what the chip team needs to place, connect, time and bring up the block.
 The block is built in three revisions (base, A and B) with one outline, one pin placement and
 one power grid. ``make handoff`` writes every revision's views into build/handoff/REVISION/.
 
-Figures that come from a routed database are taken from the hand-off run of the current base,
-the fourth routed top's final database (flow at commit bbb0f40) on the fifth slice run's views
-(commit 3c1493c), as ``make handoff`` wrote them into build/handoff/base/figures.txt at commit
-1762210. A new base needs that run again and the figures copied from it.
+Figures that come from a routed database are taken from the hand-off folders that release
+1.1's ``make signoff`` wrote from a clean checkout (commit 9b9831b; the top's final database
+with the flow of commit 97f1c7c on the slice's views of commit a806c4a), from
+build/handoff/REVISION/figures.txt and the sign-off command's clocks check in the same run. A
+new base needs ``make handoff`` again and the figures copied from it.
 
 Ports
 -----
@@ -80,9 +81,9 @@ to east, is in ``ffn_unit.north_pins.txt``, read from the routed database.
 Clock latency
 ~~~~~~~~~~~~~
 
-Fourth routed top (flow at commit bbb0f40), from ``make handoff`` (figures.txt). The minimum
-for ``clk`` is the arrival at a slice's clock pin; the maximum is the latest register, in the
-top or behind a slice pin:
+Base of release 1.1, from ``make handoff`` (figures.txt). The minimum for ``clk`` is the
+arrival at a slice's clock pin; the maximum is the latest register, in the top or behind a
+slice pin:
 
 .. list-table::
    :header-rows: 1
@@ -93,39 +94,39 @@ top or behind a slice pin:
      - ``hclk`` min / max, rise (ps)
      - slice insertion, ``clk`` rise, min / max (ps)
    * - SS
-     - 253.0 / 679.4
-     - 282.0 / 744.2
-     - 46.5 / 62.5
-     - 237.2 / 371.8
+     - 253.5 / 671.5
+     - 282.5 / 736.1
+     - 47.2 / 65.6
+     - 237.2 / 373.6
    * - TT
-     - 185.8 / 514.2
-     - 196.9 / 542.4
-     - 35.7 / 49.2
-     - 183.6 / 286.6
+     - 186.2 / 508.4
+     - 197.4 / 539.6
+     - 36.4 / 52.0
+     - 183.6 / 289.8
    * - FF
-     - 146.4 / 418.4
-     - 150.8 / 442.0
-     - 29.7 / 42.1
-     - 153.3 / 247.5
+     - 146.8 / 414.3
+     - 151.2 / 434.0
+     - 30.3 / 45.0
+     - 153.3 / 250.1
 
-The sign-off command's clocks check puts the mean arrival of the 2,102 ``clk`` port registers
-at 619.1, 468.2 and 380.8 ps at SS, TT and FF, with a port-register skew of 32.3, 25.7 and
-21.5 ps.
+A's and B's tables lie within 3 ps of these (their figures.txt). The sign-off command's clocks
+check puts the mean arrival of the 2,102 ``clk`` port registers at 613.3, 462.3 and 374.9 ps at
+SS, TT and FF, with a port-register skew of 24.7, 19.7 and 17.7 ps (A 24.5 ps and B 25.4 ps at
+SS).
 
 The unit's own Liberty views give ``min_clock_tree_path`` and ``max_clock_tree_path`` for
-``clk`` rise of 256.8 / 276.7, 195.6 / 212.3 and 154.1 / 181.5 ps at SS, TT and FF. That is
-close to the arrival at the slices' clock pins and about 340 ps below the registers' mean at
-SS. On the third routed top the views read 687.8 ps at SS, 4% below the measured maximum, and
-on the development base they fell short as they do here. A session at SS on this machine's
-stage build of the same database (flow at commit bbb0f40, constraints read as the hand-off
-reads them) wrote the same view and measured the arrivals: the two SS figures are the arrivals
-at the slices' clock pins with the 5% derate taken off, 256.8 = 243.95 / 0.95 ps (the earliest,
-``u_slice3``, early) and 276.7 = 290.49 / 1.05 ps (the latest, ``u_slice0``, late). For
-``hclk``, which reaches no slice, the views give the registers' arrivals the same way
-(49.0 = 46.52 / 0.95 and 59.5 = 62.45 / 1.05 ps). So ``write_timing_model`` takes the clock
-tree path of ``clk`` to the slices' clock pins and leaves out the top's registers and clock
-gates, which reach 650 ps; why it does so was not found. Clock balancing at the chip level must
-take the measured table and the mean register arrival above, not the views' clock tree path.
+``clk`` rise of 261.4 / 277.3, 196.0 / 221.4 and 154.5 / 189.8 ps at SS, TT and FF. That is
+close to the arrival at the slices' clock pins and about 336 ps below the registers' mean at
+SS. On release 1.0's stage build (flow at commit bbb0f40) a session at SS, with the constraints
+read as the hand-off reads them, wrote the same view and measured the arrivals: its two SS
+figures were the arrivals at the slices' clock pins with the 5% derate taken off (256.8 =
+243.95 / 0.95 ps, the earliest, ``u_slice3``, early, and 276.7 = 290.49 / 1.05 ps, the latest,
+``u_slice0``, late), and for ``hclk``, which reaches no slice, the registers' arrivals the same
+way. That measurement was not repeated on release 1.1's build. So ``write_timing_model`` takes
+the clock tree path of ``clk`` to the slices' clock pins and leaves out the top's registers and
+clock gates, which reach 640 ps; why it does so was not found. Clock balancing at the chip
+level must take the measured table and the mean register arrival above, not the views' clock
+tree path.
 
 Port budgets
 ------------
@@ -196,8 +197,8 @@ The block is fed from its M7 straps, which are its supply pins in the LEF. They 
 south over the whole block, VDD and VSS in pairs, 0.544 um wide with 0.448 um between the two
 nets of a pair. The flow's settings set the pairs at a pitch of 5.4 um.
 
-On the fourth routed top the LEF has 88 full-height VSS straps and 87 full-height VDD straps
-at a pitch of 5.4 um, with one shorter VDD shape.
+On release 1.1's base, A and B the LEF has 88 full-height VSS straps and 87 full-height VDD
+straps at a pitch of 5.4 um, with one shorter VDD shape.
 
 The specification's static IR-drop limit of 3% per rail covers the block as a whole, from the
 M7 straps to the cells. It is split as 1.5% in the slices and 1.5% in the top, because their
@@ -214,7 +215,7 @@ chain listings (``ffn_unit.scan_chains.txt`` for chains 16 to 19 and
 ``ffn_slice.scan_chains.txt`` for chains 0 to 3 of a slice) give every flop's position and
 whether the chain inverts at it.
 
-Fourth routed top (the same counts as the third):
+Release 1.1, base (the same counts as release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -237,10 +238,11 @@ Fourth routed top (the same counts as the third):
      - 88
 
 That makes 18,847 flops in all. Every chain shifted without a mismatch in the project's scan
-simulation of the fourth routed top's final database (``make scan-shift``, flow at bbb0f40). Revision
-B adds its three flops to chain 17 (2,008 flops, 18,850 in all), and both revisions' chains
-shifted without a mismatch (``make eco-a-scan-shift``, ``make eco-b-scan-shift``, flow at
-67c5e5d).
+simulation of release 1.1's final databases (``make scan-shift``, ``make eco-a-scan-shift``,
+``make eco-b-scan-shift`` in the release run). The chains are stitched again on the balanced
+clock leaves in each build, so the order within a chain differs from release 1.0's; each
+build's listing gives its own order. Revision B adds its three flops to chain 17 (2,008 flops,
+18,850 in all).
 
 Register map by revision
 ------------------------
@@ -413,19 +415,18 @@ which the outline rests.
 Open items
 ----------
 
-* Release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout (flow at commit
-  dda0c18) gave SIGNOFF PASS with the release bars on the slice, the base, A and B, and wrote
-  the hand-off folders from that build (the run record release-1.0 under runs/). Its setup
-  slack at SS is +1.4 ps on the base, +1.7 ps on A and +1.1 ps on B; the figures in the
-  sections above come from this machine's stage build of the fourth routed top (flow at commit
-  bbb0f40), whose route differs slightly, and each hand-off folder's figures.txt gives its own.
+* Release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+  9b9831b gave SIGNOFF PASS with the release bars on the slice, the base, A and B, and wrote
+  the hand-off folders from which the figures above are taken (the run record release-1.1
+  under runs/). Its setup slack at SS is +6.2 ps on the base, +9.5 ps on A and +10.4 ps on B.
 * The unit's Liberty views put the ``clk`` clock tree path near the slices' clock pins, about
-  340 ps before the registers' mean arrival at SS (section Clock latency). Balance the chip's clock to
+  336 ps before the registers' mean arrival at SS (section Clock latency). Balance the chip's clock to
   the measured table, not to the views.
 * A slice's timing view carries the slice's own clock path, pin to register, without on-chip
-  variation, and its arc from ``clk`` to an output reads about 52 ps less than flat timing at SS
-  (the ``drn_valid`` output of the drain). The level above should time paths into and out of the
-  slices flat, or leave that margin on them. Flat timing of the base passes the ``drn_valid``
-  path by 0.6 ps only.
+  variation, and on release 1.0's stage build its arc from ``clk`` to an output read about 52 ps
+  less than flat timing at SS (the ``drn_valid`` output of the drain). The level above should
+  time paths into and out of the slices flat, or leave that margin on them. Flat timing of
+  release 1.1's base passes every path by at least 5.3 ps at SS; the ``drn_valid`` path's own
+  slack was not read in that run.
 * The hand-off SPEF is the flow's own extraction. The sign-off command extracts its own, and
   the two differ by a few ps on a path.

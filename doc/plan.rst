@@ -478,12 +478,13 @@ Routed size
 into the classes below, from the masters and from the names that the flow's steps give their
 buffers (scripts/cell_breakdown.tcl). A cell that matches no rule fails the run. The size
 counts every standard cell except fill, decap and taps, which is how the size target counts
-them. Areas are the cells' LEF footprints. The tables give the stage build of the hold
-recovery (runs/hold-recovery.rst): the slice with the flow of commit a806c4a and the top with
-the flow of commit 97f1c7c on that slice's views, each against its own synthesis, from ``make
-cell-breakdown``. Both levels pass every check of their whole sign-off runs but the record,
-which holds release 1.0's figures, and the top's levels check, which reads the slice's verdict.
-The clock gate rows count the copies that the flow makes of each synthesized gate.
+them. Areas are the cells' LEF footprints. The tables give release 1.1, from ``make
+cell-breakdown`` in its ``make signoff SIGNOFF_FLAGS=--release`` run from a clean checkout of
+commit 9b9831b (runs/release-1.1.rst): the slice with the flow of commit a806c4a and the top
+with the flow of commit 97f1c7c on that slice's views, each against its own synthesis. Both
+levels are signed off in that run. Its netlists equal, file for file, those of the hold
+recovery's stage build (runs/hold-recovery.rst), where these tables were first read. The clock
+gate rows count the copies that the flow makes of each synthesized gate.
 
 Release 1.0 (flow at commit dda0c18) held 41,000 routed cells in the slice (6,821 hold buffers,
 497.3 um2; cell area 5,066.2 um2) and 53,815 in the top (11,494 hold buffers, 837.9 um2; cell
@@ -493,7 +494,7 @@ repair use HB4xp67, and lets the top use it on the paths from its inputs and the
 outputs on which every net has one load. The slice's hold buffers fall to 1,002 and the top's
 to 3,046 (2,181 of them HB4xp67).
 
-.. list-table:: Slice, hold-recovery build (flow at commit a806c4a)
+.. list-table:: Slice, release 1.1 (flow at commit a806c4a)
    :header-rows: 1
 
    * - class
@@ -553,7 +554,7 @@ to 3,046 (2,181 of them HB4xp67).
      - 35,342
      - 4,689.2
 
-.. list-table:: Top, hold-recovery build (flow at commit 97f1c7c)
+.. list-table:: Top, release 1.1 (flow at commit 97f1c7c)
    :header-rows: 1
 
    * - class
