@@ -10,62 +10,54 @@ a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. Th
 
 <img src="doc/images/ffn_unit.png" alt="routed top" width="480"> <img src="doc/images/ffn_slice.png" alt="routed slice" width="136">
 
-The pictures show the top's final database in the hold recovery's stage build (flow at commit
-97f1c7c, with the slice of commit a806c4a inside) and that slice. They are drawn from each level's GDS by
+The pictures show release 1.1's top (flow at commit 97f1c7c, with the slice of commit a806c4a
+inside) and that slice, drawn from the hold recovery's stage build, whose GDS the release build
+equals but for header dates. They are drawn from each level's GDS by
 scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing left out.
 Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black
 the partitions and red the signal pins.
 
-**Release 1.0** (commit ec7d61d, tag v1.0). `make signoff SIGNOFF_FLAGS=--release` built both
-levels and ECO A and B from a fresh clone into an empty build folder (flow at commit dda0c18,
-started from 72b16b6; runs/release-1.0.rst) and ran the sign-off command with the release bars
-on every level and revision. **All four are signed off:**
+**Release 1.1** (tag v1.1, built from commit 9b9831b). `make signoff SIGNOFF_FLAGS=--release` built both
+levels and ECO A and B from a fresh clone of commit 9b9831b into an empty build folder, with an
+empty HOME (slice flow at commit a806c4a, top flow at commit 97f1c7c), and ran the sign-off
+command with the release bars on every level and revision, the project's checks and the
+hand-off folders. It ended with status 0 after 283 minutes, with nothing run by hand
+(runs/release-1.1.rst). **All four are signed off:**
 
-- **Slice: SIGNOFF PASS** with `--release`, 29 checks, DRC and LVS included. Its netlists are
-  identical to this machine's stage build, and its figures equal the recorded ones.
-- **Top (base): SIGNOFF PASS** with `--release`, 30 checks: setup +1.4 ps at SS, hold +9.2 ps
-  at FF, port-register skew 33.0 ps, IR drop 1.42% per rail, DRC (258 rules) 0 markers.
+- **Slice: SIGNOFF PASS** with `--release`, 29 checks, DRC and LVS included.
+- **Top (base): SIGNOFF PASS** with `--release`, 30 checks: setup +6.2 ps at SS, hold +7.2 ps
+  at FF, port-register skew 24.7 ps, IR drop 1.42% VDD and 1.41% VSS, DRC (258 rules) 0 markers.
 - **ECO A: SIGNOFF PASS** with `--release`, 31 checks: 41 cells added, 0 moved; equivalence,
-  RTL check and [frozen] pass; setup +1.7 ps at SS; 256 conflict stalls against the base's 384.
-- **ECO B: SIGNOFF PASS** with `--release`, 32 checks: 275 cells added, 0 moved; equivalence,
-  RTL check, [frozen] and the CAP_OVERFLOW fault pass; setup +1.1 ps at SS.
-- The project's checks in the same run pass: flat timing with the four slices (func setup
-  +1.4, +1.7 and +1.1 ps at SS on base, A and B; hold +4.5 ps at FF; 0 unconstrained), scan
-  shift through every chain, four-state reset, the seven targets (combined IR 2.28% VDD and
-  2.25% VSS, picker loop +156.2, +161.5 and +161.6 ps), the cell breakdown, the supply
-  comparison of A and B, and the workload comparison (A 256 conflict stalls against 384, result
-  streams equal); each `-fails` target caught its bad input.
-- The hand-off folders of base, A and B were written, and `make handoff-check` passes.
+  RTL check and [frozen] pass; setup +9.5 ps at SS; 256 conflict stalls against the base's 384.
+- **ECO B: SIGNOFF PASS** with `--release`, 32 checks: 273 cells added, 0 moved;
+  equivalence, RTL check, [frozen] and the CAP_OVERFLOW fault pass; setup +10.4 ps at SS.
+- The project's checks in the same run pass (table below), each `-fails` target caught its bad
+  input, and the hand-off folders of base, A and B pass `make handoff-check`.
+- The build is the stage build again: its routed and final netlists, DEF files, parasitics and
+  chain listings equal, file for file, those of the stage build that runs/signoff.csv records,
+  and the record written again from the release build (`--record` on the checks that give the
+  recorded figures, on each level) left runs/signoff.csv unchanged.
 
-make itself ended with an error (the recipe's status 1): the first slice run inside the recipe was refused, since the
-sign-off command takes `--release` and `--record` only apart, and it was run again by hand
-with the recipe's command (runs/release-1.0.rst). signoff/pending is empty. Setup at SS passes
-by 1.1 to 1.7 ps only on the clean build, against 10.8 to 13.0 ps on the stage builds that
-runs/signoff.csv records; the release runs' record check passed within its 20 ps bar.
-The open items are listed at the end of this file.
+Release 1.1 cuts the hold buffers at their causes and changes nothing in the function
+(runs/hold-recovery.rst): every build runs at one fixed thread count (8); the slice's hold
+repair uses the kit's hold cell HB4xp67, and the top uses it in a first hold pass over the
+paths from its inputs and the slices' outputs on which every net has one load; both levels
+repair hold with margins set from the measured gap between the flow's estimates and sign-off's
+extraction, and stitch their scan chains again on the balanced clock leaves. Against release
+1.0, on the same workload (power at SS, estimates), from the sign-off runs and `make
+cell-breakdown` of the release 1.1 run (commit 9b9831b) and of release 1.0's run (commit
+dda0c18):
 
-**After release 1.0: hold recovery, towards release 1.1 (not yet a release).** main now
-carries flow changes that cut the hold buffers at their causes (runs/hold-recovery.rst):
-every build runs at one fixed thread count (8); the slice's hold repair uses the kit's hold
-cell HB4xp67, and the top uses it in a first hold pass over the paths from its inputs and the
-slices' outputs on which every net has one load; both levels repair hold with margins set from
-the measured gap between the flow's estimates and sign-off's extraction, and stitch their scan
-chains again on the balanced clock leaves. In the stage build of this flow (slice at commit
-a806c4a, top at commit 97f1c7c):
+| level | hold buffers | routed cells | cell area (um2) | power (mW), logic and clock |
+|---|---|---|---|---|
+| slice | 1,002 (102.2 um2) against 6,821 (497.3 um2) | 35,342 against 41,000 | 4,689.2 against 5,066.2 | 114.2 against 114.5; 13.2 against 13.5 |
+| top | 3,046 (286.3 um2) against 11,494 (837.9 um2) | 45,237 against 53,815 | 6,153.6 against 6,707.4 | 471.5 against 473.8 with the four slices; top's own 10.8 against 11.7 |
+| unit (top and four slices) | 7,054 against 38,778 | 186,605 against 217,815 | 24,910.3 against 26,972.2 | |
 
-- slice: 1,002 hold buffers against 6,821, 35,342 routed cells against 41,000, cell area
-  4,689.2 against 5,066.2 um2; setup +5.4 ps at SS, hold +4.8 ps at FF;
-- top: 3,046 hold buffers against 11,494, 45,237 routed cells against 53,815, cell area
-  6,153.6 against 6,707.4 um2; setup +6.2 ps at SS, hold +7.2 ps at FF; power 471.5 mW
-  against 473.8 (estimates);
-- the unit: 7,054 hold buffers against 38,778.
-
-ECO A and B were rebuilt on the new base by their scripts (41 and 273 cells added, none
-moved). The whole sign-off runs that wrote the record of this build (`--record`) gave SIGNOFF
-PASS on the slice, the base, ECO A and ECO B; the project's checks pass on the base,
-A and B (scan shift, flat timing, targets, four-state reset, cell breakdown, the revisions'
-picker loop, supply and workload checks), and the hand-off folders pass `make handoff-check`. The table below gives release 1.0's
-figures, and the open items at the end of this file list what release 1.1 still needs.
+**Release 1.0** (commit ec7d61d, tag v1.0) was signed off the same way (runs/release-1.0.rst):
+SIGNOFF PASS with `--release` on the slice, base, A and B, with setup +1.4, +1.7 and +1.1 ps at
+SS on base, A and B; its make ended with status 1, since the slice's first run inside it was
+refused and was run again by hand. It stays buildable from its tag.
 
 ## Targets and measured results
 
@@ -75,36 +67,36 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bench on RTL and netlists | every run passes | slice, base, A and B: bench, gate-level bench, equivalence and RTL check pass | release run, dda0c18 (runs/release-1.0.rst) |
-| throughput, 8 winners, no conflict | at most 128 cycles per token | 127.91 | bench `workload`, slice sign-off, 298cedf |
-| bank-conflict and lone-issue cycles, random winners | reported | base 384 and 288, ECO A 256 and 352, with identical result streams over 2,048 beats (as the model predicts); the same on the final netlists of the stage build | `make eco-workload` (RTL) in the release run, dda0c18 (runs/release-1.0.rst); runs/eco-layout-top4.rst (netlists, stage build) |
-| mutants caught | 26 of 30, 14 of 20 control | slice 27 of 30 and 16 of 20; base, A and B 28 of 30 and 16 of 20 | release run, dda0c18 (runs/release-1.0.rst) |
-| coverage | 90% lines and branches | slice 100% and 100%; base 100% and 99.4%, A 100% and 99.4%, B 100% and 99.4% | release run, dda0c18 (runs/release-1.0.rst) |
-| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | setup +13.4 ps at SS, +143.3 ps at TT, +215.4 ps at FF | release run, dda0c18 (runs/release-1.0.rst); first at 3c1493c |
-| hold, slice | 8 ps uncertainty | +31.0 ps at SS, +21.6 ps at TT, +5.3 ps at FF | release run, dda0c18 (runs/release-1.0.rst) |
-| clock latency and port-register skew, slice | at most 50 ps skew | mean register arrival 337.6 ps at SS; skew 34.4 ps | release run, dda0c18 (runs/release-1.0.rst) |
-| clock slew, slice | at most 60 ps at TT | 59.2 ps | release run, dda0c18 (runs/release-1.0.rst) |
-| flat timing, slice alone | no negative slack | func setup +13.4 ps at SS, hold +4.8 ps at FF; shift passes; 0 unconstrained | `make flat-timing FLAT_LEVEL=ffn_slice`, 3c1493c |
-| core clock, top | 1.0 GHz | base: setup +1.4 ps at SS, +126.0 ps at TT, +177.8 ps at FF; ECO A +1.7, +125.0 and +178.7 ps; ECO B +1.1, +127.0 and +179.2 ps (stage builds: +11.0, +10.8 and +13.0 ps at SS) | release run, dda0c18 (runs/release-1.0.rst) |
-| hold, top | 8 ps uncertainty | base: +9.9 ps at SS, +9.9 ps at TT, +9.2 ps at FF; ECO A +10.3, +10.3 and +9.6 ps; ECO B +8.6, +8.9 and +9.0 ps | release run, dda0c18 (runs/release-1.0.rst) |
-| clock latency and port-register skew, top | at most 50 ps skew | base: mean register arrival 619.9 ps at SS; skew 33.0 ps at SS, 26.4 ps at TT, 22.1 ps at FF, 0 of 2,102 port registers over; A 32.7 ps and B 33.4 ps at SS | release run, dda0c18 (runs/release-1.0.rst) |
-| clock slew, top | at most 60 ps at TT | base, A and B: 27.6 ps | release run, dda0c18 (runs/release-1.0.rst) |
-| data slew, top | 320 ps | base, A and B: 0 pins over; slice data inputs within 120 ps (worst 109.1 ps at SS on the base, 109.3 ps on A and B); A before its slew buffers (stage build): 37 pins over (501 ps), after: 0 | release run, dda0c18 (runs/release-1.0.rst); runs/eco-layout-top4.rst |
-| flat timing, top with four slices | no negative slack | base: func setup +1.4 ps at SS, hold +4.5 ps at FF in func and shift; ECO A +1.7 ps and +4.5 ps, ECO B +1.1 ps and +4.5 ps; 0 unconstrained endpoints in both modes (pass) | `make flat-timing`, `make eco-a-flat-timing`, `make eco-b-flat-timing` in the release run, dda0c18 (runs/release-1.0.rst) |
-| picker loop | one cycle | base +156.2 ps at SS (flow's extraction); ECO A +161.5 ps and ECO B +161.6 ps (sign-off parasitics) | `make targets`, `make eco-a-picker-loop`, `make eco-b-picker-loop` in the release run, dda0c18 (runs/release-1.0.rst) |
-| score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets` in the release run, dda0c18 (runs/release-1.0.rst) |
-| partition utilization | 47% | 48.0% (band 45% to 49%) | `make targets` in the release run, dda0c18 (runs/release-1.0.rst) |
-| channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets` in the release run, dda0c18 (runs/release-1.0.rst) |
-| SLVT share | at most 28% per level | slice 0% (0 of 41,000 cells); top 0% (0 of 53,815 cells) | `make targets` in the release run, dda0c18 (runs/release-1.0.rst) |
-| layers | slice M1-M6, top M1-M7 | routing check passes at both levels and on A and B | release run, dda0c18 (runs/release-1.0.rst) |
-| static IR drop, slice | 1.5% per rail | VDD 0.86%, VSS 0.83% | release run, dda0c18 (runs/release-1.0.rst) |
-| static IR drop, top | 1.5% per rail | base, A and B: VDD 1.42% (8.96 mV at u_slice0), VSS 1.42% (8.93 mV at u_slice1) | release run, dda0c18 (runs/release-1.0.rst) |
-| static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets` in the release run, dda0c18 (runs/release-1.0.rst) |
-| power | reported | slice 114.5 mW, top 473.8 mW with the four slices, on base, A and B (estimates, typical SRAM views) | release run, dda0c18 (runs/release-1.0.rst) |
-| scan | every chain shifts | slice: 4 chains, 3,186 flops; top with four slices: 20 chains, 18,847 flops; ECO A and B: 18,847 and 18,850 flops with their own chain listings; no mismatch | `make scan-shift`, `make eco-a-scan-shift`, `make eco-b-scan-shift` in the release run, dda0c18 (runs/release-1.0.rst) |
-| reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state` in the release run, dda0c18 (runs/release-1.0.rst) |
-| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 41,000 routed, 6,821 of them hold buffers; top 35,672 and 53,815 routed, 11,494 of them hold buffers | `make cell-breakdown` in the release run, dda0c18 (runs/release-1.0.rst); doc/plan.rst section Routed size (stage build) |
-| ECO cells and equivalence | at most 400 added or moved per ECO; each proved equivalent | A 41 added (12 spares), 0 moved, 9 removed; B 275 added (23 spares), 0 moved, 47 removed; equiv (against the resynthesized patched RTL) and rtl (against the patched design) pass on both; [frozen] 0 changes | release run, dda0c18 (runs/release-1.0.rst) |
+| function, bench on RTL and netlists | every run passes | slice, base, A and B: bench, gate-level bench, equivalence and RTL check pass | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| throughput, 8 winners, no conflict | at most 128 cycles per token | 127.91 | bench `workload`, slice sign-off in the release 1.1 run, 9b9831b |
+| bank-conflict and lone-issue cycles, random winners | reported | base 384 and 288, ECO A 256 and 352, with identical result streams over 2,048 beats (as the model predicts); the same on release 1.0's final netlists | `make eco-workload` (RTL) in the release 1.1 run, 9b9831b (runs/release-1.1.rst); runs/eco-layout-top4.rst (netlists) |
+| mutants caught | 26 of 30, 14 of 20 control | slice 27 of 30 and 16 of 20; base, A and B 28 of 30 and 16 of 20 | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| coverage | 90% lines and branches | slice 100% and 100%; base 100% and 99.4%, A 100% and 99.4%, B 100% and 99.4% | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | setup +5.4 ps at SS, +161.9 ps at TT, +236.1 ps at FF (release 1.0: +13.4, +143.3, +215.4 ps) | release 1.1 run, 9b9831b (runs/release-1.1.rst); first at 3c1493c |
+| hold, slice | 8 ps uncertainty | +17.3 ps at SS, +14.2 ps at TT, +4.8 ps at FF (release 1.0: +31.0, +21.6, +5.3 ps) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| clock latency and port-register skew, slice | at most 50 ps skew | register arrival 296.8 / 337.1 / 373.3 ps (min, mean, max at SS; release 1.0: 296.0 / 337.6 / 372.1); skew 36.1 ps | release 1.1 run, 9b9831b (runs/release-1.1.rst); arrivals by scripts/clock_arrivals.py on its sign-off output |
+| clock slew, slice | at most 60 ps at TT | 39.8 ps (release 1.0: 59.2 ps) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| flat timing, slice alone | no negative slack | func setup +5.4 ps at SS, hold +2.6 ps at FF (from the input `wld_word[0]`); shift passes; 0 unconstrained | `make flat-timing FLAT_LEVEL=ffn_slice` on the stage build, whose slice equals the release 1.1 build's, 9b9831b (runs/release-1.1.rst) |
+| core clock, top | 1.0 GHz | base: setup +6.2 ps at SS, +123.9 ps at TT, +178.4 ps at FF; ECO A +9.5, +123.7 and +178.1 ps; ECO B +10.4, +124.6 and +178.5 ps (release 1.0: base +1.4 ps at SS) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| hold, top | 8 ps uncertainty | base: +15.9 ps at SS, +11.6 ps at TT, +7.2 ps at FF; ECO A +16.1, +11.7 and +7.2 ps; ECO B +14.9, +10.8 and +7.2 ps (release 1.0: base +9.9, +9.9, +9.2 ps) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| clock latency and port-register skew, top | at most 50 ps skew | base: register arrival 579.4 / 613.3 / 637.9 ps (min, mean, max at SS; release 1.0: 586.9 / 619.9 / 645.6); skew 24.7 ps at SS, 19.7 ps at TT, 17.7 ps at FF, 0 of 2,102 port registers over; A 24.5 ps and B 25.4 ps at SS | release 1.1 run, 9b9831b (runs/release-1.1.rst); arrivals by scripts/clock_arrivals.py on its sign-off output |
+| clock slew, top | at most 60 ps at TT | base, A and B: 31.3 ps | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| data slew, top | 320 ps | base, A and B: 0 pins over; slice data inputs within 120 ps (worst 114.5 ps at SS); A before its slew buffers (release 1.0's stage build): 37 pins over (501 ps), after: 0 | release 1.1 run, 9b9831b (runs/release-1.1.rst); runs/eco-layout-top4.rst |
+| flat timing, top with four slices | no negative slack | base: func setup +5.3 ps at SS, hold +5.1 ps at FF in func and shift; ECO A and B the same (+5.3 ps and +5.1 ps); 0 unconstrained endpoints in both modes (pass) | `make flat-timing`, `make eco-a-flat-timing`, `make eco-b-flat-timing` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| picker loop | one cycle | base +110.6 ps at SS (flow's extraction); ECO A and B +115.9 ps (sign-off parasitics) | `make targets`, `make eco-a-picker-loop`, `make eco-b-picker-loop` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| partition utilization | 47% | 46.64% (band 45% to 49%; release 1.0: 48.03%) | `make targets` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| SLVT share | at most 28% per level | slice 0% (0 of 35,342 cells); top 0% (0 of 45,237 cells) | `make targets` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| layers | slice M1-M6, top M1-M7 | routing check passes at both levels and on A and B | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| static IR drop, slice | 1.5% per rail | VDD 0.86%, VSS 0.83% | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| static IR drop, top | 1.5% per rail | base, A and B: VDD 1.42% (8.94 mV at u_slice0), VSS 1.41% (8.91 mV at u_slice1) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| power | reported | slice 114.2 mW (logic and clock 13.2 mW); top 471.5 mW with the four slices on base, A and B (top's own logic and clock 10.8 mW); release 1.0: 114.5 and 473.8 mW (estimates, typical SRAM views) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| scan | every chain shifts | slice: 4 chains, 3,186 flops; top with four slices: 20 chains, 18,847 flops; ECO A and B: 18,847 and 18,850 flops with their own chain listings; no mismatch | `make scan-shift`, `make eco-a-scan-shift`, `make eco-b-scan-shift` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 35,342 routed, 1,002 of them hold buffers; top 35,672 and 45,237 routed, 3,046 of them hold buffers (release 1.0: 41,000 and 53,815 routed, 6,821 and 11,494 hold buffers) | `make cell-breakdown` in the release 1.1 run, 9b9831b (runs/release-1.1.rst); doc/plan.rst section Routed size |
+| ECO cells and equivalence | at most 400 added or moved per ECO; each proved equivalent | A 41 added (12 spares), 0 moved, 9 removed; B 273 added (25 spares), 0 moved, 48 removed; equiv (against the resynthesized patched RTL) and rtl (against the patched design) pass on both; [frozen] 0 changes | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
 group is one 64-bit word, and 48 would issue three neurons at a time and pays off only above 8
@@ -134,7 +126,7 @@ results and is not committed.
 | `make ci` | the test command: bench, coverage and mutants of the top, the slice's bench and coverage, the RTL assertions over every run, the four-state reset run, the slice through placement with the floorplan checks, the early sign-off of both levels, and the benches of ECO A and B with the patch check |
 | `make slice-gds`, `make slice-abstract` | the slice to GDS and its views for the top, stage by stage |
 | `make top-gds` | the top to GDS on the slice's views (`SLICE_ABSTRACT_DIR` names another set) |
-| `make signoff` | both levels and ECO A and B from a clean checkout to GDS, the sign-off command on each level and revision (the slice beside the top's layout, then base, A and B side by side), the project's own checks and the hand-off folders; `SIGNOFF_FLAGS=--release` applies the release bars; it takes about six hours (370 minutes in the release run) and runs outside CI |
+| `make signoff` | both levels and ECO A and B from a clean checkout to GDS, the sign-off command on each level and revision (the slice beside the top's layout, then base, A and B side by side), the project's own checks and the hand-off folders; `SIGNOFF_FLAGS=--release` applies the release bars; it takes five to six hours (283 minutes in release 1.1's run, 370 in release 1.0's) and runs outside CI |
 | `make scan-shift`, `make scan-shift-fails` | shifts every chain of both final netlists in Verilator, and shows that a swapped or cut scan input is caught |
 | `make four-state`, `make four-state-fails` | the RTL after reset in Icarus, with every control output checked for X and Z |
 | `make flat-timing`, `make flat-timing-fails` | both levels' final netlists and every copy's SPEF in sta, in both modes at SS, TT and FF |
@@ -166,52 +158,36 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 ## Open items
 
-Release 1.1 (hold recovery, runs/hold-recovery.rst), not yet made:
+signoff/pending is empty: nothing that the sign-off command judges is open. The weaknesses
+below are listed so that the next owner of the block sees them.
 
-- The closing `make signoff SIGNOFF_FLAGS=--release` from a fresh clone into an empty build
-  folder (about six hours), the `--record` runs of that build, the comparison of its routed
-  netlists with the stage build's (finding 1) and the tag v1.1 are not done. runs/signoff.csv
-  now holds the stage build's figures, written by whole runs with `--record` on the slice, the
-  base, A and B (SIGNOFF PASS on each), which the release run is compared with. doc/integration.rst
-  still gives release 1.0's hand-off figures; the stage build's hand-off folders (written, and
-  `make handoff-check` passes) are not committed, and the notes are to be written again from
-  the release build's.
-- The clock latency (finding 5) is measured, not lowered: slice registers at 296.8 / 337.1 /
-  373.3 ps (min, mean, max at SS), top at 579.4 / 613.3 / 637.9 ps (release 1.0: 586.9 / 619.9 /
-  645.6 ps). The top's mean is the spine (about 263 ps to the
+- The clock latency (finding 5 of the review of release 1.0) is measured, not lowered: slice
+  registers at 296.8 / 337.1 / 373.3 ps (min, mean, max at SS), top at 579.4 / 613.3 / 637.9 ps
+  (release 1.0: 586.9 / 619.9 / 645.6 ps). The top's mean is the spine (about 263 ps to the
   slice pins) plus the slice's latest register path (373.6 ps); each 100 ps of it costs each
-  input about 6 ps of hold delay at FF, a sixth of one HB4xp67, so release 1.1 leaves it.
+  input about 6 ps of hold delay at FF, a sixth of one HB4xp67, so release 1.1 leaves it
+  (runs/hold-recovery.rst, section Clock latency, a first look).
 - On the input paths the top's HB4xp67 cells drive the wire from the pin to the register and
   take 111 to 118 ps each at SS. At global route they set the worst setup (-14.0 ps on
   `wgt_data[228]` into `u_weight_load/wld_data[228]`), which the routed repair closed.
 - A trial of the top's input hold cells (runs/hold-recovery.rst, second trial) read -27.0 ps of
   setup at global route from `u_result_stage/read_entry` into `res_data`, which the base did
   not; what moved that path was not traced, and the flow's build does not show it.
-
-Release 1.0:
-
-- The clean build's setup slack at SS is small: +1.4 ps on the base, +1.7 ps on A and +1.1 ps
-  on B, on the path `u_activation/scale_b[6]` into `product_b[1][27]` (release run). The stage
-  builds of the same flow had +11.0, +10.8 and +13.0 ps; the top's route differs between the
-  two builds (439,762 against 441,783 um of wire).
-- runs/signoff.csv holds the stage builds' figures. The release runs compared their figures
-  with it and passed, but the clean build's figures were not recorded: the sign-off command
-  takes `--record` only in a whole run of its own, which did not fit in the session.
-- make ended with an error in the release run (the recipe's status 1), because its first slice run was refused (the
-  sign-off command takes `--release` and `--record` only apart); the slice's release run was
-  repeated by hand with the recipe's command, and the checkout moved from 72b16b6 to dda0c18
-  during the top's layout (runs/release-1.0.rst). A `make signoff SIGNOFF_FLAGS=--release`
-  that runs through without those steps has not been made.
-- Flat timing passes the base by 1.4 ps at SS in the release run (0.6 ps on the `drn_valid`
-  path in the stage build). The slice late derate of 1.14 that the routed repair and the
-  revisions' threshold-swap stage use was fitted on that one path.
-- The unit's Liberty views give a `clk` clock tree path of 256.8 to 276.7 ps at SS in the stage build, the
-  arrival at the slices' clock pins with the derate taken off, while the registers sit at a
-  mean of 619.1 ps: `write_timing_model` leaves the top's registers out of the clock tree path,
-  and why was not found. doc/integration.rst gives the measured latency for the
-  chip's clock balancing.
+- Flat timing of the slice alone reads hold +2.6 ps at FF from the input `wld_word[0]` into
+  `u_weight_banks/load_ce[1]`, where the sign-off command's run of the slice reads +4.8 ps as
+  the slice's worst hold; both pass, and the margin at that input is thin.
+- The slice late derate of 1.14 that the top's routed repair and the revisions'
+  threshold-swap stage use was fitted on one path (`drn_valid`) of release 1.0's fourth top.
+- The unit's Liberty views give a `clk` clock tree path of 261.4 to 277.3 ps at SS, close to
+  the arrival at the slices' clock pins, while the registers sit at a mean of 613.3 ps:
+  `write_timing_model` leaves the top's registers out of the clock tree path, and why was not
+  found. doc/integration.rst gives the measured latency for the chip's clock balancing.
 - The hand-off SPEF is the flow's own extraction, not the sign-off command's.
-- The top carries 11,494 hold buffers of 53,815 routed cells in the release build (11,746 of 54,128 in the stage build, doc/plan.rst section Routed size).
 - The result stage changed after the RTL freeze (commit 8cc8d8b, reason in the commit): with
   an output register, `res_ready` gated 512 registers across the die and missed setup by
   140 ps.
+
+Release 1.0's open items that release 1.1 closes: its clean build's thin setup slack at SS
+(+1.4, +1.7 and +1.1 ps on base, A and B) and its difference from the stage build (the two
+builds now give the same databases), the record that was not written from the clean build, the
+make run that ended with status 1 after a slice run by hand, and the top's 11,494 hold buffers.
