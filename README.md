@@ -17,7 +17,7 @@ scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing
 Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black
 the partitions and red the signal pins.
 
-**Release 1.1** (tag v1.1, built from commit 9b9831b). `make signoff SIGNOFF_FLAGS=--release` built both
+**Release 1.1** (built from commit 9b9831b). `make signoff SIGNOFF_FLAGS=--release` built both
 levels and ECO A and B from a fresh clone of commit 9b9831b into an empty build folder, with an
 empty HOME (slice flow at commit a806c4a, top flow at commit 97f1c7c), and ran the sign-off
 command with the release bars on every level and revision, the project's checks and the
@@ -54,10 +54,19 @@ dda0c18):
 | top | 3,046 (286.3 um2) against 11,494 (837.9 um2) | 45,237 against 53,815 | 6,153.6 against 6,707.4 | 471.5 against 473.8 with the four slices; top's own 10.8 against 11.7 |
 | unit (top and four slices) | 7,054 against 38,778 | 186,605 against 217,815 | 24,910.3 against 26,972.2 | |
 
-**Release 1.0** (commit ec7d61d, tag v1.0) was signed off the same way (runs/release-1.0.rst):
-SIGNOFF PASS with `--release` on the slice, base, A and B, with setup +1.4, +1.7 and +1.1 ps at
-SS on base, A and B; its make ended with status 1, since the slice's first run inside it was
-refused and was run again by hand. It stays buildable from its tag.
+**Release 1.0** was signed off the same way (runs/release-1.0.rst): SIGNOFF PASS with
+`--release` on the slice, base, A and B, with setup +1.4, +1.7 and +1.1 ps at SS on base, A and
+B; its make ended with status 1, since the slice's first run inside it was refused and was run
+again by hand.
+
+The project carries no tags, since a clone does not bring them. A release is named by its
+commits, and each stays buildable by `make signoff` from a checkout of the commit it was built
+from:
+
+| release | built from | record and README at | run record |
+|---|---|---|---|
+| 1.0 | dda0c18 | ec7d61d | runs/release-1.0.rst |
+| 1.1 | 9b9831b | d329e90 | runs/release-1.1.rst |
 
 ## Targets and measured results
 
