@@ -17,7 +17,8 @@ HANDOFF_SLICE_FILES := ffn_slice.lef ffn_slice.gds ffn_slice.v ffn_slice.spef sc
 
 # Every file below must exist and be non-empty in each revision's folder.
 HANDOFF_FILES := ffn_unit.gds ffn_unit.lef ffn_unit.v ffn_unit.north_pins.txt ffn_unit.scan_chains.txt \
-	$(foreach corner,$(HANDOFF_CORNERS),ffn_unit_$(corner).lib ffn_unit_$(corner).latency.rpt ffn_unit_$(corner).spef) \
+	$(foreach corner,$(HANDOFF_CORNERS),ffn_unit_$(corner).lib ffn_unit_$(corner).latency.rpt \
+		ffn_unit_$(corner).clock_path.txt ffn_unit_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),ffn_unit.$(mode).sdc) \
 	ffn_slice.gds ffn_slice.lef ffn_slice.v ffn_slice.scan_chains.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),ffn_slice_$(corner).lib ffn_slice_$(corner).spef) \
@@ -109,20 +110,28 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
-.PHONY: handoff handoff-check handoff-check-fails
+.PHONY: handoff handoff-check handoff-check-fails handoff-clock-path-fails
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+# CLOCK TREE PATH
+# Each revision's views are held to the register clock arrivals of its own sign-off run.
+HANDOFF_SIGNOFF_base ?= build/signoff/ffn_unit
+HANDOFF_SIGNOFF_eco_a ?= build/signoff/ffn_unit-eco_a
+HANDOFF_SIGNOFF_eco_b ?= build/signoff/ffn_unit-eco_b
 
 handoff-check:
 	@status=0; \
 	for revision in $(HANDOFF_REVISIONS); do \
 		($(call handoff_check,$(HANDOFF)/$$revision)) || status=1; \
 	done; \
+	$(foreach revision,$(HANDOFF_REVISIONS), \
+		python3 scripts/handoff_clock_path.py $(HANDOFF)/$(revision) $(HANDOFF_SIGNOFF_$(revision)) || status=1;) \
 	exit $$status
 
 # A folder of placeholder files must pass whole and fail with one file missing or empty.
 HANDOFF_BAD := build/checks/handoff_bad
 
-handoff-check-fails:
+handoff-check-fails: handoff-clock-path-fails
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	@for file in $(HANDOFF_FILES); do echo placeholder > $(HANDOFF_BAD)/$$file; done
 	@$(call handoff_check,$(HANDOFF_BAD)) || { echo "a whole folder was refused"; exit 1; }
@@ -132,3 +141,20 @@ handoff-check-fails:
 	@echo placeholder > $(HANDOFF_BAD)/ffn_unit_TT.lib && : > $(HANDOFF_BAD)/ffn_slice.v
 	@if ($(call handoff_check,$(HANDOFF_BAD))); then echo "empty ffn_slice.v: not caught"; exit 1; \
 	else echo "empty ffn_slice.v: caught"; fi
+
+# A copy of base's views must pass, and fail once the clk clock tree path at SS is moved 10 ps
+# later.
+HANDOFF_CLOCK_BAD := build/checks/handoff_clock_path_bad
+HANDOFF_CLOCK_FILES := $(foreach corner,$(HANDOFF_CORNERS),ffn_unit_$(corner).lib ffn_unit_$(corner).clock_path.txt)
+
+handoff-clock-path-fails:
+	@rm -rf $(HANDOFF_CLOCK_BAD) && mkdir -p $(HANDOFF_CLOCK_BAD)
+	@cp $(addprefix $(HANDOFF)/base/,$(HANDOFF_CLOCK_FILES)) $(HANDOFF_CLOCK_BAD)/
+	@python3 scripts/handoff_clock_path.py $(HANDOFF_CLOCK_BAD) $(HANDOFF_SIGNOFF_base) > /dev/null || \
+		{ echo "the copy of base's views was refused"; exit 1; }
+	@awk '/pin\("/ { clock = /pin\("clk"\)/ } \
+		clock && /values\("/ { split($$0, field, "\""); sub(/"[^"]*"/, sprintf("\"%.5f\"", field[2] + 10)) } \
+		{ print }' $(HANDOFF)/base/ffn_unit_SS.lib > $(HANDOFF_CLOCK_BAD)/ffn_unit_SS.lib
+	@if cmp -s $(HANDOFF)/base/ffn_unit_SS.lib $(HANDOFF_CLOCK_BAD)/ffn_unit_SS.lib; then \
+		echo "no clock tree path moved in the copy"; exit 1; fi
+	@$(call caught_failure,python3 scripts/handoff_clock_path.py $(HANDOFF_CLOCK_BAD) $(HANDOFF_SIGNOFF_base),clk clock tree path 10 ps later at SS)
