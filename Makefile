@@ -321,3 +321,4 @@ ci: ci-signoff assertions assertions-fail four-state four-state-fails ci-flow
 -include flow/eco.mk
 -include flow/handoff.mk
 -include flow/eco_layout.mk
+-include flow/boundary.mk

@@ -31,18 +31,6 @@ proc repair_hold {margin args} {
     }
 }
 
-# SLICE LAUNCH MARGIN
-# The slices' views lack part of the delay that flat timing reads from a slice's clock pin to its
-# outputs. On the fourth routed top, the path from u_slice0's drn_valid into the enable of the
-# result stage's gate copy g_entry[1] copy14 read +39.0 ps on the views and -15.3 ps flat (SS):
-# the view's arc from clk to drn_valid is 631.1 ps with the 5% late derate, and the flat path
-# reaches the first top buffer 51.7 ps later. A late cell derate of 1.14 on the slice instances,
-# in place of 1.05, reads -15.1 ps on that path on the views, so the repair applies it. It
-# touches only the late delays of the slices' arcs (not their setup or hold checks, nor any
-# early delay). The SDC files, the sign-off command and the hand-off views do not carry it.
-set slice_launch_derate 1.14
-set_timing_derate -late -cell_delay $slice_launch_derate [get_cells -filter "ref_name == ffn_slice" *]
-
 # DETAILED ROUTE
 # On the second routed top the repair's incremental detailed route stopped in its third pass on
 # DRT-1231 (a pin without an access point) at an untouched flop, and the physical ECO stage met

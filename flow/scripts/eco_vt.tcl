@@ -7,9 +7,7 @@ source flow/scripts/top_load_corners.tcl
 # copy14 3.5 ps earlier, and flat timing with the four slices read the base's drn_valid path
 # into its enable at -1.0 ps at SS (+0.6 ps on the base, +1.1 ps on A).
 #
-# This stage reads the revision's routed database with the flow's extraction and the base
-# repair's late derate on the slice instances (flow/ffn_unit/eco.tcl, section Slice launch
-# margin: the views lack about 52 ps of the flat launch delay from a slice), and swaps the
+# This stage reads the revision's routed database with the flow's extraction, and swaps the
 # regular-threshold cells of each path under eco_vt_target ps of setup slack at SS to the
 # low-threshold cell of the same size and layout. The routing stays as it is, since the two
 # flavours have the same outline and pins, and no cell moves. A swap is undone if it leaves hold
@@ -19,7 +17,6 @@ set eco_vt_target 20
 set eco_vt_hold_keep 5
 set eco_vt_paths 200
 set eco_vt_rounds 3
-set slice_launch_derate 1.14
 
 set build $::env(FFN_BUILD)
 set block [ord::get_db_block]
@@ -35,7 +32,6 @@ if {![file exists $::env(FFN_ECO_SPEF)]} {
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(FFN_ECO_SPEF)
 }
-set_timing_derate -late -cell_delay $slice_launch_derate [get_cells -filter "ref_name == ffn_slice" *]
 
 proc worst {side scene} {
     set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
@@ -49,8 +45,8 @@ free_test_ports
 set hold_before [list [worst min slow] [worst min fast]]
 hold_test_ports
 set setup_before [worst max slow]
-puts [format "eco_vt: before, setup %+.1f ps at SS (slice launch derate %.2f), hold %+.1f ps at SS and %+.1f ps at FF" \
-    $setup_before $slice_launch_derate {*}$hold_before]
+puts [format "eco_vt: before, setup %+.1f ps at SS, hold %+.1f ps at SS and %+.1f ps at FF" \
+    $setup_before {*}$hold_before]
 
 # A data cell that may be swapped: a regular-threshold standard cell off the clock network,
 # neither a register nor a clock gate, nor dont_touch, with a low-threshold twin.
@@ -121,8 +117,8 @@ hold_test_ports
 set setup_after [worst max slow]
 set lines [list \
     [format "eco_vt: %d cells swapped to the low threshold, %d swaps undone for hold" [dict size $swapped] $undone] \
-    [format "eco_vt: setup %+.1f ps at SS before, %+.1f ps after (slice launch derate %.2f, target %d ps)" \
-        $setup_before $setup_after $slice_launch_derate $eco_vt_target] \
+    [format "eco_vt: setup %+.1f ps at SS before, %+.1f ps after (target %d ps)" \
+        $setup_before $setup_after $eco_vt_target] \
     [format "eco_vt: hold %+.1f ps at SS and %+.1f ps at FF before, %+.1f and %+.1f ps after" \
         {*}$hold_before {*}$hold_after]]
 set handle [open $reports/eco_vt_summary.txt w]

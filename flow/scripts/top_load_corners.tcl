@@ -17,24 +17,19 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 1
 }
 # SLICE BOUNDARY MARGIN
-# The slices' views are written from each slice alone, and flat timing with the four slices reads
-# less setup slack on paths into them than the top does on the views. On the routed top of the
-# flow at commit f1190e5, built again from a clean checkout, the path from u_activation/act_end to
-# u_slice3's drain read +15.3 ps on the views and -26.8 ps flat, with the same arrival at the
-# slice's pin: the flat run takes the slice's own clock path early by the 5% derate (322 ps from
-# its pin to the register), while the view's setup arc implies 365 ps. The flow's stages
-# therefore add a margin to the setup checks at the slices' clock pins, as clock uncertainty on
-# those pins, and a small one to hold (hold inside a slice reads a few ps worse with the four
-# slices than alone). It is the flow's alone: the SDC files, the sign-off command and the
-# hand-off views do not carry it. Every read of the SDC sets it again. The pins' uncertainty
-# replaces the clock's (30 ps setup, 8 ps hold, in the SDC), so the margin is added to it.
-set slice_setup_margin 45
+# Hold inside a slice reads a few ps worse with the four slices than alone, and the slices'
+# views read hold into them up to 3.0 ps optimistic at FF against flat timing (make
+# boundary-paths). The flow's stages therefore add a small margin to hold at the slices' clock
+# pins, as clock uncertainty on those pins. It is the flow's alone: the SDC files, the sign-off
+# command and the hand-off views do not carry it. Every read of the SDC sets it again. The pins'
+# uncertainty replaces the clock's (30 ps setup, 8 ps hold, in the SDC), so setup keeps the
+# clock's own and the hold margin is added to it.
 set slice_hold_margin 5
 proc slice_boundary_margin {} {
     set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == ffn_slice" *] \
         -filter "lib_pin_name == clk"]
     if {[llength $pins]} {
-        set_clock_uncertainty -setup [expr {30 + $::slice_setup_margin}] $pins
+        set_clock_uncertainty -setup 30 $pins
         set_clock_uncertainty -hold [expr {8 + $::slice_hold_margin}] $pins
     }
 }
