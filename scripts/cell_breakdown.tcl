@@ -109,6 +109,8 @@ foreach {class label} $classes {
     dict set areas $class 0.0
 }
 set unclassified {}
+set spare_counts {}
+set spare_areas {}
 set taps 0
 set tap_area 0.0
 foreach inst [$block getInsts] {
@@ -125,6 +127,11 @@ foreach inst [$block getInsts] {
     }
     dict incr counts $class
     dict set areas $class [expr {[dict get $areas $class] + $area}]
+    if {$class eq "spares" && [regexp {^spare_([a-z]+)_} [$inst getName] -> group]} {
+        set kind [expr {[string match *_tie [$inst getName]] ? "tie" : [expr {[string match SDF* [$master getName]] ? "flop" : "gate"}]}]
+        dict incr spare_counts "$group $kind"
+        dict set spare_areas $group [expr {([dict exists $spare_areas $group] ? [dict get $spare_areas $group] : 0.0) + $area}]
+    }
 }
 
 # REPORT
@@ -148,6 +155,15 @@ foreach class {fill macros partitions} {
 }
 lappend lines [format "%-30s %8d %14.2f" size [expr {$total - $left_out}] \
     [expr {$total_area - $left_out_area - $tap_area}]]
+# SPARES BY GROUP
+foreach group [lsort [dict keys $spare_areas]] {
+    set parts {}
+    foreach kind {gate flop tie} {
+        set count [expr {[dict exists $spare_counts "$group $kind"] ? [dict get $spare_counts "$group $kind"] : 0}]
+        lappend parts "$count ${kind}s"
+    }
+    lappend lines [format "spares %-23s %s, %.2f um2" $group [join $parts {, }] [dict get $spare_areas $group]]
+}
 if {[llength $unclassified]} {
     lappend lines "FAIL: [llength $unclassified] cells unclassified, such as [join [lrange $unclassified 0 4] {, }]"
 } else {

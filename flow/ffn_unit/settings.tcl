@@ -123,10 +123,20 @@ set route_adjustment 0.25
 set picker_loop_cells {u_picker/* u_neuron_queue/*}
 
 # SPARE CELLS
-# Two groups for the later ECOs, one beside the picker and one beside the
-# register file. Inputs are tied low and no spare is a flop.
-set spare_anchors {picker *u_picker* registers *u_registers*}
-set spare_mix {NAND2x1 6 NOR2x1 6 INVx1 6 BUFx2 4 AND2x2 2 OR2x2 2 AOI21x1 2 XOR2x1 2}
+# Groups by unit, sized from revision B's change mapped onto these functions (doc/plan.rst,
+# section ECOs): each function at least twice B's count within the units that B changes.
+set spare_mix_standard {INVx1 2 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1
+    BUFx2 1 HB1xp67 1 SDFHx1 1}
+set spare_mix_registers {INVx1 3 NAND2x1 2 NOR2x1 3 AND2x2 2 OR2x2 2 AOI21x1 1 OAI21x1 3 XOR2x1 1 XNOR2x1 1
+    BUFx2 1 HB1xp67 2 SDFHx1 1}
+set spare_groups {
+    picker {*u_picker/* *u_neuron_queue/*} clk 4 standard
+    predictor {*u_predictor/*} clk 4 standard
+    registers {*u_registers/*} clk 12 registers
+    bridge {*u_bridge_core/* *u_ahb_slave/*} hclk 2 standard
+    result {*u_result_stage/*} clk 3 standard
+    loader {*u_weight_load/*} clk 3 standard
+}
 
 # CLOCK BALANCE
 # Leaves whose registers see more than clock_leaf_slew at SS on placement parasitics are split.

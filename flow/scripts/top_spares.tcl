@@ -47,65 +47,108 @@ dict for {master mterm} $tie_masters {
 puts "constant nets: [llength $tie_buffers] buffers behind tie cells removed"
 
 # SPARE CELLS
-# Each group is created at the placed centre of its anchor logic and
-# legalized with the rest in the next stage. All inputs share one tie-low net,
-# and the cells, the tie and its net are dont_touch so that repair leaves them.
-foreach {group pattern} $spare_anchors {
-    set x 0
-    set y 0
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
-            lassign [$inst getLocation] ix iy
-            incr x $ix
-            incr y $iy
-            incr count
-        }
-    }
-    if {!$count} {
-        error "spare anchor $pattern matches no placed cell"
-    }
-    set centre_x [expr {$x / $count}]
-    set centre_y [expr {$y / $count}]
-
-    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$flavour] spare_${group}_tie]
-    $tie setLocation $centre_x $centre_y
-    $tie setPlacementStatus PLACED
-    set tie_net [odb::dbNet_create $block spare_${group}_low]
-    [$tie findITerm L] connect $tie_net
-    set untouchable [list $tie]
-
-    set index 0
-    foreach {cell number} $spare_mix {
-        set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
-        if {$master eq "NULL"} {
-            error "no spare master ${cell}_ASAP7_75t_$flavour"
-        }
-        for {set copy 0} {$copy < $number} {incr copy} {
-            set spare [odb::dbInst_create $block $master spare_${group}_$index]
-            # A 6-wide block at 1.5 um steps, so legalization moves each one only a little.
-            set dx [ord::microns_to_dbu [expr {1.5 * ($index % 6 - 2.5)}]]
-            set dy [ord::microns_to_dbu [expr {1.5 * ($index / 6 - 2)}]]
-            $spare setLocation [expr {$centre_x + $dx}] [expr {$centre_y + $dy}]
-            $spare setPlacementStatus PLACED
-            foreach iterm [$spare getITerms] {
-                if {[$iterm isInputSignal]} {
-                    $iterm connect $tie_net
-                }
+# Each group spreads its clusters over its units' placed cells, one cluster at a time at the
+# cell that splits them into equal parts. A cluster's inputs share one tie-low net, so that
+# freeing an input is a change of wiring alone. Gates, ties and tie nets are dont_touch. Flops
+# are left free, because the scan stitch, the clock tree builder and hold repair must connect
+# them (a dont_touch flop stops the tree builder); their D is tied and SI is looped to QN until
+# the chains are stitched.
+set scan_enable [[$block findBTerm scan_en] getNet]
+proc unit_cells {patterns} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lassign [$inst getLocation] x y
+                lappend cells [list $x $y]
+                break
             }
-            lappend untouchable $spare
-            incr index
         }
     }
-    # global_connect skips dont_touch cells, so their supply pins are tied first.
-    global_connect
-    foreach inst $untouchable {
-        $inst setDoNotTouch 1
-    }
-    $tie_net setDoNotTouch 1
-    puts [format "spares: %d cells near %s at (%.1f, %.1f) um" $index $pattern \
-        [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+    return $cells
 }
+
+proc cluster_sites {cells count} {
+    set columns [expr {int(ceil(sqrt($count)))}]
+    set rows [expr {int(ceil($count / double($columns)))}]
+    set by_x [lsort -integer -index 0 $cells]
+    set sites {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set strip [lrange $by_x [expr {$column * [llength $by_x] / $columns}] \
+            [expr {($column + 1) * [llength $by_x] / $columns - 1}]]
+        set strip [lsort -integer -index 1 $strip]
+        for {set row 0} {$row < $rows && [llength $sites] < $count} {incr row} {
+            lappend sites [lindex $strip [expr {(2 * $row + 1) * [llength $strip] / (2 * $rows)}]]
+        }
+    }
+    return $sites
+}
+
+set spare_count 0
+foreach {group patterns clock clusters mix} $spare_groups {
+    set cells [unit_cells $patterns]
+    if {[llength $cells] < $clusters} {
+        error "spare group $group: [llength $cells] cells match $patterns"
+    }
+    set clock_net [[$block findBTerm $clock] getNet]
+    set cluster 0
+    set group_area 0.0
+    foreach site [cluster_sites $cells $clusters] {
+        lassign $site centre_x centre_y
+        set prefix spare_${group}_$cluster
+        set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$flavour] ${prefix}_tie]
+        $tie setLocation $centre_x $centre_y
+        $tie setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $block ${prefix}_low]
+        [$tie findITerm L] connect $tie_net
+        set untouchable [list $tie]
+
+        set index 0
+        foreach {cell number} [set spare_mix_$mix] {
+            set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
+            if {$master eq "NULL"} {
+                error "no spare master ${cell}_ASAP7_75t_$flavour"
+            }
+            for {set copy 0} {$copy < $number} {incr copy} {
+                set spare [odb::dbInst_create $block $master ${prefix}_$index]
+                # A block six cells wide at 1.5 um steps, so legalization moves each one only a little.
+                set dx [ord::microns_to_dbu [expr {1.5 * ($index % 6 - 2.5)}]]
+                set dy [ord::microns_to_dbu [expr {1.5 * ($index / 6 - 1)}]]
+                $spare setLocation [expr {$centre_x + $dx}] [expr {$centre_y + $dy}]
+                $spare setPlacementStatus PLACED
+                if {[string match SDFH* $cell]} {
+                    set output [odb::dbNet_create $block ${prefix}_${index}_q]
+                    [$spare findITerm QN] connect $output
+                    [$spare findITerm SI] connect $output
+                    [$spare findITerm SE] connect $scan_enable
+                    [$spare findITerm CLK] connect $clock_net
+                    [$spare findITerm D] connect $tie_net
+                } else {
+                    foreach iterm [$spare getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm connect $tie_net
+                        }
+                    }
+                    lappend untouchable $spare
+                }
+                set group_area [expr {$group_area + [ord::dbu_to_microns [$master getWidth]] * \
+                    [ord::dbu_to_microns [$master getHeight]]}]
+                incr index
+            }
+        }
+        # global_connect skips dont_touch cells, so their supply pins are tied first.
+        global_connect
+        foreach inst $untouchable {
+            $inst setDoNotTouch 1
+        }
+        $tie_net setDoNotTouch 1
+        incr spare_count $index
+        incr cluster
+    }
+    puts [format "spares: %s, %d clusters of %d cells on %s, %.1f um2" $group $cluster $index $clock $group_area]
+}
+puts "spares: $spare_count cells"
 
 global_connect
 write_db $::env(FFN_OUT)
