@@ -40,6 +40,73 @@ proc worst_min {pins scene} {
     return $worst
 }
 
+# Fillers come out, so that each buffer finds room beside its register.
+set block [ord::get_db_block]
+set db [ord::get_db]
+remove_fillers
+global_route -start_incremental
+set touched {}
+
+# HOLD CELL SIZES
+# A register fed from an input port through a chain of HB4xp67 hold cells may have too little
+# hold slack at FF for a capture delay: on the first top with spares, wgt_data[239] reached
+# u_weight_load/wld_data[239] through three of them (346 ps at SS) and missed setup by 20.3 ps
+# with 15.1 ps of hold at FF. Each HB4xp67 on such a path, from the register back, becomes the
+# narrower HB2xp67 in place while setup is under the target, as long as hold at FF stays above
+# skew_hold_keep. Its nets are routed again and the fill closes the gap.
+set hold_cell_from HB4xp67
+set hold_cell_to HB2xp67
+set swaps 0
+set swap_paths {}
+foreach path [find_timing_paths -path_delay max -slack_max $skew_target -group_path_count 200 \
+        -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    set cells {}
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $point_pin]]]} continue
+        set cell [get_cells -of_objects $point_pin]
+        if {[string match ${hold_cell_from}_* [get_property $cell ref_name]]} {
+            lappend cells $cell
+        }
+    }
+    lappend swap_paths [list [get_full_name $pin] [get_full_name $start] $cells]
+}
+free_test_ports
+foreach entry $swap_paths {
+    lassign $entry pin_name start_name cells
+    if {[llength $cells] < 2 || [llength [get_ports -quiet $start_name]] == 0} continue
+    set pin [get_pins $pin_name]
+    set register [get_cells -of_objects $pin]
+    set cell_pins [list [pin_of $register D] [pin_of $register SI]]
+    foreach cell [lreverse $cells] {
+        set setup [get_property $pin slack_max]
+        if {$setup >= $skew_target} break
+        set inst [sta::sta_to_db_inst $cell]
+        set from_master [$inst getMaster]
+        set to_master [$db findMaster [string map [list $hold_cell_from $hold_cell_to] [$from_master getName]]]
+        $inst swapMaster $to_master
+        set hold_ff [worst_min $cell_pins fast]
+        if {$hold_ff eq "" || $hold_ff < $skew_hold_keep} {
+            $inst swapMaster $from_master
+            puts [format "skew: %s on %s would leave %s ps of hold at FF; kept" [$inst getName] $pin_name $hold_ff]
+            break
+        }
+        incr swaps
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+        puts [format "skew: %s on %s from %s is now %s, setup %+.1f ps, hold %+.1f ps at FF" [$inst getName] \
+            $pin_name $start_name [$to_master getName] [get_property $pin slack_max] $hold_ff]
+    }
+}
+hold_test_ports
+puts "skew: $swaps hold cells made smaller"
+
 # The candidates: register D pins under the target at SS.
 set candidates {}
 foreach path [find_timing_paths -path_delay max -slack_max $skew_target -group_path_count 200 \
@@ -83,16 +150,12 @@ dict for {name entry} $candidates {
     lappend chosen $cell
 }
 hold_test_ports
-if {![llength $chosen]} {
+if {![llength $chosen] && !$swaps} {
     puts "skew: nothing to delay"
 }
 
 # INSERTION
-# Fillers come out, so that each buffer finds room beside its register, and every other cell is
-# locked through legalization.
-set block [ord::get_db_block]
-remove_fillers
-global_route -start_incremental
+# Every cell but the new buffers is locked through legalization.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -100,7 +163,6 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-set touched {}
 set count 0
 foreach cell $chosen {
     set clk [pin_of $cell CLK]
