@@ -315,3 +315,80 @@ found.
        hops grew from 6.6 to 22.8 mm, 5% of its routed wire.
      - slice and top setup at SS and the picker loop, runs/hold-recovery.rst
 
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The spare plan and the metal-only method for revision B (plan, sections Spare cells and
+Revision B on spares) were reviewed with the plan's ECO and clocking sections and the Interface
+specification, by working concrete cases on a scratch top that carried the spares, placed and
+globally routed, with B's patch applied up to routing: a spare flop on a gated leaf, a new
+register that needs reset, a changed net that misses hold at FF with no spare buffer within
+reach, two spares that share one tie, and scan shift through a spare flop that B uses. The
+reviewer had no part in the plan or the scripts. Rows U1 to U7 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - U1
+     - The hold loop of the metal-only stage asked each endpoint pin for its setup slack while
+       it walked the paths that ``find_timing_paths`` had returned. That query frees those
+       paths, and OpenROAD stopped with signal 11 at the second endpoint under the margin.
+     - serious
+     - Endpoint names and slacks are copied out first, and setup is then asked per pin
+       (flow/scripts/eco_spare_procs.tcl, section Hold).
+     - B's stage log (``eco: hold round``)
+   * - U2
+     - Setup was never timed after the patch. B hung two spares on the predictor's score
+       compare (u_predictor/_02386_), and the worst setup through it fell from +38.8 to
+       +16.3 ps at u_neuron_queue/entry[31][3] (scratch top, placement parasitics, SS).
+     - serious
+     - A start net that loses over 5 ps to the spares' load and is left under 60 ps feeds
+       them through a free BUFx2 beside its driver. On the scratch top that left +26.7 ps.
+       The stage then stops when any path through the changed nets is under 20 ps.
+     - B's stage log (``taps``, ``worst setup through the changed nets``), sign-off slack
+   * - U3
+     - A series hold cell was taken on 35 ps of setup and never timed again. An HB1xp67
+       60 um away takes 60 to 103 ps at SS.
+     - moderate
+     - Each candidate, nearest first, is timed after insertion and taken out again if the
+       endpoint's setup falls under the margin. The stage stops when none fits.
+     - B's stage log
+   * - U4
+     - Hold was judged on placement parasitics with a 12 ps margin. On 2,140 endpoints of
+       release 1.1's B, sign-off's extraction read up to 38.1 ps less hold than that estimate
+       (235 endpoints over 12 ps worse), and the stage never timed its own routing.
+     - serious
+     - A second stage extracts the routed change with the flow's extraction in a session of
+       its own, times hold through the changed nets at SS and FF on it, adds series spares
+       within 20 um where needed and routes them (flow/scripts/eco_metal_fix.tcl).
+     - B's fix report (eco_b_fix.txt), sign-off hold at FF
+   * - U5
+     - A new register's spare was chosen by distance before its clock was checked. A target
+       at (8, 298) um in the register file drew an hclk flop of the bridge group, and the
+       mapping stopped, although a clk flop was free 9.1 um away.
+     - low
+     - Only spare flops whose clock comes from the register's port through buffers alone are
+       candidates (scripts/eco_spares.py).
+     - B's mapping log
+   * - U6
+     - A mapped pin on a constant reached the stage as ``const0`` and stopped it with "no net
+       const0", and no cluster gives a constant 1.
+     - low
+     - A pin on constant 0 stays on its cluster's tie. A constant 1 stops the mapping with the
+       pin named. B needs neither.
+     - B's mapping log
+   * - U7
+     - B's [frozen] table still excepted every cell of ``u_registers`` and the predictor's new
+       flop from the placement keep, which would hide a moved or added cell.
+     - moderate
+     - The table keeps base layers, placement, clock tree, pins, pin order and outline with no
+       exception, lists the layers that B must not change, and B's target counts added,
+       removed, moved and resized cells against 0.
+     - B's sign-off frozen check

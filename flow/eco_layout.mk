@@ -75,23 +75,29 @@ eco_run = cd $(CURDIR) && . $(1)/flow.env && \
 
 ECO_LATE_COMMON = flow/ffn_unit/settings.tcl flow/scripts/load.tcl flow/scripts/top_load_corners.tcl \
 	flow/scripts/hold_repair.tcl $(TOP_SDC)
+ECO_METAL_COMMON = flow/scripts/eco_spare_procs.tcl $(ECO_LATE_COMMON)
+
+# $(1): folder of a revision, $(2): folder of its start database
+define eco_start
+$(1)/flow.env: $(2)/flow.env
+	@mkdir -p $(1)/logs $(1)/reports
+	cp $$< $$@
+
+$(1)/start.odb: $(2)/final.odb
+	@mkdir -p $(1)
+	cp $$< $$@
+endef
 
 # $(1): revision letter, $(2): its folder, $(3): folder of its start database
 define eco_layout
-$(2)/flow.env: $(3)/flow.env
-	@mkdir -p $(2)/logs $(2)/reports
-	cp $$< $$@
-
-$(2)/start.odb: $(3)/final.odb
-	@mkdir -p $(2)
-	cp $$< $$@
+$(call eco_start,$(2),$(3))
 
 $(2)/patch.tcl: $(2)/synth.v $(3)/final.v $(ECO_BASE)/synth.v eco/eco_$(1)_points.txt scripts/eco_cones.py $(2)/flow.env
 	. $(2)/flow.env && python3 scripts/eco_cones.py --tag $(1) --new $(2)/synth.v --base $(ECO_BASE)/synth.v \
 		--placed $(3)/final.v --points eco/eco_$(1)_points.txt --lefs $$$$FFN_TECH_LEF $$$$FFN_LEFS \
 		--out $$@ 2>&1 | tee $(2)/logs/eco_cones.log; test $$$${PIPESTATUS[0]} -eq 0
 
-$(2)/eco.odb: $(2)/patch.tcl $(2)/start.odb flow/scripts/eco_layout.tcl $(ECO_LATE_COMMON)
+$(2)/eco.odb: $(2)/patch.tcl $(2)/start.odb flow/scripts/eco_layout.tcl $(ECO_METAL_COMMON)
 	export FFN_ECO_PATCH=$(2)/patch.tcl FFN_ECO_TAG=$(1); $$(call eco_run,$(2),$(2)/start.odb,$$@,eco_layout)
 
 # Threshold swaps on the paths that the routing left under the base repair's setup margin.
@@ -104,7 +110,11 @@ $(2)/eco_vt.odb: $(2)/eco.odb $(2)/eco_vt.spef flow/scripts/eco_vt.tcl $(ECO_LAT
 $(2)/final.odb: $(2)/eco_vt.odb flow/scripts/top_final.tcl
 	$$(call eco_run,$(2),$(2)/eco_vt.odb,$$@,top_final)
 
-# The final stage writes the netlist and DEF beside the database; B's cone script reads A's.
+endef
+
+# $(1): revision letter, $(2): its folder
+define eco_outputs
+# The final stage writes the netlist and DEF beside the database; B's spare mapping reads A's.
 $(2)/final.v $(2)/final.def: $(2)/final.odb
 	@test -f $$@
 
@@ -137,7 +147,44 @@ eco-$(1)-gds: $(2)/final.gds $(2)/scan_chains.txt
 endef
 
 $(eval $(call eco_layout,a,$(ECO_A),$(ECO_BASE)))
-$(eval $(call eco_layout,b,$(ECO_B),$(ECO_A)))
+
+# REVISION B ON SPARES
+# B changes metal and vias only. Its new logic is mapped onto the spare functions, and every
+# gate and register of it is a spare of A's layout (scripts/eco_spares.py). The stage stops and
+# names the function and place when no spare is within reach.
+ECO_SPARE_FUNCTIONS := INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 XOR2x1 XNOR2x1
+ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_FUNCTION_LIBS = $(sort $(wildcard $(foreach family,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT, \
+	$(ECO_LIBERTY)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib.gz))) \
+	$(wildcard $(foreach vt,LVT RVT SLVT,$(ECO_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)))
+ECO_SPARE_LIBS = $(sort $(wildcard $(foreach family,AO INVBUF OA SIMPLE,$(ECO_LIBERTY)/asap7sc7p5t_$(family)_LVT_SS_nldm_2*.lib.gz)))
+
+$(eval $(call eco_start,$(ECO_B),$(ECO_A)))
+
+$(ECO_B)/patch.tcl: $(ECO_B)/synth.v $(ECO_A)/final.v $(ECO_A)/final.def $(ECO_BASE)/synth.v eco/eco_b_points.txt \
+		scripts/eco_spares.py scripts/eco_cones.py $(ECO_B)/flow.env
+	. $(ECO_B)/flow.env && python3 scripts/eco_spares.py --tag b --new $(ECO_B)/synth.v --base $(ECO_BASE)/synth.v \
+		--placed $(ECO_A)/final.v --def $(ECO_A)/final.def --points eco/eco_b_points.txt \
+		--lefs $$FFN_TECH_LEF $$FFN_LEFS --libs $(ECO_FUNCTION_LIBS) --spare-libs $(ECO_SPARE_LIBS) \
+		--spare-masters $(ECO_SPARE_FUNCTIONS) --work $(ECO_B)/spare_map \
+		--out $@ 2>&1 | tee $(ECO_B)/logs/eco_spares.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_B)/eco.odb: $(ECO_B)/patch.tcl $(ECO_B)/start.odb flow/scripts/eco_metal.tcl $(ECO_METAL_COMMON)
+	export FFN_ECO_PATCH=$(ECO_B)/patch.tcl FFN_ECO_TAG=b; $(call eco_run,$(ECO_B),$(ECO_B)/start.odb,$@,eco_metal)
+
+# Hold of the changed nets again on the flow's extraction of the routed change, with spares.
+$(ECO_B)/eco_metal.spef: $(ECO_B)/eco.odb flow/scripts/eco_extract.tcl $(ECO_LATE_COMMON)
+	$(call eco_run,$(ECO_B),$(ECO_B)/eco.odb,$@,eco_extract)
+
+$(ECO_B)/eco_fix.odb: $(ECO_B)/eco.odb $(ECO_B)/eco_metal.spef flow/scripts/eco_metal_fix.tcl $(ECO_METAL_COMMON)
+	export FFN_ECO_SPEF=$(ECO_B)/eco_metal.spef FFN_ECO_TOUCHED=$(ECO_B)/reports/eco_b_touched.txt FFN_ECO_TAG=b; \
+	$(call eco_run,$(ECO_B),$(ECO_B)/eco.odb,$@,eco_metal_fix)
+
+$(ECO_B)/final.odb: $(ECO_B)/eco_fix.odb flow/scripts/top_final.tcl
+	$(call eco_run,$(ECO_B),$(ECO_B)/eco_fix.odb,$@,top_final)
+
+$(eval $(call eco_outputs,a,$(ECO_A)))
+$(eval $(call eco_outputs,b,$(ECO_B)))
 
 # ECO CHECKS
 # The logic checks of the sign-off command on each revision, against its resynthesized netlist
@@ -176,11 +223,16 @@ eco-a-picker-loop eco-b-picker-loop: eco-%-picker-loop: build/ffn_unit_eco_%/fin
 		openroad -no_init -no_splash -threads 3 -exit scripts/target_picker_loop.tcl
 
 # SCAN SHIFT
-# The flush runs through the chains that the ECO stage traced in its finished database.
+# The flush runs through the chains that the ECO stage traced in its finished database. B adds
+# no flop, so its chains must be A's, and its flush runs on A's listing.
 .PHONY: eco-a-scan-shift eco-b-scan-shift
-eco-a-scan-shift eco-b-scan-shift: eco-%-scan-shift: build/ffn_unit_eco_%/scan_chains.txt
-	$(MAKE) scan-shift-top SHIFT_TOP_NETLIST=build/ffn_unit_eco_$*/final.v \
-		SHIFT_TOP_CHAINS=build/ffn_unit_eco_$*/scan_chains.txt
+eco-a-scan-shift: $(ECO_A)/scan_chains.txt
+	$(MAKE) scan-shift-top SHIFT_TOP_NETLIST=$(ECO_A)/final.v SHIFT_TOP_CHAINS=$(ECO_A)/scan_chains.txt
+
+eco-b-scan-shift: $(ECO_B)/scan_chains.txt $(ECO_A)/scan_chains.txt
+	@if cmp -s $(ECO_A)/scan_chains.txt $(ECO_B)/scan_chains.txt; then echo "B's chains are A's"; \
+	else echo "B's traced chains differ from A's:"; diff $(ECO_A)/scan_chains.txt $(ECO_B)/scan_chains.txt | head -5; exit 1; fi
+	$(MAKE) scan-shift-top SHIFT_TOP_NETLIST=$(ECO_B)/final.v SHIFT_TOP_CHAINS=$(ECO_A)/scan_chains.txt
 
 # FLAT TIMING
 # Each revision's final netlist and SPEF with the four slices' netlists and SPEF, in both

@@ -365,7 +365,9 @@ class Patch:
         self.base = base
         self.placed = placed
         self.new_registers = new.registers()
-        self.placed_registers = placed.registers()
+        # Spare flops are registers of no revision's RTL.
+        self.placed_registers = {name: instance for name, instance in placed.registers().items()
+                                 if not name.startswith("spare_")}
         self.cells = {}            # new cell name -> (master, {pin: net name})
         self.flops = {}            # new flop name -> (master, {pin: net}, clock root)
         self.reconnect = []        # (instance, pin, net)

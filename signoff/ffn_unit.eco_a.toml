@@ -13,13 +13,17 @@ figure = "bench_conflict_stall_cycles"
 max = 383
 
 # The physical ECO starts from the base's routed database, which its stage copies beside its
-# results. It rebuilds the cones of the picker's changed registers and of tail_shift, so picker
-# cells are added and swept there, while spares change only their pins.
+# results. It rebuilds the cones of the picker's changed registers and of tail_shift. Its new
+# gates are added cells, which only the placement of start cells and the clock tree could see,
+# and it touches no clock cell. The exception therefore names the nine picker gates that it
+# removes, as the check prints them, and nothing else: the check fails on a name that matches
+# no change, and on any other cell that moves or goes.
 [frozen]
 start = "build/ffn_unit_eco_a/start.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["u_picker/*"]
-reason = "ECO A adds the picker's new gates (u_picker/eco_a*) and removes the picker gates that no longer drive anything"
+except = ["u_picker._161_", "u_picker._162_", "u_picker._163_", "u_picker._164_", "u_picker._174_",
+    "u_picker._175_", "u_picker._176_", "u_picker._177_", "u_picker._181_"]
+reason = "ECO A removes these picker gates, which drive nothing once the new cones are in (eco/eco_a_points.txt)"
 
 [[goal]]
 figure = "eco_cells_added_or_moved"

@@ -1,5 +1,5 @@
 # Revision B carries A's picker and adds CAP_OVERFLOW. Its sources are the patched copy that
-# make eco-b writes, and its databases come from the physical ECO on A's.
+# make eco-b writes, and its databases come from the metal-only change on A's.
 design = "designs/ffn_unit_eco_b.json"
 
 [files]
@@ -17,16 +17,16 @@ max = 383
 patch = "eco/faults/cap_overflow_clear_wins.patch"
 fails = "bench"
 
-# The physical ECO starts from A's routed database. CAP_OVERFLOW's flag and mask and the
-# predictor's pulse are new flops on existing clock leaves, and the cones of irq_core and of
-# register_data[3] are rebuilt in the register file.
+# B is a change of metal and vias on A's layout. Its gates and registers are spares of A's
+# database, which the stage copies beside its results, joined by routing alone, so no cell
+# may be added, removed, moved or resized, and the layers below must stay as A has them.
 [frozen]
 start = "build/ffn_unit_eco_b/start.odb"
-keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["u_registers/*", "u_predictor/cap_overflow*"]
-reason = "ECO B adds CAP_OVERFLOW's flops, which join clock leaves of clk, and the register file's new gates (u_registers/eco_b*), and removes the register file gates that no longer drive anything"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "revision B follows A's base layers, so it may change only the metal and via layers that its routing needs"
 
 [[goal]]
-figure = "eco_cells_added_or_moved"
-value = "cells_added + cells_moved"
-max = 400
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_moved + cells_resized"
+max = 0

@@ -1,47 +1,12 @@
 source flow/scripts/top_load_corners.tcl
 source $::env(FFN_ECO_PATCH)
-
-set block [ord::get_db_block]
+source flow/scripts/eco_spare_procs.tcl
 set db [ord::get_db]
-set tag $::env(FFN_ECO_TAG)
 set flavour [lindex [split $::env(FFN_TAP_CELL) _] end]
-set dbu [$block getDbUnitsPerMicron]
-
-# LOOK-UP
-# The patch names objects as the written netlist does. The database keeps bus brackets escaped.
-proc escaped {name} {
-    return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
-}
-
-proc placed_inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$::block findInst [escaped $name]]
-    }
-    if {$inst eq "NULL"} {
-        error "eco: no instance $name in the start database"
-    }
-    return $inst
-}
 
 proc is_fill {inst} {
     set master [[$inst getMaster] getName]
     return [expr {[string match DECAP* $master] || [string match FILLER* $master]}]
-}
-
-# Every net that a pin joins or leaves is rerouted.
-set touched {}
-proc touch {net} {
-    if {$net ne "NULL"} {
-        dict set ::touched [$net getName] 1
-    }
-}
-
-proc move_pin {iterm net} {
-    touch [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    touch $net
 }
 
 # START STATE
@@ -204,11 +169,6 @@ foreach net [$block getNets] {
 # Each new cell goes to the mean of the cells that it connects to. On a wide existing net only
 # the driver counts, because the loads of a reset or a select tree lie all over the strip.
 # Macros do not count, since the centre of a slice lies far from its pins.
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 foreach name $added {
     set target_of($name) {}
 }
@@ -447,9 +407,6 @@ set eco_buffer_cell BUFx4_ASAP7_75t_R
 estimate_parasitics -placement
 set slew_buffers 0
 set slew_nets {}
-proc sta_pin {iterm} {
-    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
 dict for {name value} $touched {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
