@@ -116,6 +116,7 @@ set text [read $handle]
 close $handle
 set limited 0
 set replaced 0
+set conditioned 0
 set lines {}
 set pin ""
 set direction ""
@@ -146,7 +147,16 @@ foreach line [split $text "\n"] {
             incr limited
         }
         continue
-    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^(\s*)timing_type : (\w+);} $line -> indent type]} {
+        # A scan input's checks hold only while scan_en is high, as the scan flop's own mux
+        # makes them in flat timing. Unconditional, they timed the top's scan_in ports against
+        # the slices' SI in mode func, and sign-off read -6.1 ps at SS on scan_in[13] into
+        # u_slice3 on the first top built without the flow's 45 ps margin at the slice pins.
+        if {[string match scan_in* $pin] && $type in {setup_rising hold_rising}} {
+            lappend lines $line "${indent}when : \"scan_en\";" "${indent}sdf_cond : \"scan_en\";"
+            incr conditioned
+            continue
+        }
     } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
         set check [expr {$type in {setup_rising recovery_rising} ? "setup" : "hold"}]
         set table ${check}_$edge
@@ -164,13 +174,13 @@ foreach line [split $text "\n"] {
     }
     lappend lines $line
 }
-if {$limited == 0 || $replaced == 0} {
-    error "views: no input pin limited or no table replaced in $::env(FFN_OUT)"
+if {$limited == 0 || $replaced == 0 || $conditioned == 0} {
+    error "views: no input pin limited, no table replaced or no scan check conditioned in $::env(FFN_OUT)"
 }
 set handle [open $::env(FFN_OUT) w]
 puts -nonewline $handle [join $lines "\n"]
 close $handle
-puts "views: max_transition $input_max_transition ps on $limited input pins, $replaced tables timed again"
+puts "views: max_transition $input_max_transition ps on $limited input pins, $replaced tables timed again, $conditioned scan checks on scan_en"
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
