@@ -115,18 +115,18 @@ SS, TT and FF, with a port-register skew of 24.7, 19.7 and 17.7 ps (A 24.5 ps an
 SS).
 
 The unit's own Liberty views give ``min_clock_tree_path`` and ``max_clock_tree_path`` for
-``clk`` rise of 261.4 / 277.3, 196.0 / 221.4 and 154.5 / 189.8 ps at SS, TT and FF. That is
-close to the arrival at the slices' clock pins and about 336 ps below the registers' mean at
-SS. On release 1.0's stage build (flow at commit bbb0f40) a session at SS, with the constraints
-read as the hand-off reads them, wrote the same view and measured the arrivals: its two SS
-figures were the arrivals at the slices' clock pins with the 5% derate taken off (256.8 =
-243.95 / 0.95 ps, the earliest, ``u_slice3``, early, and 276.7 = 290.49 / 1.05 ps, the latest,
-``u_slice0``, late), and for ``hclk``, which reaches no slice, the registers' arrivals the same
-way. That measurement was not repeated on release 1.1's build. So ``write_timing_model`` takes
-the clock tree path of ``clk`` to the slices' clock pins and leaves out the top's registers and
-clock gates, which reach 640 ps; why it does so was not found. Clock balancing at the chip
-level must take the measured table and the mean register arrival above, not the views' clock
-tree path.
+``clk`` and ``hclk`` as the earliest and latest arrival at the unit's own registers, measured
+from the clock pin without a driver. ``write_timing_model`` alone took the slices' clock pins,
+plus their views' own clock tree path, as the extreme sinks and wrote the arrival at those pins
+(261.4 / 277.3 ps at SS in release 1.1), so flow/scripts/handoff_views.tcl writes the measured
+values in their place. On the stage build of release 1.2's changes (runs/spares-and-views.rst)
+the ``clk`` rise values are 592.6 / 651.0, 449.3 / 494.1 and 362.9 / 405.2 ps at SS, TT and
+FF. The SDC's driving cell on the clock port adds 9.8, 6.2 and 4.6 ps, with which they equal
+the sign-off run's register arrivals (602.4 / 660.8 ps at SS). Each folder's
+``ffn_unit_CORNER.clock_path.txt`` gives both, and ``make handoff-check`` fails on a view more
+than 5 ps from the sign-off run's arrivals. The slices' own registers are not in these figures,
+since every port path of the unit starts or ends at a top register and the slices' views carry
+their own clock tree path.
 
 Port budgets
 ------------
@@ -369,9 +369,13 @@ rerun the flow. A revision whose database is missing stops it with a message nam
    * - ``ffn_unit_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model of the routed block (``write_timing_model``), one corner per OpenROAD
        session, with the extracted parasitics and the ``func`` SDC less its
-       ``set_driving_cell`` lines, so that the level above times its own drivers
+       ``set_driving_cell`` lines, so that the level above times its own drivers; its clock
+       tree path is the unit's registers' earliest and latest arrival (section Clock latency)
    * - ``ffn_unit_SS.latency.rpt`` and the other corners
      - the clock network latency of the same session
+   * - ``ffn_unit_SS.clock_path.txt`` and the other corners
+     - the registers' clock arrivals that the view's clock tree path takes, from the clock pin
+       and with the SDC's driving cell
    * - ``ffn_unit.v``
      - the final netlist, with the slices as instances of ``ffn_slice`` and the chains
        stitched
@@ -419,14 +423,12 @@ Open items
   9b9831b gave SIGNOFF PASS with the release bars on the slice, the base, A and B, and wrote
   the hand-off folders from which the figures above are taken (the run record release-1.1
   under runs/). Its setup slack at SS is +6.2 ps on the base, +9.5 ps on A and +10.4 ps on B.
-* The unit's Liberty views put the ``clk`` clock tree path near the slices' clock pins, about
-  336 ps before the registers' mean arrival at SS (section Clock latency). Balance the chip's clock to
-  the measured table, not to the views.
-* A slice's timing view carries the slice's own clock path, pin to register, without on-chip
-  variation, and on release 1.0's stage build its arc from ``clk`` to an output read about 52 ps
-  less than flat timing at SS (the ``drn_valid`` output of the drain). The level above should
-  time paths into and out of the slices flat, or leave that margin on them. Flat timing of
-  release 1.1's base passes every path by at least 5.3 ps at SS; the ``drn_valid`` path's own
-  slack was not read in that run.
+* A slice's timing view carries the sign-off derates and the input edge on its setup and hold
+  arcs, but its output arcs are ``write_timing_model``'s own. On the stage build of release
+  1.2's changes the views read up to 61.8 ps more setup slack than flat timing at SS on paths
+  out of the slices (``drn_valid``, behind 95 um of wire in the slice) and up to 11.8 ps more
+  hold slack at FF; paths into the slices agree within 5 ps (``make boundary-paths``). The
+  level above should time paths out of the slices flat. Flat timing of that build passes by
+  5.3 ps of setup at SS and 4.2 ps of hold at FF.
 * The hand-off SPEF is the flow's own extraction. The sign-off command extracts its own, and
   the two differ by a few ps on a path.

@@ -755,11 +755,13 @@ At the top:
   routes made late. Before repairing, it sizes up slow leaf buffers on their clock paths and
   passes by the delay buffer nearest the register in the chains ahead of those still over 35 ps
   after the mean (flow/ffn_unit/eco.tcl).
-* The flow's stages add 45 ps of setup and 5 ps of hold uncertainty at the slices' clock pins.
-  A slice's timing view carries its own clock path from pin to register without the 5% derate
-  that flat timing applies to it, and flat timing read 42.5 ps less setup slack than the views
-  on a path into ``u_slice3``. The SDC, the sign-off command and the hand-off views do not carry
-  this margin.
+* The flow's stages add 5 ps of hold uncertainty at the slices' clock pins, because hold into
+  a slice reads up to 3 ps better on its views than flat. The views' setup and hold arcs are
+  timed again with the sign-off derates over the input edge (flow/scripts/views.tcl), since
+  ``write_timing_model`` leaves every derate out and the top derates only the slice's delay
+  arcs. Before that, flat timing read up to 44 ps less setup slack than the views into the
+  slices, and the stages carried a 45 ps setup margin there. The SDC, the sign-off command and
+  the hand-off views do not carry the hold margin.
 * The slices are taken off ``clk`` before the tree is built, so that the tree builder does not
   balance the top's registers to each slice pin plus the slice's insertion delay.
 * The spine is a chain of BUFx16f stages along the slices' north edge, one stage above each
@@ -785,9 +787,10 @@ ECOs
 ----
 
 Two ECOs follow netlist freeze. Each is proved equivalent to its changed RTL and adds or moves
-at most 400 cells. The clock tree, macros, pins, power grid and outlines stay frozen, and new
-flops join existing clock leaves and scan chains. Spare cells are placed near the picker and
-the register file for them.
+at most 400 cells. The clock tree, macros, pins, power grid and outlines stay frozen. A may add
+cells. B waits for the customer's approval of the register map, so it must be able to follow
+the B0 stepping after A's base layers are made: it changes metal and vias only, on spare
+cells that the base places for it.
 
 * ECO A makes the picker weigh the three oldest entries and pair the oldest with the first
   that does not collide. The collapsing queue turns this into a change of the head selects,
@@ -798,6 +801,95 @@ the register file for them.
 * ECO B adds a sticky, maskable status bit, set when a token's winners exceed CAP. STATUS[3]
   and IRQ_MASK[3] are reserved for it now and read as zero, and ``irq`` already exists, so no
   pin changes. B is applied to A's database, so revision B carries both.
+
+Spare cells
+~~~~~~~~~~~
+
+We sized the spares from B. Its new logic, mapped onto the kit's simple cells by
+scripts/eco_spares.py (below), needs these cells on the stage build's A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells of B's change
+   * - predictor
+     - 1 AND2, 3 INV, 1 NOR2, 1 scan flop
+   * - register file
+     - 8 AND2, 6 AOI21, 16 INV, 10 NAND2, 14 NOR2, 17 OAI21, 9 OR2, 2 scan flops
+
+The read multiplexer of bit 3 is most of it, because the existing OR tree of that bit has no
+net that B's new terms could join. The register file's group gives each of these functions at
+least twice that count, so that a second change of B's size also fits. The other groups carry
+a standard mix for changes that nobody has asked for yet, and they sit where the data flow
+makes changes likely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - units
+     - clock of its flops
+     - clusters
+     - each cluster
+   * - picker
+     - ``u_picker``, ``u_neuron_queue``
+     - ``clk``
+     - 4
+     - standard
+   * - predictor
+     - ``u_predictor``
+     - ``clk``
+     - 4
+     - standard
+   * - registers
+     - ``u_registers``
+     - ``clk``
+     - 12
+     - registers
+   * - bridge
+     - ``u_bridge_core``, ``u_ahb_slave``
+     - ``hclk``
+     - 2
+     - standard
+   * - result
+     - ``u_result_stage``
+     - ``clk``
+     - 3
+     - standard
+   * - loader
+     - ``u_weight_load``
+     - ``clk``
+     - 3
+     - standard
+
+The standard cluster holds 2 INVx1, 2 NAND2x1, 2 NOR2x1, one each of AND2x2, OR2x2, AOI21x1,
+OAI21x1, XOR2x1, XNOR2x1, BUFx2 and HB1xp67, and one SDFHx1, which is 15 cells. The register
+file's cluster holds 3 INVx1, 2 NAND2x1, 3 NOR2x1, 2 AND2x2, 2 OR2x2, one AOI21x1, 3 OAI21x1,
+one each of XOR2x1, XNOR2x1 and BUFx2, 2 HB1xp67 and one SDFHx1, which is 22 cells. All are
+LVT. The 28 clusters hold 504 cells.
+
+* flow/scripts/top_spares.tcl places the clusters after global placement. A group's clusters
+  stand at the cells that split its units' placed cells into equal parts, first by x, then
+  by y within each column, so they follow the units' density. Legalization then moves them a
+  little.
+* Each cluster has its own TIELOx1, and every input of its gates and the D of its flop are on
+  that tie's net. Freeing an input is therefore a change of wiring alone. The tie, its net and
+  the gates are dont_touch, so repair, sizing and sweeping leave them.
+* The flops are scan flops on the ungated root of their clock. The tree builder makes them
+  sinks of an ungated leaf, and the chain stitch takes them in leaf order with the other flops,
+  so scan shift passes through them and a new register needs only metal. They cannot be
+  dont_touch, because the stitch, the tree builder and hold repair must connect their clock,
+  scan and output pins (a dont_touch flop stops the tree builder). ``make cell-breakdown``
+  counts them with the other spares.
+* The buffers and the kit's hold cell HB1xp67 are for slew and hold of B's changed nets, since
+  a metal-only change can't add a repair cell.
+* ASAP7's scan flops have no asynchronous reset, and the design's registers reset
+  synchronously from ``core_reset_n``. A new register that needs reset takes it through a spare
+  gate on D, as synthesis maps it.
+* The slice gets no spares. A change there lands in all four copies, needs a new slice layout
+  and views, and would cost the spares four times over. Every register-map change lands in
+  the top's register file, which is where the spares are.
 
 Revisions
 ~~~~~~~~~
@@ -861,8 +953,8 @@ Physical ECO
 ~~~~~~~~~~~~
 
 Each revision is built on the routed database of the one before it: A on the base's
-``build/ffn_unit/final.odb`` and B on A's. ``make eco-a-gds`` and ``make eco-b-gds`` run the
-steps below, and ``ECO_BASE=folder`` points A at another routed base (a folder with
+``build/ffn_unit/final.odb`` and B on A's. ``make eco-a-gds`` runs the steps below for A, and
+``make eco-b-gds`` those of the next section for B, and ``ECO_BASE=folder`` points A at another routed base (a folder with
 ``final.odb``, ``final.v``, ``synth.v`` and ``flow.env``).
 
 * The revision's RTL is synthesized by the top's own synthesis (flow/ffn_unit/config.mk) in a
@@ -900,12 +992,57 @@ steps below, and ``ECO_BASE=folder`` points A at another routed base (a folder w
   them: on the fourth routed top, B's routing clocked the result stage's gate copy g_entry[1]
   copy14 3.5 ps earlier, and flat timing read the base's drn_valid path at -1.0 ps at SS.
   flow/scripts/eco_vt.tcl therefore reads the routed revision with the flow's extraction
-  (written by flow/scripts/eco_extract.tcl in a session of its own) and the base repair's late
-  derate of 1.14 on the slices, and swaps each regular-threshold data cell on the paths under
+  (written by flow/scripts/eco_extract.tcl in a session of its own) and swaps each
+  regular-threshold data cell on the paths under
   20 ps of setup at SS to its low-threshold twin, which has the same outline and pins. No cell
   moves and no wire changes. A swap that leaves under 5 ps of hold through the cell, with the
   test ports free, is undone.
 * Fill, the final stage and the GDS follow as for the base.
+
+Revision B on spares
+~~~~~~~~~~~~~~~~~~~~
+
+B adds, removes, moves and resizes no cell of A's layout. Each gate and register of its change
+is a spare, joined by routing alone.
+
+* B's RTL is synthesized as for A. scripts/eco_spares.py builds the cone patch of the changed
+  registers and ports as scripts/eco_cones.py does, but a cone also stops at every net that A
+  already computes. It simulates A's final netlist and B's netlist together in functional mode
+  (8,192 random patterns, test ports at 0, registers and macro outputs shared by name) and takes
+  a net of B whose signature equals that of a net of A, or its inverse through an inverter.
+  A net that is 1 or 0 in fewer than 64 patterns is never matched this way, since rare nets
+  such as address decodes share the all-zero signature. The sign-off command's equivalence and
+  RTL checks then prove the result.
+* The new gates are mapped with Yosys and ABC onto the spare functions alone (INVx1, BUFx2,
+  NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, XOR2x1, XNOR2x1), one unit at a time.
+* Each gate and new register is placed with the others at the mean of the nearest pins of the
+  nets it joins, and takes the nearest free spare of its function within 60 um. A spare is
+  free while every input but the clock and scan pins is on its cluster's tie net. A new
+  register takes a spare flop whose clock comes from the same port without a gate. Where a
+  placed net has buffered copies, each spare joins the copy nearest to it. When no spare
+  fits, the stage stops and names the function and the place, and the spare plan changes
+  (base and A built again), never B's function.
+* flow/scripts/eco_metal.tcl moves the spares' pins from their ties to the patch's nets and
+  moves the loads of the changed registers and ports. A start net whose driver loses more than
+  5 ps of setup to the spares' load and is left under 60 ps, or whose driver's slew rises over
+  240 ps at SS by more than 20 ps, feeds those spare pins through a free BUFx2 beside its
+  driver. An endpoint under 12 ps of hold through the changed nets gets a spare HB1xp67 in
+  series (a BUFx2 where no hold cell is within reach), nearest first, and each is timed again
+  and taken out if it leaves setup under 20 ps. The stage stops when a path through the
+  changed nets is under 20 ps of setup, or a changed net over 240 ps of slew, on placement
+  parasitics. It checks that every cell keeps its master, place and orientation, and routes
+  only the touched nets, globally and then in detail, incrementally. There is no threshold
+  swap and no fill change.
+* flow/scripts/eco_metal_fix.tcl times the same nets again on the flow's extraction of the
+  routed change (flow/scripts/eco_extract.tcl, in a session of its own), and puts spare hold
+  cells within 20 um ahead of endpoints under 8 ps of hold, routing them in turn. The
+  placement estimate read up to 38 ps more hold at FF than sign-off's extraction on release
+  1.1's B.
+* A spare flop that B uses keeps its place in the scan chain, so scan shift runs on A's chain
+  listing, and ``make eco-b-scan-shift`` first checks that B's traced listing equals A's.
+* The mapping reaches across groups. On the stage build, three of B's predictor cells, its
+  pulse register among them, take spares of the picker's clusters, which lie between the
+  predictor and the register file, two take the predictor's, and 83 take the register file's.
 
 The frozen items are checked by the sign-off command's ``frozen`` check against the start
 database that the stage copies beside its results. The power grid is not one of them, so
