@@ -19,11 +19,13 @@ fails = "bench"
 
 # B is a change of metal and vias on A's layout. Its gates and registers are spares of A's
 # database, which the stage copies beside its results, joined by routing alone, so no cell
-# may be added, removed, moved or resized, and the layers below must stay as A has them.
+# may be added, removed, moved or resized. Its routing changes M1 to M7 and V1 to V6 (the
+# detailed router reroutes neighbours of the changed nets too), so only the layers above the
+# top's routing stay as A has them.
 [frozen]
 start = "build/ffn_unit_eco_b/start.odb"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 reason = "revision B follows A's base layers, so it may change only the metal and via layers that its routing needs"
 
 [[goal]]
