@@ -574,6 +574,72 @@ estimate.
      - 45,494
      - 6,180.8 (cells)
      - 77.8%
+   * - Spares, scratch trial: release 1.1's placed top with the spare stage, to global route (by hand)
+     - ffn_unit
+     - global route
+     - -33.6
+     - -385.1
+     - +4.6
+     - 0
+     - 
+     - 48,109
+     - 6,266 (cells)
+     - 77.8%
+   * - Spares and views, first top: output arcs of the slice views timed again (make top-global-route)
+     - ffn_unit
+     - global route: hold repair stopped on the slices' drn_data outputs
+     - -41.4
+     - -2,350.8
+     - -52.7
+     - 0
+     - 
+     - 48,785
+     - 6,329 (cells)
+     - 77.8%
+   * - Spares and views, second top: output arcs as written (make top-final), global route
+     - ffn_unit
+     - global route
+     - -33.1
+     - -441.5
+     - -4.8
+     - 0
+     - 
+     - 48,015
+     - 6,262 (cells)
+     - 77.8%
+   * - Spares and views, second top, final with the hold cell swaps (commit 8eae052)
+     - ffn_unit
+     - GDS, whole sign-off run: SIGNOFF FAIL on slack alone, 29 checks pass
+     - -6.1
+     - -8.9
+     - +9.2
+     - 0
+     - 0
+     - 45,737
+     - 6,213.5 (cells)
+     - 77.8%
+   * - Spares and views, ECO A on that base (make eco-a-gds)
+     - ffn_unit
+     - GDS, whole sign-off run (views of 7913cb8): every ended check passes, DRC not ended
+     - +3.9 (flow)
+     - 0
+     - +3.1 (flat)
+     - 0
+     - 
+     - 45,728
+     - 6,212.5 (cells)
+     - 77.8%
+   * - Spares and views, ECO B on spares (make eco-b-gds, commit 1554ea5)
+     - ffn_unit
+     - GDS, whole sign-off run: FAIL on equiv, rtl and a first layer list; 0 cells changed
+     - +36.1 (changed nets, flow)
+     - 0
+     - +3.8 (flat)
+     - 0
+     - 
+     - 45,728
+     - 6,212.5 (cells)
+     - 77.8%
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
 third top's flow, clock-span-top-route.rst; the fourth top's last two stages, the routed repair
@@ -584,7 +650,8 @@ fourth top's final database, with their whole sign-off runs). The release, ``mak
 checkout with the release bars on every level and revision, is recorded in release-1.0.rst.
 The hold recovery after it is recorded in hold-recovery.rst, and release 1.1, its ``make
 signoff`` from a clean checkout with the comparison of that build with the stage build and the
-record written again from it, in release-1.1.rst.
+record written again from it, in release-1.1.rst. The spares in the base, revision B on spares
+and the views that match the layout are recorded in spares-and-views.rst.
 
 Runs of the benches alone reach no layout and are not in the table. Their records are
 eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and

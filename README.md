@@ -17,6 +17,40 @@ scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing
 Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black
 the partitions and red the signal pins.
 
+**Release 1.2, in progress.** The work for the next release is on main, built in a stage build
+but not yet signed off (runs/spares-and-views.rst). Release 1.1 below is the signed-off state.
+
+- Revision B is now a change of metal and vias only on A's layout. The base carries 504 spare
+  cells in 28 clusters (55.8 um2 with their ties), among them 28 scan flops stitched into the
+  chains (doc/plan.rst, sections Spare cells and Revision B on spares). B's change maps onto
+  88 of them (82 in the register file, 6 in the predictor, 3 flops), plus 2 spare buffers that
+  tap start nets for setup and slew, and adds, removes, moves and resizes no cell.
+- The unit's Liberty views give the registers' clock tree path (592.6 / 651.0 ps at SS from the
+  pin on the stage build), which `make handoff-check` holds to each sign-off run's arrivals
+  within 5 ps.
+- The slices' views carry the sign-off derates and the input edge on their setup and hold
+  arcs, hold their scan inputs' checks on `scan_en`, and the fitted late derate of 1.14 and the
+  45 ps setup margin at the slices' clock pins are gone from the flow.
+- A's [frozen] exception names only the nine gates that A removes, and releases are named by
+  their commits, since a clone carries no tags.
+
+The stage build of these changes (top flow at commit 8eae052, B's stage at 1554ea5, on release
+1.1's slice) gives, before the scan condition of commit 7913cb8 was in the views that built
+it:
+
+| level | sign-off (whole run, without --release) | notes |
+|---|---|---|
+| base | SIGNOFF FAIL: slack, setup -6.1 ps at SS on 4 scan_in paths into the slices; every other check passes | -1.3 ps with the views of 7913cb8 on the same database (wgt_addr[5] into u_weight_load/row_write); flat timing +5.3 ps setup at SS, +4.2 ps hold at FF |
+| ECO A | every check that had ended at landing passes: frozen (with the nine names), equiv, rtl, slack (with the views of 7913cb8), gatesim, bench, mutants, LVS, routing, power, IR; DRC had not ended | 40 cells added (13 spares), 0 moved, 9 removed; picker loop +134.7 ps; flat timing +5.3 ps setup at SS, +3.1 ps hold at FF |
+| ECO B | SIGNOFF FAIL: equiv and rtl, on `u_bridge_core/read_data[3]` and `u_registers/irq_core`, because the spare flops that carry `cap_overflow` and `cap_overflow_flag` find no partner; frozen failed with a first layer list and passes with the committed one (a run of frozen alone); slack, bench, LVS, routing, power and IR pass; DRC had not ended | 0 cells added, removed, moved or resized; 90 spares used; chains equal A's and scan shift passes on A's listing; picker loop +134.3 ps; flat timing +5.3 ps setup at SS, +3.8 ps hold at FF |
+
+Project checks on the stage build: flat timing of base, A and B passes in both modes (0
+unconstrained endpoints), scan shift passes on base, A and B (20 chains, 18,875 flops with the
+28 spare flops), targets 7 of 7 pass, supply wiring of A and B equals their starts, the
+hand-off folders of base, A and B pass `make handoff-check` (31 files each, clock tree path
+within 0.1 ps once the driver is added), and `make handoff-check-fails` and `make
+boundary-paths-fails` catch their bad inputs.
+
 **Release 1.1** (built from commit 9b9831b). `make signoff SIGNOFF_FLAGS=--release` built both
 levels and ECO A and B from a fresh clone of commit 9b9831b into an empty build folder, with an
 empty HOME (slice flow at commit a806c4a, top flow at commit 97f1c7c), and ran the sign-off
@@ -144,11 +178,13 @@ results and is not committed.
 | `make eco-a`, `make eco-b` | the ECO revisions' sources in build/eco_a/src and build/eco_b/src, from the patches in eco/ |
 | `make eco-signoff-a`, `make eco-signoff-b` | the sign-off command's lock, design and bench checks on revision A or B |
 | `make eco-workload`, `make eco-workload-fails` | the workload on the base and ECO A with their result streams compared, and the same with one result bit flipped |
-| `make handoff`, `make handoff-check`, `make handoff-check-fails` | each revision's views for chip integration in build/handoff/REVISION from its final database and the slice's views (GDS, LEF, Liberty and clock latency at SS, TT and FF, netlist, SPEF, flat SDC per mode, north pin order, scan chains), stopping on a revision without a database; the check fails on a missing or empty file, which the -fails target shows |
+| `make handoff`, `make handoff-check`, `make handoff-check-fails` | each revision's views for chip integration in build/handoff/REVISION from its final database and the slice's views (GDS, LEF, Liberty with the registers' clock tree path and clock latency at SS, TT and FF, netlist, SPEF, flat SDC per mode, north pin order, scan chains), stopping on a revision without a database; the check fails on a missing or empty file and on a clock tree path more than 5 ps from the sign-off run's register arrivals, which the -fails targets show |
 | `make eco-patch-fails` | shows that a patch whose context has changed is refused |
-| `make eco-a-gds`, `make eco-b-gds` | the physical ECO: each revision's RTL resynthesized, its changed cones copied into the routed database of the revision before it, its wide new nets buffered, the changed nets routed incrementally, threshold swaps on paths under the base repair's margin, fill and GDS in build/ffn_unit_eco_a and build/ffn_unit_eco_b (`ECO_BASE` names another routed base) |
+| `make eco-a-gds` | ECO A on the base's routed database: A's RTL resynthesized, its changed cones copied in, its wide new nets buffered, the changed nets routed incrementally, threshold swaps on paths under 20 ps, fill and GDS in build/ffn_unit_eco_a (`ECO_BASE` names another routed base) |
+| `make eco-b-gds` | ECO B on A's routed database, metal only: B's new logic mapped onto A's free spares, the spares' pins moved off their ties, hold and slew with spares, the touched nets routed and checked again on the flow's extraction, GDS in build/ffn_unit_eco_b; it stops and names the function and place where no spare fits |
 | `make eco-a-check`, `make eco-b-check` | the sign-off command's equiv, rtl, structure and frozen checks on revision A or B |
 | `make eco-a-timing`, `make eco-a-picker-loop`, `make eco-a-scan-shift`, `make eco-a-flat-timing` | the sign-off command's timing of revision A, its picker loop, the shift through its new chain listing, and its flat timing with the four slices (likewise for B) |
+| `make boundary-paths`, `make boundary-paths-fails` | the 20 worst paths into and out of the slices at SS (setup) and FF (hold) on the slices' views against flat timing through the same pins, and a view without one arc or a missing SPEF refused |
 | `make supply-compare`, `make supply-compare-fails` | each revision's VDD and VSS shapes against its start database, and the same with one strap moved in a copy |
 | `python3 tests/make_cases.py --check` | regenerates the bench's cases and compares them with the committed ones |
 
@@ -185,12 +221,34 @@ below are listed so that the next owner of the block sees them.
 - Flat timing of the slice alone reads hold +2.6 ps at FF from the input `wld_word[0]` into
   `u_weight_banks/load_ce[1]`, where the sign-off command's run of the slice reads +4.8 ps as
   the slice's worst hold; both pass, and the margin at that input is thin.
-- The slice late derate of 1.14 that the top's routed repair and the revisions'
-  threshold-swap stage use was fitted on one path (`drn_valid`) of release 1.0's fourth top.
-- The unit's Liberty views give a `clk` clock tree path of 261.4 to 277.3 ps at SS, close to
-  the arrival at the slices' clock pins, while the registers sit at a mean of 613.3 ps:
-  `write_timing_model` leaves the top's registers out of the clock tree path, and why was not
-  found. doc/integration.rst gives the measured latency for the chip's clock balancing.
+- Release 1.2's stage build is not signed off. Its base misses setup at SS by 1.3 ps with the
+  views of commit 7913cb8 (6.1 ps with the views that built it), on an input path where the
+  flow's extraction read +5.7 ps and flat timing +5.3 ps. The top has to be built again with
+  the new views, and then the release run (runs/spares-and-views.rst).
+- The slices' views keep `write_timing_model`'s output arcs. Against flat timing on the stage
+  build (`make boundary-paths`, 20 worst paths each way) they read up to 61.8 ps more setup
+  slack at SS out of the slices (`drn_valid`, which the slice drives over 95 um of wire from
+  its last buffer to the pin; 94 outputs have more than 40 um) and up to 11.8 ps more hold at
+  FF. Paths into the slices agree within 4.8 and 3.4 ps. Flat timing passes, and the fix at
+  the cause is a buffer at each slice output pin, which needs a new slice layout.
+- The unit's views give the registers' clock tree path from the clock pin, without the SDC's
+  driving cell (9.8, 6.2 and 4.6 ps at SS, TT and FF). The hand-off check adds that share,
+  measured in the session that writes the view, before it compares with sign-off.
+- B's equivalence and RTL checks fail on the stage build: the sign-off command pairs registers
+  by name or by their next-state function from a common start, and B's pulse and flag sit in
+  spare flops named after their clusters, the pulse with no reset, so `read_data[3]` and
+  `irq_core`, which read them, are not proved. Renaming the spares moves them in the [frozen]
+  check (a probe run counted a renamed spare as removed and added). The fix is open.
+- B's routing changes M1 to M7 and V1 to V6, thirteen masks, since the detailed router
+  reroutes neighbours of the changed nets, clock nets among them. Only the layers above the
+  top's routing stay A's.
+- B's mapping takes nets of A by their signatures over 8,192 random patterns. A false match
+  would fail the sign-off command's equivalence check, but the script proves no match itself.
+- B's patch registers the predictor's `cap_overflow` pulse without a reset, while the
+  Interface specification says every register resets synchronously. The patch stays as it is,
+  since B's function is fixed; the pulse clears one edge after `score_valid` falls.
+- In a scratch trial on release 1.1's placed top, the spares alone cost about 20 ps of setup
+  at global route (-33.6 against -14.0 ps), on paths of the top's own into `res_data`.
 - The hand-off SPEF is the flow's own extraction, not the sign-off command's.
 - The result stage changed after the RTL freeze (commit 8cc8d8b, reason in the commit): with
   an output register, `res_ready` gated 512 registers across the die and missed setup by
