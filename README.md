@@ -213,8 +213,10 @@ below are listed so that the next owner of the block sees them.
   input about 6 ps of hold delay at FF, a sixth of one HB4xp67, so release 1.1 leaves it
   (runs/hold-recovery.rst, section Clock latency, a first look).
 - On the input paths the top's HB4xp67 cells drive the wire from the pin to the register and
-  take 111 to 118 ps each at SS. At global route they set the worst setup (-14.0 ps on
-  `wgt_data[228]` into `u_weight_load/wld_data[228]`), which the routed repair closed.
+  take 106 to 124 ps each at SS. In release 1.1 the routed repair closed them. On release 1.2's
+  stage build 17 `wgt_data` paths still missed by up to 20.3 ps after it, with too little hold
+  for a capture delay, and the capture clock stage made one HB4xp67 an HB2xp67 on 13 of them;
+  the hold repair that put three of them in a row is the cause, and it is not changed.
 - A trial of the top's input hold cells (runs/hold-recovery.rst, second trial) read -27.0 ps of
   setup at global route from `u_result_stage/read_entry` into `res_data`, which the base did
   not; what moved that path was not traced, and the flow's build does not show it.
