@@ -620,13 +620,13 @@ estimate.
      - 77.8%
    * - Spares and views, ECO A on that base (make eco-a-gds)
      - ffn_unit
-     - GDS, whole sign-off run (views of 7913cb8): every ended check passes, DRC not ended
-     - +3.9 (flow)
+     - GDS, whole sign-off run (views of 7913cb8): SIGNOFF FAIL on the record alone, 30 checks pass
+     - +9.0
      - 0
-     - +3.1 (flat)
+     - +9.2
      - 0
-     - 
-     - 45,728
+     - 0
+     - 45,768
      - 6,212.5 (cells)
      - 77.8%
    * - Spares and views, ECO B on spares (make eco-b-gds, commit 1554ea5)

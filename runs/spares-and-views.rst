@@ -247,8 +247,10 @@ commit 7913cb8 had been written, and read those.
 * Base: SIGNOFF FAIL on slack alone (section The stage build), 29 checks pass, DRC 0 markers,
   IR drop 1.42%, port-register skew 26.0 ps, hold +18.1, +14.1 and +9.2 ps at SS, TT and FF,
   power 471.7 mW (estimate).
-* A: every check that had ended when this record was written passes, frozen with the nine
-  names included; its DRC was still running.
+* A: SIGNOFF FAIL on the record check alone (``eco_cells_added_or_moved: 40, recorded as
+  41``, release 1.1's figure); the other 30 checks pass, frozen with the nine names, DRC 0
+  markers; setup +9.0, +122.1 and +174.6 ps and hold +18.1, +14.2 and +9.2 ps at SS, TT and
+  FF; mutants 93.3% and 80.0% of control mutants.
 * B: equivalence and the RTL check fail on two registers:
 
 ::
@@ -265,7 +267,8 @@ not proved. A copy of B's database with the pulse's spare renamed failed the [fr
 (placement: ``spare_picker_1_14 (removed)``; clock tree: removed and added), so renaming is no
 fix under the metal-only rule. B's frozen check failed in the whole run on a first layer list
 (M6, M7 and V6 changed) and passes with the committed list (M8, M9, V7, V8) in a run of its
-own. Slack, bench, LVS, routing, power and IR pass; DRC was still running.
+own. Slack, the bench, the gate-level bench (24 runs, the CAP_OVERFLOW runs among them), LVS,
+routing, power and IR pass; DRC was still running when this record was written.
 
 What was not run
 ----------------

@@ -41,8 +41,8 @@ it:
 | level | sign-off (whole run, without --release) | notes |
 |---|---|---|
 | base | SIGNOFF FAIL: slack, setup -6.1 ps at SS on 4 scan_in paths into the slices; every other check passes | -1.3 ps with the views of 7913cb8 on the same database (wgt_addr[5] into u_weight_load/row_write); flat timing +5.3 ps setup at SS, +4.2 ps hold at FF |
-| ECO A | every check that had ended at landing passes: frozen (with the nine names), equiv, rtl, slack (with the views of 7913cb8), gatesim, bench, mutants, LVS, routing, power, IR; DRC had not ended | 40 cells added (13 spares), 0 moved, 9 removed; picker loop +134.7 ps; flat timing +5.3 ps setup at SS, +3.1 ps hold at FF |
-| ECO B | SIGNOFF FAIL: equiv and rtl, on `u_bridge_core/read_data[3]` and `u_registers/irq_core`, because the spare flops that carry `cap_overflow` and `cap_overflow_flag` find no partner; frozen failed with a first layer list and passes with the committed one (a run of frozen alone); slack, bench, LVS, routing, power and IR pass; DRC had not ended | 0 cells added, removed, moved or resized; 90 spares used; chains equal A's and scan shift passes on A's listing; picker loop +134.3 ps; flat timing +5.3 ps setup at SS, +3.8 ps hold at FF |
+| ECO A | SIGNOFF FAIL on the record check alone (40 cells added or moved against release 1.1's recorded 41); the other 30 checks pass, frozen with the nine names, DRC 0 markers; setup +9.0 / +122.1 / +174.6 ps and hold +18.1 / +14.2 / +9.2 ps at SS / TT / FF (views of 7913cb8) | 40 cells added (13 spares), 0 moved, 9 removed; picker loop +134.7 ps; flat timing +5.3 ps setup at SS, +3.1 ps hold at FF |
+| ECO B | SIGNOFF FAIL: equiv and rtl, on `u_bridge_core/read_data[3]` and `u_registers/irq_core`, because the spare flops that carry `cap_overflow` and `cap_overflow_flag` find no partner; frozen failed with a first layer list and passes with the committed one (a run of frozen alone); slack, bench, gate-level bench (24 runs, the CAP_OVERFLOW runs among them), LVS, routing, power and IR pass; DRC had not ended at landing | 0 cells added, removed, moved or resized; 90 spares used; chains equal A's and scan shift passes on A's listing; picker loop +134.3 ps; flat timing +5.3 ps setup at SS, +3.8 ps hold at FF |
 
 Project checks on the stage build: flat timing of base, A and B passes in both modes (0
 unconstrained endpoints), scan shift passes on base, A and B (20 chains, 18,875 flops with the
