@@ -637,7 +637,7 @@ estimate.
      - +3.8 (flat)
      - 0
      - 
-     - 45,728
+     - 45,768
      - 6,212.5 (cells)
      - 77.8%
 

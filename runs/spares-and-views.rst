@@ -144,7 +144,7 @@ From ``make cell-breakdown``'s script on the final databases and from the sign-o
      - stage build
    * - routed cells of the top (size)
      - 45,237
-     - 45,737 (A and B 45,728)
+     - 45,737 (A and B 45,768)
    * - spare cells
      - 62 (5.16 um2), two groups of gates
      - 532 (55.75 um2): picker 56 gates, 4 flops, 4 ties (6.94 um2); predictor the same;
