@@ -343,6 +343,16 @@ first cycle after it is taken. Each reset is also synchronized into the other do
 that domain's half of the bridge, so no half-done handshake survives a reset of one side. The
 slave answers ERROR while core-ready is low and if it falls during an access.
 
+The core reset register (``core_reset_n``) is low from the third ``clk`` edge after ``rst_n``
+falls, so its synchronous reset acts from the fourth. The stream handshake registers
+(``tok_ready``, ``wgt_ready``, ``res_valid``) are cleared from the register's input instead, so
+that the third edge is the last that can transfer. The weight write path (``wld_valid``, the
+predictor row sequence and the predictor SRAM's port registers) takes a load reset that follows
+``core_reset_n`` after ten edges of it, from the fourteenth edge. A predictor beat taken at the
+third edge writes its last row at the twelfth, so every accepted beat is written whole. The load
+reset rises with ``core_reset_n``. The slices' load enables have no reset and follow
+``wld_valid``.
+
 The minimum lengths in the Interface specification (section Resets) follow from the
 synchronizers. All registers reset in parallel, so a reset only has to be seen at one edge of
 every clock it clears:

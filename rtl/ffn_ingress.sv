@@ -2,6 +2,7 @@
 module ffn_ingress (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         stream_reset_n,
   input  logic         core_ready,
   input  logic         run_enable,
   input  logic         tok_valid,
@@ -111,7 +112,7 @@ module ffn_ingress (
       if (slot_release) begin
         release_slot <= release_slot + 2'd1;
       end
-      tok_ready <= core_ready && (in_token_next || (run_enable && !held_next[alloc_slot_next]));
+      tok_ready <= stream_reset_n && core_ready && (in_token_next || (run_enable && !held_next[alloc_slot_next]));
       frame_error <= token_bad;
     end
   end

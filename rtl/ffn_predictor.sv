@@ -2,6 +2,7 @@
 module ffn_predictor (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         load_reset_n,
   input  logic         scan_en,
   input  logic         code_write,
   input  logic [1:0]   code_slot,
@@ -123,7 +124,7 @@ module ffn_predictor (
 
   // SRAM PORT
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!load_reset_n) begin
       sram_ce <= 1'b0;
       sram_we <= 1'b0;
     end else begin

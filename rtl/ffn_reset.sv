@@ -6,6 +6,8 @@ module ffn_reset (
   input  logic hresetn,
   input  logic test_mode,
   output logic core_reset_n,
+  output logic stream_reset_n,
+  output logic load_reset_n,
   output logic core_ready,
   output logic bridge_reset_n,
   output logic core_reset_hclk_n
@@ -13,6 +15,11 @@ module ffn_reset (
 
   // The slices clear their partial-output SRAMs for this many cycles after reset.
   localparam int CLEAR_CYCLES = 64;
+
+  // Edges of core reset before the weight write path is cleared. The last beat is taken at the
+  // third edge after rst_n falls, and a predictor beat's eighth row reaches the SRAM nine edges
+  // later, at the twelfth; the load reset acts from the fourteenth.
+  localparam int LOAD_DRAIN = 10;
 
   logic       rst_sync_n;
   logic       hresetn_clk_n;
@@ -41,8 +48,24 @@ module ffn_reset (
   // This one register resets the top and drives the slices' rst_n, so both
   // leave reset on the same edge and the clearing count below lines up.
   always_ff @(posedge clk) begin
-    core_reset_n <= test_mode ? rst_n : rst_sync_n;
+    core_reset_n <= stream_reset_n;
   end
+
+  // STREAM STOP
+  // The stream handshake registers take the reset register's input, so that ready and valid are
+  // low after the third edge, one edge ahead of the rest of the core.
+  assign stream_reset_n = test_mode ? rst_n : rst_sync_n;
+
+  // LOAD RESET
+  // The weight write path runs on through a core reset until every accepted beat is written, and
+  // leaves reset with the core.
+  logic [LOAD_DRAIN-1:0] load_history;
+
+  always_ff @(posedge clk) begin
+    load_history <= {load_history[LOAD_DRAIN-2:0], core_reset_n};
+  end
+
+  assign load_reset_n = core_reset_n | (|load_history);
 
   // BRIDGE RESET
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module ffn_result_stage (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         stream_reset_n,
   input  logic         scan_en,
   input  logic         core_ready,
   input  logic [3:0]   drn_valid,
@@ -75,7 +76,7 @@ module ffn_result_stage (
       read_entry <= 1'b0;
       entry_last <= 2'b00;
     end else begin
-      res_valid <= skid_valid || transfer || (res_valid && !res_ready);
+      res_valid <= stream_reset_n && (skid_valid || transfer || (res_valid && !res_ready));
       skid_valid <= skid_valid_next;
       drn_ready <= core_ready && !skid_valid_next;
       token_done <= pop && res_last;

@@ -27,13 +27,11 @@ module ffn_slice_weight_banks (
 
   assign load_bank = wld_neuron[1:0] + wld_word[1:0];
 
+  // The load enables have no reset of their own, so that a beat in wld_valid is written also when
+  // rst_n falls. They follow wld_valid, which the top clears once its last accepted beat is out.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      load_ce <= '0;
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        load_ce[i] <= wld_valid && (load_bank == 2'(i));
-      end
+    for (int i = 0; i < 4; i++) begin
+      load_ce[i] <= wld_valid && (load_bank == 2'(i));
     end
   end
 

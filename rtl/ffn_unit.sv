@@ -41,6 +41,8 @@ module ffn_unit (
 
   // RESETS
   logic         core_reset_n;
+  logic         stream_reset_n;
+  logic         load_reset_n;
   logic         core_ready;
   logic         bridge_reset_n;
   logic         core_reset_hclk_n;
@@ -143,6 +145,8 @@ module ffn_unit (
     .hresetn           (hresetn),
     .test_mode         (test_mode),
     .core_reset_n      (core_reset_n),
+    .stream_reset_n    (stream_reset_n),
+    .load_reset_n      (load_reset_n),
     .core_ready        (core_ready),
     .bridge_reset_n    (bridge_reset_n),
     .core_reset_hclk_n (core_reset_hclk_n)
@@ -224,6 +228,7 @@ module ffn_unit (
   ffn_ingress u_ingress (
     .clk          (clk),
     .reset_n      (core_reset_n),
+    .stream_reset_n (stream_reset_n),
     .core_ready   (core_ready),
     .run_enable   (run_enable),
     .tok_valid    (tok_valid),
@@ -246,6 +251,8 @@ module ffn_unit (
   ffn_weight_load u_weight_load (
     .clk         (clk),
     .reset_n     (core_reset_n),
+    .stream_reset_n (stream_reset_n),
+    .load_reset_n (load_reset_n),
     .scan_en     (scan_en),
     .core_ready  (core_ready),
     .load_enable (load_enable),
@@ -266,6 +273,7 @@ module ffn_unit (
   ffn_result_stage u_result_stage (
     .clk        (clk),
     .reset_n    (core_reset_n),
+    .stream_reset_n (stream_reset_n),
     .scan_en    (scan_en),
     .core_ready (core_ready),
     .drn_valid  (drn_valid),
@@ -283,6 +291,7 @@ module ffn_unit (
   ffn_predictor u_predictor (
     .clk         (clk),
     .reset_n     (core_reset_n),
+    .load_reset_n (load_reset_n),
     .scan_en     (scan_en),
     .code_write  (code_write),
     .code_slot   (code_slot),

@@ -2,6 +2,8 @@
 module ffn_weight_load (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         stream_reset_n,
+  input  logic         load_reset_n,
   input  logic         scan_en,
   input  logic         core_ready,
   input  logic         load_enable,
@@ -56,8 +58,9 @@ module ffn_weight_load (
   end
 
   // PREDICTOR ROWS
+  // A beat that the port took is written whole, also when a core reset follows.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!load_reset_n) begin
       wld_valid <= 1'b0;
       row_write <= 1'b0;
       row_index <= '0;
@@ -79,7 +82,7 @@ module ffn_weight_load (
   // READY
   // A predictor beat holds wgt_ready low for the seven cycles after it.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !stream_reset_n) begin
       wgt_ready <= 1'b0;
     end else begin
       wgt_ready <= core_ready && load_enable && !(transfer && predictor_beat) &&
