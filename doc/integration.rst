@@ -344,8 +344,8 @@ end a token early at a core reset, so the consumer of the result stream must be 
 unit or drop the incomplete token. An access cut by a fabric reset has either taken effect
 whole or not at all, so software repeats it.
 
-Every access crosses into the ``clk`` domain and back, so ``hreadyout`` stays low for about 6 to
-10 ``hclk`` cycles per access. The 36 register writes of a bring-up take under 1 us.
+Every access crosses into the ``clk`` domain and back, so ``hreadyout`` stays low for 5 to 8
+``hclk`` cycles per access that ends with OKAY, at the rated clocks. The 36 register writes of a bring-up take under 1 us.
 
 Hand-off views
 --------------

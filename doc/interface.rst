@@ -99,13 +99,16 @@ has ``tok_last`` set.
 ``tok_last`` must be high on beat 16 and low on beats 0 to 15. A token framed otherwise is
 discarded, up to and including the beat with ``tok_last``. When ``tok_last`` comes on a beat
 before beat 16, that beat ends the discarded token. When beat 16 comes without ``tok_last``,
-beats are discarded until one with ``tok_last``. A discarded token sets STATUS.FRAME_ERR,
-releases the slot it took at beat 0 and produces no result beats. The next beat after the discarded token's ``tok_last``
+beats are discarded until one with ``tok_last``. A discarded token sets STATUS.FRAME_ERR at the
+``clk`` edge after the one that takes the beat that shows the error (``tok_last`` before beat
+16, or beat 16 without it), releases the slot it took at beat 0 and produces no result beats. The next beat after the discarded token's ``tok_last``
 is beat 0 of the next token.
 
 ``tok_ready`` is high in run mode when the unit can store a beat. It is low during a core reset
-and the clearing after it, in load mode, and while all four token slots are held. A slot is held
-from the token's beat 0 until its last result beat has been transferred.
+and the clearing after it, and, between tokens, in load mode or while all four token slots are
+held. A slot is held from the token's beat 0 until its last result beat has been transferred.
+Once that slot is the one that the next token needs, ``tok_ready`` rises at the ``clk`` edge
+after the one that transfers that last result beat.
 
 Weight stream
 -------------
@@ -130,7 +133,8 @@ Weights are written only in load mode (see Modes). A beat is written to the addr
 Byte i of word w of slice s holds local column 8w + i. Local column j of slice s is global
 column 16(j div 4) + 4s + (j mod 4). Each up and down row of a neuron thus has 1,024 INT8
 entries, one per global column. A predictor beat takes eight cycles to write, so
-``wgt_ready`` is low for the seven cycles after it. Up and down beats are taken one per cycle.
+``wgt_ready`` is low for the seven cycles after it. Up and down beats, and beats to addresses
+1040 to 2047, are taken one per cycle.
 Beats may come in any order, and a repeated address overwrites.
 
 Result stream
@@ -290,9 +294,10 @@ Only single 32-bit accesses are supported. A transfer starts when ``hsel``, ``ht
 * The core not ready (in reset or clearing), or becoming not ready during the access: ERROR.
 * Otherwise OKAY, with ``hrdata`` valid for a read in the cycle in which ``hreadyout`` is high.
 
+An access that ends with ERROR has no effect.
 An ERROR response takes the usual two cycles (``hresp`` high with ``hreadyout`` low, then both
-high). ``hreadyout`` is low for every accepted access until the core has answered, which takes
-about 6 to 10 ``hclk`` cycles, since the request and its acknowledge each pass a two-flop
+high). ``hreadyout`` is low for every accepted access until the core has answered. At the rated clocks
+an access that ends with OKAY holds it low for 5 to 8 ``hclk`` cycles, since the request and its acknowledge each pass a two-flop
 synchronizer. A write's data is sampled in the data phase. IDLE and BUSY transfers get a
 zero-wait OKAY. ``hreadyout`` is high when no access is in progress.
 
@@ -314,19 +319,26 @@ CTRL.RUN selects run mode (1) or load mode (0). After reset the unit is in load 
 Switch to load mode (RUN written 0):
   A token being received is completed, up to its ``tok_last``, and ``tok_ready`` is low from
   the cycle after that beat. Since ``tok_ready`` is a register, a beat 0 can still be taken in
-  the cycle after the write, and that token is then completed too. ``wgt_ready`` rises once every slot has drained and the pipeline
-  is empty. LOAD_ACTIVE rises with it.
+  the cycle after the write, and that token is then completed too. ``wgt_ready`` rises once
+  every slot has drained and the pipeline is empty, at the third ``clk`` edge after the last
+  result beat has been transferred. LOAD_ACTIVE rises one edge before it. A write of RUN = 1
+  before ``wgt_ready`` has risen cancels the switch to load mode.
 
 Switch to run mode (RUN written 1):
   ``wgt_ready`` falls. The switch takes effect once the last accepted weight beat has been
-  written, and ``tok_ready`` can rise from then on. LOAD_ACTIVE falls with it.
+  written, and ``tok_ready`` can rise from then on. LOAD_ACTIVE falls with it. With no
+  predictor beat being written, ``tok_ready`` rises two ``clk`` edges after ``wgt_ready``
+  falls. A predictor beat being written holds it until the tenth edge after the one that took
+  the beat, two edges after its last row.
 
 No weight write ever meets a read of the same memory.
 
 Resets
 ------
 
-Both resets are active low. Every register is reset synchronously.
+Both resets are active low. Every register is reset synchronously. The path that carries an
+accepted weight beat from ``wgt_data`` into the SRAMs is cleared ten ``clk`` edges after the rest
+of the core, so that the beats in it are written first.
 
 Core reset (``rst_n``):
   ``rst_n`` passes a two-flop synchronizer in ``clk`` (bypassed when ``test_mode`` is high).
@@ -334,12 +346,16 @@ Core reset (``rst_n``):
   counters and the ``clk`` half of the AHB-Lite bridge. The SRAM contents are kept. After the
   reset ends, the unit clears the partial-output SRAMs for 64 cycles. From the third ``clk`` edge
   after ``rst_n`` falls (the synchronizer and the reset register) until the clearing ends, all
-  three streams have ready and valid low, and an AHB-Lite access ends with ERROR.
+  three streams have ready and valid low, and an AHB-Lite access ends with ERROR. A transfer
+  can still happen at the third ``clk`` edge after ``rst_n`` falls, and none from the fourth
+  edge until the clearing ends. Every weight beat that the port has accepted is written whole,
+  also when a core reset follows.
   The core reset is also synchronized into ``hclk``, where it resets the ``hclk`` half of the
   bridge. Every token in flight is lost, including one whose result beats were being sent, so
   the result stream may end a token early at a core reset. The minimum length of ``rst_n``
-  low is 16 ``clk`` cycles. The first stream transfer
-  after it can occur in the cycle in which ``tok_ready`` or ``wgt_ready`` first rises, and an
+  low is 16 ``clk`` cycles. ``wgt_ready`` rises at the 68th ``clk`` edge after ``rst_n`` rises.
+  The first stream transfer after it can occur in the cycle in which ``tok_ready`` or
+  ``wgt_ready`` first rises, and an
   AHB-Lite access started after ``rst_n`` rose plus 100 ``clk`` cycles ends with OKAY.
 
 Fabric reset (``hresetn``):
@@ -366,7 +382,10 @@ Throughput
 ----------
 
 With 8 listed neurons per token in four conflict-free pairs, a continuous token stream and
-``res_ready`` high, the unit takes one token per 128 cycles in steady state.
+``res_ready`` high, the unit takes one token per 128 cycles in steady state. With winners that
+change from token to token, a token whose winners are scored later than any before it can still
+cost one pass of 32 cycles, until the lanes trail the predictor by the latest winners (about 260
+cycles).
 
 Revisions
 ---------
