@@ -7,8 +7,18 @@ BOUNDARY_VIEWS ?= $(SLICE_ABSTRACT_DIR)
 BOUNDARY_NAME ?= current
 BOUNDARY_DIR := build/checks/boundary
 BOUNDARY_STA := sta -no_init -no_splash -threads 2 -exit scripts/boundary_paths.tcl
-BOUNDARY_SETTINGS = BOUNDARY_TOP_NETLIST=$(TOP)/final.v BOUNDARY_TOP_SPEF=$(TOP)/final.spef \
-	BOUNDARY_SLICE_NETLIST=$(SLICE_ABSTRACT_DIR)/ffn_slice.v BOUNDARY_SLICE_SPEF=$(SLICE_ABSTRACT_DIR)/ffn_slice.spef
+# Parasitics are the sign-off runs' extraction of the top and the slice, one file a corner;
+# BOUNDARY_PARASITICS=flow reads the flow's own.
+BOUNDARY_PARASITICS ?= signoff
+ifeq ($(BOUNDARY_PARASITICS),signoff)
+BOUNDARY_TOP_SPEF ?= build/signoff/ffn_unit/parasitics/CORNER.spef
+BOUNDARY_SLICE_SPEF ?= build/signoff/ffn_slice/parasitics/CORNER.spef
+else
+BOUNDARY_TOP_SPEF ?= $(TOP)/final.spef
+BOUNDARY_SLICE_SPEF ?= $(SLICE_ABSTRACT_DIR)/ffn_slice.spef
+endif
+BOUNDARY_SETTINGS = BOUNDARY_TOP_NETLIST=$(TOP)/final.v BOUNDARY_TOP_SPEF=$(BOUNDARY_TOP_SPEF) \
+	BOUNDARY_SLICE_NETLIST=$(SLICE_ABSTRACT_DIR)/ffn_slice.v BOUNDARY_SLICE_SPEF=$(BOUNDARY_SLICE_SPEF)
 
 # $(1): output folder, $(2): views folder, $(3): corners, $(4): extra settings
 boundary_run = mkdir -p $(1) && rm -f $(foreach corner,$(3),$(1)/$(corner).txt $(1)/$(corner)_keys.txt) && pids= && \

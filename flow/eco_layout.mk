@@ -235,12 +235,13 @@ eco-b-scan-shift: $(ECO_B)/scan_chains.txt $(ECO_A)/scan_chains.txt
 	$(MAKE) scan-shift-top SHIFT_TOP_NETLIST=$(ECO_B)/final.v SHIFT_TOP_CHAINS=$(ECO_A)/scan_chains.txt
 
 # FLAT TIMING
-# Each revision's final netlist and SPEF with the four slices' netlists and SPEF, in both
+# Each revision's final netlist and its sign-off run's parasitics with the four slices', in both
 # modes, as for the base.
 .PHONY: eco-a-flat-timing eco-b-flat-timing
 eco-a-flat-timing eco-b-flat-timing: eco-%-flat-timing: build/ffn_unit_eco_%/final.odb
 	$(MAKE) flat-timing FLAT_LEVEL=ffn_unit FLAT_DIR=build/checks/flat_timing_eco_$* \
-		FLAT_TOP_NETLIST=build/ffn_unit_eco_$*/final.v FLAT_TOP_SPEF=build/ffn_unit_eco_$*/final.spef
+		FLAT_TOP_NETLIST=build/ffn_unit_eco_$*/final.v FLAT_SIGNOFF_RUN=build/signoff/ffn_unit-eco_$* \
+		FLAT_FLOW_TOP_SPEF=build/ffn_unit_eco_$*/final.spef
 
 # SUPPLY WIRING
 # The power grid is not a [frozen] item, so each revision's VDD and VSS shapes are compared with

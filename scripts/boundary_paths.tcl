@@ -36,6 +36,9 @@ if {$method ni {views flat}} {
 if {$corner ni {SS FF}} {
     give_up "unknown corner $corner (SS for setup, FF for hold)"
 }
+# CORNER in a SPEF name stands for this session's corner.
+set top_spef [string map [list CORNER $corner] $top_spef]
+set slice_spef [string map [list CORNER $corner] $slice_spef]
 set side [expr {$corner eq "SS" ? "max" : "min"}]
 set check [expr {$corner eq "SS" ? "setup" : "hold"}]
 set keys $out/${corner}_keys.txt

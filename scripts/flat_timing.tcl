@@ -175,10 +175,12 @@ say "netlist: $design linked, [llength [get_cells -hierarchical *]] instances,\
     [llength $slices] slices, $physical_only physical-only cells, read at [elapsed]"
 
 # PARASITICS
-# One extraction serves every corner, and a read without -corner or -name reaches all of them.
-# The top's SPEF goes first, so that each slice's read joins its port nets to the top's nets at
-# the slice's pins. A named or per-corner read replaces the earlier one instead, and a top read
-# after the slices leaves the port nets partially annotated.
+# A SPEF name with CORNER in it stands for one file a corner (SS, TT, FF), as the sign-off command
+# extracts them, and such a session times one corner with a plain read. On the slice, a read with
+# -corner alone, and reads with -name and -corner for SS and FF in one session, gave -31 ps of
+# hold at FF inside a slice whose sign-off run reads +5.8 ps. The top's SPEF goes first, so that each slice's read joins its port nets to
+# the top's nets at the slice's pins, and a top read after the slices leaves the port nets
+# partially annotated.
 set block_spefs {}
 foreach slice $slices {
     set path [get_full_name $slice]
@@ -190,6 +192,24 @@ foreach slice $slices {
         give_up "no SPEF named for $path"
     }
 }
+
+set spef_names [list $top_spef {*}[dict values $block_spefs]]
+if {[string match *CORNER* $spef_names]} {
+    if {[llength $corners] != 1} {
+        give_up "parasitics a corner need one corner a session, not $corners"
+    }
+    foreach file $spef_names {
+        if {![string match *CORNER* $file]} {
+            give_up "$file is one extraction beside files a corner"
+        }
+    }
+}
+set corner_name [string toupper [lindex $corners 0]]
+set top_spef [string map [list CORNER $corner_name] $top_spef]
+dict for {path file} $block_spefs {
+    dict set block_spefs $path [string map [list CORNER $corner_name] $file]
+}
+
 require_file $top_spef "SPEF of $design"
 dict for {path file} $block_spefs {
     require_file $file "SPEF of $path"
@@ -272,7 +292,7 @@ foreach line [split $text \n] {
     }
 }
 set unloaded [expr {[llength $missing] == 100 ? "loads not counted" : "$unloaded without loads"}]
-say "parasitics: [expr {1 + [dict size $block_spefs]}] SPEF files, $unannotated unannotated drivers\
+say "parasitics: $top_spef and [dict size $block_spefs] slice SPEF files, $unannotated unannotated drivers\
     ($unloaded), $partial partially annotated, read at [elapsed]"
 if {[llength $missing]} {
     set count [expr {[llength $missing] == 100 ? "at least 100" : [llength $missing]}]
