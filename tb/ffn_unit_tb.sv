@@ -116,6 +116,7 @@ module ffn_unit_tb;
   localparam int CORE_READY_CYCLES = 100;
   localparam int RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 4;
+  localparam int QUIET_EDGE = 3;            // last clk edge after rst_n falls that may transfer
 
   // RESULTS AND FAILURE
 
@@ -228,6 +229,9 @@ module ffn_unit_tb;
   bit print_results = 1'b0;
   bit held = 1'b0;
   logic [512:0] held_beat = '0;
+  bit result_capture = 1'b0;  // beats are kept for the test to judge
+  int captured_beats = 0;
+  logic [512:0] captured_memory [0:255];
   logic [31:0] expected_column;
   logic [31:0] seen_column;
 
@@ -241,7 +245,13 @@ module ffn_unit_tb;
       default: res_ready = 1'b0;
     endcase
 
-    if (judged && res_valid === 1'b1 && res_ready) begin
+    if (result_capture && res_valid === 1'b1 && res_ready) begin
+      if (captured_beats < 256)
+        captured_memory[captured_beats] = {res_last, res_data};
+      captured_beats++;
+    end
+
+    if (judged && !result_capture && res_valid === 1'b1 && res_ready) begin
       if (print_results)
         $display("RESULT %s %0d %b %h", group_name, result_next, res_last, res_data);
       if (result_next >= result_end)
@@ -617,9 +627,9 @@ module ffn_unit_tb;
 
   task automatic core_reset(input int length, input int weight_beat);
     core_reset_low();
-    wait_clk(4);
+    wait_clk(QUIET_EDGE);
     quiet = 1'b1;
-    wait_clk(length - 4);
+    wait_clk(length - QUIET_EDGE);
     core_reset_high(weight_beat);
     fork
       begin
@@ -927,7 +937,7 @@ module ffn_unit_tb;
           #(k * clk_period + 0.1);
           reset_time = $realtime;
           rst_n = 1'b0;
-          quiet_after(4);
+          quiet_after(QUIET_EDGE);
           wait_clk(RESET_CYCLES - 4);
           core_reset_high(-1);
         end
@@ -968,6 +978,464 @@ module ffn_unit_tb;
         quiet = 1'b1;
       end
     join_none
+  endtask
+
+  // RESET EDGES
+
+  // Edges are counted from the fall of rst_n: edge 1 is the first rising clk edge after it and
+  // edge 0 the last one before it. Weights, tokens and results of these resets come from the
+  // bench's own copy of the function, since each weight beat has two acceptable outcomes.
+  localparam int FIRST_OFFER = -9;
+  localparam int LAST_OFFER = 4;
+  localparam int PROBE_SCALE = 32'h0800;
+  localparam int IGNORED_BEATS = 1040;
+  localparam int RESTORE_BEAT = 1200;
+
+  localparam int TOKEN_STREAM = 0;
+  localparam int WEIGHT_STREAM = 1;
+  localparam int RESULT_STREAM = 2;
+
+  string stream_names [0:2] = '{"token", "weight", "result"};
+  string stream_signals [0:2] = '{"tok_ready", "wgt_ready", "res_valid"};
+
+  int predictor_weights [0:31][0:31];
+  int up_weights [0:31][0:1023];
+  int down_weights [0:31][0:1023];
+  int probe_hidden [0:1023];
+  int probe_scale [0:31];
+  int probe_sums [0:1023];
+  logic [511:0] old_results [0:255];
+  logic [511:0] new_results [0:255];
+
+  int last_transfer [0:2];
+  int first_busy [0:2];
+  int last_busy [0:2];
+  int edge_failures = 0;
+
+  task automatic fail_later(input string message);
+    $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, message, cycle, $realtime);
+    edge_failures++;
+  endtask
+
+  function automatic int slice_column(input int slice, input int local_column);
+    return 16 * (local_column / 4) + 4 * slice + local_column % 4;
+  endfunction
+
+  function automatic logic [511:0] model_beat(input int address);
+    logic [511:0] data;
+    int row;
+    int column;
+    for (int b = 0; b < 64; b++) begin
+      row = 8 * address + b / 8;
+      column = slice_column(b / 16, 8 * ((address - 16) % 32) + b % 8);
+      if (address < 16)
+        data[8 * b +: 8] = 8'(predictor_weights[row / 4][8 * (row % 4) + b % 8]);
+      else if (b % 16 < 8)
+        data[8 * b +: 8] = 8'(up_weights[(address - 16) / 32][column]);
+      else
+        data[8 * b +: 8] = 8'(down_weights[(address - 16) / 32][column]);
+    end
+    return data;
+  endfunction
+
+  function automatic void write_model(input int address, input logic [511:0] data);
+    int row;
+    int column;
+    int value;
+    for (int b = 0; b < 64; b++) begin
+      row = 8 * address + b / 8;
+      column = slice_column(b / 16, 8 * ((address - 16) % 32) + b % 8);
+      value = int'($signed(data[8 * b +: 8]));
+      if (address < 16)
+        predictor_weights[row / 4][8 * (row % 4) + b % 8] = value;
+      else if (b % 16 < 8)
+        up_weights[(address - 16) / 32][column] = value;
+      else
+        down_weights[(address - 16) / 32][column] = value;
+    end
+  endfunction
+
+  // A probe token has a one-hot code, so a neuron's score is its predictor entry at that index.
+  function automatic void model_token(input int code_entry);
+    int listed = 0;
+    longint up_sum;
+    longint activation;
+    for (int j = 0; j < 1024; j++)
+      probe_sums[j] = 0;
+    for (int n = 0; n < 32; n++)
+      if (predictor_weights[n][code_entry] > 0 && listed < 16) begin
+        listed++;
+        up_sum = 0;
+        for (int j = 0; j < 1024; j++)
+          up_sum += up_weights[n][j] * probe_hidden[j];
+        activation = ((up_sum > 0 ? up_sum : 0) * probe_scale[n] + 32768) >>> 16;
+        if (activation > 127)
+          activation = 127;
+        for (int j = 0; j < 1024; j++)
+          probe_sums[j] += int'(activation) * down_weights[n][j];
+      end
+  endfunction
+
+  function automatic int probe_code(input int address, input int token);
+    return address < 16 ? 8 * token + 5 : (address - 16) / 32;
+  endfunction
+
+  task automatic build_probe_tokens(input int address, input int tokens);
+    for (int k = 0; k < 17 * tokens; k++)
+      token_memory[k] = {4'(k % 17 / 16), 512'(0)};
+    for (int k = 0; k < 1024 * tokens; k++)
+      token_memory[17 * (k / 1024) + k % 1024 / 64][8 * (k % 64) +: 8] = 8'(probe_hidden[k % 1024]);
+    for (int t = 0; t < tokens; t++)
+      token_memory[17 * t + 16][8 * probe_code(address, t) +: 8] = 8'd1;
+  endtask
+
+  // Predictor vectors are zero but for entries 0 to 3 of neurons 0 to 3, the neurons whose up
+  // and down word 0 is offered. Every neuron has up sum 32, so activation 1 at PROBE_SCALE.
+  task automatic build_probe_weights();
+    for (int k = 0; k < 32 * 1024; k++) begin
+      if (k % 1024 < 32)
+        predictor_weights[k / 1024][k % 1024] = k / 1024 < 4 && k % 1024 == k / 1024 ? 1 : 0;
+      up_weights[k / 1024][k % 1024] = k % 1024 >= 32 && k % 1024 < 64 ? 1 : 0;
+      down_weights[k / 1024][k % 1024] = (5 * (k / 1024) + 3 * (k % 1024)) % 23 - 11;
+    end
+    for (int j = 0; j < 1024; j++)
+      probe_hidden[j] = j < 32 ? 8 : j < 64 ? 1 : 0;
+    for (int address = 0; address < 1040; address++)
+      weight_memory[address] = {16'(address), model_beat(address)};
+    for (int i = 0; i < 100; i++)
+      weight_memory[IGNORED_BEATS + i] = {16'(1040 + 10 * i), {16{32'hC0DE_0000 | 32'(i)}}};
+  endtask
+
+  // The up bytes of slice s become 2^s, so the activation tells which slices took the up word,
+  // and every down byte moves by 64. Every predictor byte becomes 1.
+  function automatic logic [511:0] new_beat(input int address, input logic [511:0] old);
+    logic [511:0] data;
+    for (int b = 0; b < 64; b++)
+      if (address < 16)
+        data[8 * b +: 8] = 8'd1;
+      else if (b % 16 < 8)
+        data[8 * b +: 8] = 8'(1 << (b / 16));
+      else
+        data[8 * b +: 8] = old[8 * b +: 8] ^ 8'h40;
+    return data;
+  endfunction
+
+  task automatic model_offer(input int address, input logic [511:0] old,
+                             input logic [511:0] data, input int tokens);
+    bit same [0:3];
+
+    // old, new, then old again
+    for (int pass = 0; pass < 3; pass++) begin
+      write_model(address, pass == 1 ? data : old);
+      if (pass < 2)
+        for (int t = 0; t < tokens; t++) begin
+          model_token(probe_code(address, t));
+          for (int j = 0; j < 1024; j++)
+            if (pass == 0)
+              old_results[64 * t + j / 16][32 * (j % 16) +: 32] = probe_sums[j];
+            else
+              new_results[64 * t + j / 16][32 * (j % 16) +: 32] = probe_sums[j];
+        end
+    end
+
+    // every token must tell them apart
+    for (int k = 0; k < 64 * tokens; k++) begin
+      if (k % 64 == 0)
+        same[k / 64] = 1'b1;
+      same[k / 64] &= old_results[k] == new_results[k];
+      if (k % 64 == 63 && same[k / 64])
+        fail($sformatf("probe token %0d of beat %0d does not tell old weights from new", k / 64,
+                       address));
+    end
+  endtask
+
+  // Token q of a predictor probe lists neuron 2a when row q is new and neuron 2a + 1 when row
+  // q + 4 is new, each with activation 1. Returns the rows found new, or -1.
+  function automatic int rows_written(input int address);
+    int rows = 0;
+    bit found;
+    bit same;
+    logic [31:0] expected;
+    for (int q = 0; q < 4; q++) begin
+      found = 1'b0;
+      for (int listed = 0; listed < 4 && !found; listed++) begin
+        same = 1'b1;
+        for (int j = 0; j < 1024; j++) begin
+          expected = 32'((listed % 2 == 1 ? down_weights[2 * address][j] : 0) +
+                         (listed / 2 == 1 ? down_weights[2 * address + 1][j] : 0));
+          same &= captured_memory[64 * q + j / 16][32 * (j % 16) +: 32] === expected;
+        end
+        if (same) begin
+          found = 1'b1;
+          rows |= (listed % 2) << q | (listed / 2) << (q + 4);
+        end
+      end
+      if (!found)
+        return -1;
+    end
+    return rows;
+  endfunction
+
+  function automatic string edge_text(input int offer);
+    if (offer > 0)
+      return $sformatf("at edge %0d after the fall of rst_n", offer);
+    if (offer == 0)
+      return "1 edge before the fall of rst_n";
+    return $sformatf("%0d edges before the fall of rst_n", 1 - offer);
+  endfunction
+
+  function automatic string edge_range(input int first, input int last);
+    if (first == last)
+      return $sformatf("in the cycle after edge %0d", first);
+    return $sformatf("in the cycles after edges %0d to %0d", first, last);
+  endfunction
+
+  function automatic bit stream_active(input int stream, input bit stalled);
+    case (stream)
+      TOKEN_STREAM: return tok_valid === 1'b1 && tok_ready === 1'b1;
+      WEIGHT_STREAM: return wgt_valid === 1'b1 && wgt_ready === 1'b1;
+      default: return res_valid === 1'b1 && res_ready === !stalled;
+    endcase
+  endfunction
+
+  // Sampled a quarter cycle after each falling edge, when both sides of every handshake are
+  // settled for the next rising edge.
+  task automatic watch_streams();
+    logic [2:0] busy;
+    logic [2:0] taken;
+    for (int s = 0; s < 3; s++) begin
+      last_transfer[s] = 0;
+      first_busy[s] = -1;
+      last_busy[s] = -1;
+    end
+    for (int edges = 0; edges < RESET_CYCLES + CLEARING_CYCLES; edges++) begin
+      busy = {res_valid !== 1'b0, wgt_ready !== 1'b0, tok_ready !== 1'b0};
+      taken = busy & {res_ready, wgt_valid === 1'b1, tok_valid === 1'b1};
+      for (int s = 0; s < 3; s++) begin
+        if (taken[s])
+          last_transfer[s] = edges + 1;
+        if (busy[s] && edges >= QUIET_EDGE) begin
+          if (first_busy[s] < 0)
+            first_busy[s] = edges;
+          last_busy[s] = edges;
+        end
+      end
+      @(negedge clk);
+      #(clk_period / 4.0);
+    end
+  endtask
+
+  task automatic watched_reset(input int stream, input bit stalled, input string setup);
+    int waited = 0;
+    string consequence;
+
+    // a transfer to cut
+    do begin
+      @(negedge clk);
+      #(clk_period / 10.0);
+      waited++;
+      if (waited > 4000)
+        fail({"no transfer to cut for the ", setup});
+    end while (!stream_active(stream, stalled));
+    #(clk_period / 10.0);
+    rst_n = 1'b0;
+
+    // reset and clearing
+    fork
+      watch_streams();
+      begin
+        wait_clk(RESET_CYCLES);
+        core_reset_high(-1);
+        wait_clk(CLEARING_CYCLES);
+      end
+    join
+
+    // verdict per stream
+    if (last_transfer[stream] > 0)
+      $display("INFO %s: last %s transfer at edge %0d after the fall of rst_n", setup,
+               stream_names[stream], last_transfer[stream]);
+    for (int s = 0; s < 3; s++) begin
+      consequence = "";
+      if (last_transfer[s] > QUIET_EDGE)
+        consequence = $sformatf(", so the %s stream transfers at edge %0d", stream_names[s],
+                                last_transfer[s]);
+      if (first_busy[s] >= 0)
+        fail_later($sformatf("%s: %s high %s of a core reset%s", setup, stream_signals[s],
+                             edge_range(first_busy[s], last_busy[s]), consequence));
+    end
+  endtask
+
+  // One beat with wgt_valid high for exactly one cycle, so a transfer can happen only at the
+  // given edge, and rst_n low for the minimum length.
+  task automatic offer_at_reset(input int offer, input int address, input logic [511:0] data,
+                                output bit accepted);
+    accepted = 1'b0;
+    for (int i = FIRST_OFFER - 1; i < LAST_OFFER; i++) begin
+      @(negedge clk);
+      fork
+        if (i == offer - 1) begin
+          #(clk_period / 10.0);
+          wgt_valid = 1'b1;
+          wgt_addr = 11'(address);
+          wgt_data = data;
+          accepted = wgt_ready === 1'b1;
+        end
+        if (i == 0) begin
+          #(clk_period / 5.0);
+          rst_n = 1'b0;
+        end
+      join
+    end
+    repeat (RESET_CYCLES - LAST_OFFER) @(negedge clk);
+    core_reset_high(-1);
+    wait_clk(CLEARING_CYCLES);
+  endtask
+
+  task automatic probe_weights(input int tokens);
+    int waited = 0;
+
+    // registers after the reset
+    for (int n = 0; n < 32; n++)
+      if (probe_scale[n] != 0)
+        write_register(SCALE + 12'(4 * n), probe_scale[n]);
+    enter_run_mode();
+
+    // probe tokens
+    captured_beats = 0;
+    send_tokens(0, 17 * tokens);
+    while (captured_beats < 64 * tokens) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4000 * tokens)
+        fail($sformatf("%0d of %0d probe result beats after a core reset", captured_beats,
+                       64 * tokens));
+    end
+    wait_clk(20);
+    if (captured_beats != 64 * tokens)
+      fail($sformatf("%0d probe result beats, expected %0d", captured_beats, 64 * tokens));
+    for (int k = 0; k < 64 * tokens; k++)
+      if (captured_memory[k][512] !== (k % 64 == 63))
+        fail($sformatf("probe token %0d beat %0d: res_last is %b", k / 64, k % 64,
+                       captured_memory[k][512]));
+  endtask
+
+  task automatic judge_offer(input int offer, input int address, input int tokens,
+                             input bit accepted);
+    bit old_weights = 1'b1;
+    bit new_weights = 1'b1;
+    int rows;
+    string beat;
+    string taken;
+    string outcome;
+    string written;
+
+    // outcome
+    for (int k = 0; k < 64 * tokens; k++) begin
+      old_weights &= captured_memory[k][511:0] === old_results[k];
+      new_weights &= captured_memory[k][511:0] === new_results[k];
+    end
+    if (address < 16)
+      beat = $sformatf("predictor beat %0d", address);
+    else
+      beat = $sformatf("up/down beat %0d (neuron %0d word 0)", address, (address - 16) / 32);
+    taken = accepted ? "taken" : "not taken";
+    if (new_weights)
+      outcome = "written whole";
+    else if (old_weights)
+      outcome = "not written";
+    else
+      outcome = "written in part";
+    $display("INFO %s offered %s: %s, %s", beat, edge_text(offer), taken, outcome);
+
+    // verdict
+    if (accepted && offer > QUIET_EDGE)
+      fail_later($sformatf("%s taken %s, later than the third edge", beat, edge_text(offer)));
+    if (accepted && old_weights)
+      fail_later($sformatf("%s taken %s is lost: the probe reads the old weights", beat,
+                           edge_text(offer)));
+    else if (!accepted && new_weights)
+      fail_later($sformatf("%s not taken %s is written", beat, edge_text(offer)));
+    else if (!old_weights && !new_weights) begin
+      rows = address < 16 ? rows_written(address) : -1;
+      written = "the probe matches neither the old nor the new weights";
+      if (rows >= 0)
+        written = $sformatf("rows %08b (row 7 first) are new", rows[7:0]);
+      fail_later($sformatf("%s %s %s is written in part: %s", beat, taken, edge_text(offer),
+                           written));
+    end
+  endtask
+
+  task automatic test_reset_edges();
+    int index;
+    int address;
+    int tokens;
+    logic [511:0] old;
+    logic [511:0] data;
+    bit accepted;
+    string setups [0:3] = '{"weight stream in load mode with the weights loaded",
+                            "token stream in run mode with a slot free",
+                            "result stream with res_ready low",
+                            "result stream with res_ready high"};
+
+    // probe weights
+    result_capture = 1'b1;
+    build_probe_weights();
+    send_weights(0, 1040);
+
+    // each stream cut with a transfer due
+    probe_scale[0] = PROBE_SCALE;
+    for (int step = 0; step < 4; step++) begin
+      if (step == 0) begin
+        weight_next = IGNORED_BEATS;
+        weight_end = IGNORED_BEATS + 100;
+      end else begin
+        if (step > 1)
+          write_register(SCALE, PROBE_SCALE);
+        enter_run_mode();
+        build_probe_tokens(16, 4);              // neuron 0 alone
+        ready_mode = step == 2 ? READY_STALL : READY_FULL;
+        captured_beats = 0;
+        send_tokens(0, step == 1 ? 17 * 4 : 17);
+        while (step == 3 && captured_beats < 16)
+          @(negedge clk);
+      end
+      watched_reset(step == 0 ? WEIGHT_STREAM : step == 1 ? TOKEN_STREAM : RESULT_STREAM,
+                    step == 2, setups[step]);
+      ready_mode = READY_FULL;
+      core_ready_after_reset();
+    end
+
+    // one weight beat per reset, in each cycle around the fall
+    for (int offer = FIRST_OFFER; offer <= LAST_OFFER; offer++)
+      for (int kind = 0; kind < 2; kind++) begin
+        index = offer - FIRST_OFFER;
+        address = kind == 0 ? 16 + 32 * (index % 4) : 12 + index % 4;
+        tokens = kind == 0 ? 1 : 4;
+        for (int n = 0; n < 32; n++)
+          probe_scale[n] = (kind == 0 && n == index % 4) || (kind == 1 && n / 2 == address) ?
+                           PROBE_SCALE : 0;
+        old = model_beat(address);
+        data = new_beat(address, old);
+        model_offer(address, old, data, tokens);
+        build_probe_tokens(address, tokens);
+
+        // offer, reset and probe
+        wait_for_weights(100);
+        offer_at_reset(offer, address, data, accepted);
+        core_ready_after_reset();
+        probe_weights(tokens);
+        judge_offer(offer, address, tokens, accepted);
+
+        // old weights back for the next offer
+        enter_load_mode();
+        weight_memory[RESTORE_BEAT] = {16'(address), old};
+        send_weights(RESTORE_BEAT, RESTORE_BEAT + 1);
+        wait_clk(10);
+      end
+
+    result_capture = 1'b0;
+    if (edge_failures > 0)
+      fail($sformatf("%0d failures at core resets, listed above", edge_failures));
   endtask
 
   // FABRIC RESET
@@ -1058,7 +1526,7 @@ module ffn_unit_tb;
         begin
           wait_clk(core_delay);
           core_reset_low();
-          quiet_after(4);
+          quiet_after(QUIET_EDGE);
           wait_clk(RESET_CYCLES + core_extra);
         end
         begin
@@ -1334,6 +1802,7 @@ module ffn_unit_tb;
       "framing": test_framing();
       "mode": test_mode();
       "core_reset": test_core_reset();
+      "reset_edges": test_reset_edges();
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
       "registers": test_registers();
@@ -1344,7 +1813,10 @@ module ffn_unit_tb;
     if (result_next != result_end || token_next != token_end)
       fail("beats left over at the end");
     $display("INFO %0d result beats checked, %0d clk cycles", beats_checked, cycle);
-    $display("BENCH PASS");
+
+    // The $finish in fail() lets the current time step run on, so a failure can precede this.
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 
