@@ -73,7 +73,6 @@
       "+test=framing",
       "+test=mode",
       "+test=core_reset",
-      "+test=reset_edges",
       "+test=fabric_reset",
       "+test=both_resets +seed=1",
       "+test=both_resets +seed=2",

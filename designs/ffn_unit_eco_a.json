@@ -73,7 +73,6 @@
       "+test=framing +picker=eco_a +cases=build/eco_a/src/tests/cases",
       "+test=mode +picker=eco_a +cases=build/eco_a/src/tests/cases",
       "+test=core_reset +picker=eco_a +cases=build/eco_a/src/tests/cases",
-      "+test=reset_edges +picker=eco_a +cases=build/eco_a/src/tests/cases",
       "+test=fabric_reset +picker=eco_a +cases=build/eco_a/src/tests/cases",
       "+test=both_resets +seed=1 +picker=eco_a +cases=build/eco_a/src/tests/cases",
       "+test=both_resets +seed=2 +picker=eco_a +cases=build/eco_a/src/tests/cases",

@@ -1801,8 +1801,11 @@ module ffn_unit_tb;
       "backpressure": test_backpressure();
       "framing": test_framing();
       "mode": test_mode();
-      "core_reset": test_core_reset();
-      "reset_edges": test_reset_edges();
+      "core_reset": begin
+        test_core_reset();
+        start_up();
+        test_reset_edges();
+      end
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
       "registers": test_registers();
