@@ -52,7 +52,7 @@ TOP_COMMON := $(TOP_CONFIG) flow/ffn_unit/settings.tcl flow/scripts/load.tcl $(T
 top_run = cd $(CURDIR) && . $(TOP)/flow.env && \
 	FFN_LEVEL=ffn_unit FFN_BUILD=$(TOP) FFN_CONFIG=flow/ffn_unit/settings.tcl FFN_CLOCK_CONFIG=flow/ffn_unit/clock.tcl \
 	FFN_SDC=flow/ffn_unit.func.sdc FFN_IN=$(1) FFN_OUT=$(2) \
-	$(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(TOP)/logs/$(3).log; \
+	$(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(TOP)/logs/$(or $(4),$(3)).log; \
 	test $${PIPESTATUS[0]} -eq 0 && test -f $(2)
 
 define top_stage
@@ -178,11 +178,37 @@ $(TOP)/16_skew.odb: $(TOP)/16_skew.inputs $(TOP_SKEW_TIMING)/parasitics/FF.spef
 	export FFN_LOAD=flow/scripts/top_load_corners.tcl FFN_SPEF_DIR=$(TOP_SKEW_TIMING)/parasitics; \
 	$(call top_run,$(TOP)/15_eco.odb,$@,top_skew); fi
 
-$(TOP)/final.inputs: FORCE $(TOP)/16_skew.odb
-	$(call stamp,$(TOP)/16_skew.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
+# SECOND CAPTURE CLOCK PASS
+# The changed nets' routing moves the wires beside them, so a path that the first pass left alone
+# can drop under zero (on the build of commit a83d334, u_activation/scale_b[6] into
+# product_b[1][27], -4.4 ps at SS on one endpoint, after the first pass had moved product_b[1][22],
+# [23] and [25], all of whose cells are already low-threshold). The stage then runs once more on
+# sign-off's timing of its own result, with the same target; with no setup miss on it, the
+# database goes on as it is. That register has 15.9 ps of hold at FF and the buffer takes 12, so
+# this pass keeps 3 ps of hold slack instead of 5: it reads sign-off's own parasitics of the
+# database that it changes, sign-off's hold figure already carries the 8 ps uncertainty, and the
+# stage stops if its result misses hold.
+TOP_SKEW2_TIMING := build/signoff/ffn_unit_skewed
+
+$(TOP_SKEW2_TIMING)/parasitics/FF.spef: $(TOP)/16_skew.odb
+	signoff run signoff/ffn_unit.toml --only parasitics,slack -D stage=16_skew --out $(TOP_SKEW2_TIMING) -j 4 \
+		-D slice_views=$(patsubst $(CURDIR)/%,%,$(SLICE_ABSTRACT_DIR)); \
+	test -f $(TOP_SKEW2_TIMING)/parasitics/SS.spef && test -f $@
+
+$(TOP)/17_skew.inputs: FORCE $(TOP)/16_skew.odb
+	$(call stamp,$(TOP)/16_skew.odb flow/scripts/top_skew.tcl $(TOP_LATE_COMMON))
+
+$(TOP)/17_skew.odb: $(TOP)/17_skew.inputs $(TOP_SKEW2_TIMING)/parasitics/FF.spef
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	if python3 scripts/slack_passed.py $(TOP_SKEW2_TIMING)/report.json --margin-ps 0 --setup-only; then cp $(TOP)/16_skew.odb $@; else \
+	export FFN_LOAD=flow/scripts/top_load_corners.tcl FFN_SPEF_DIR=$(TOP_SKEW2_TIMING)/parasitics FFN_SKEW_HOLD_KEEP=3; \
+	$(call top_run,$(TOP)/16_skew.odb,$@,top_skew,top_skew2); fi
+
+$(TOP)/final.inputs: FORCE $(TOP)/17_skew.odb
+	$(call stamp,$(TOP)/17_skew.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
 
 $(TOP)/final.odb: $(TOP)/final.inputs
-	$(call top_run,$(TOP)/16_skew.odb,$@,top_final)
+	$(call top_run,$(TOP)/17_skew.odb,$@,top_final)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 	. $(TOP)/flow.env && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -202,6 +228,7 @@ $(TOP)/final.gds: $(TOP)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 
 .PHONY: top-final top-gds top-routed top-eco top-skew
 top-skew: $(TOP)/16_skew.odb
+top-skew2: $(TOP)/17_skew.odb
 top-final: $(TOP)/final.odb
 top-routed: $(TOP)/routed.odb
 top-eco: $(TOP)/15_eco.odb

@@ -15,6 +15,9 @@ source $::env(FFN_LOAD)
 # read it.
 set skew_target 10
 set skew_hold_keep 5
+if {[info exists ::env(FFN_SKEW_HOLD_KEEP)]} {
+    set skew_hold_keep $::env(FFN_SKEW_HOLD_KEEP)
+}
 set skew_setup_keep 20
 set skew_cell BUFx2_ASAP7_75t_L
 set skew_delay_ss 25
