@@ -640,6 +640,39 @@ estimate.
      - 45,768
      - 6,212.5 (cells)
      - 77.8%
+   * - Core reset, slice (RTL of f1909dc)
+     - ffn_slice
+     - GDS, whole sign-off run with --release: SIGNOFF PASS
+     - +8.1
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 
+     - 4,686.1 (cells)
+     - 
+   * - Core reset, top at global route
+     - ffn_unit
+     - global route, flow
+     - -18.3
+     - -292
+     - -3.8
+     - 0
+     - not routed
+     - 
+     - 
+     - 
+   * - Core reset, top after the second capture clock pass (commit b5f690e)
+     - ffn_unit
+     - GDS, slack of the sign-off run with --release: 36 of 36 items pass; flat timing -61.7 ps
+     - passes
+     - 0
+     - passes
+     - 0
+     - 0
+     - 
+     - 
+     - 77.9%
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
 third top's flow, clock-span-top-route.rst; the fourth top's last two stages, the routed repair
@@ -651,7 +684,9 @@ checkout with the release bars on every level and revision, is recorded in relea
 The hold recovery after it is recorded in hold-recovery.rst, and release 1.1, its ``make
 signoff`` from a clean checkout with the comparison of that build with the stage build and the
 record written again from it, in release-1.1.rst. The spares in the base, revision B on spares
-and the views that match the layout are recorded in spares-and-views.rst.
+and the views that match the layout are recorded in spares-and-views.rst, and the core reset
+change with the build of every level on it, and flat timing on the sign-off runs' parasitics,
+in core-reset.rst.
 
 Runs of the benches alone reach no layout and are not in the table. Their records are
 eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and

@@ -17,39 +17,45 @@ scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing
 Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black
 the partitions and red the signal pins.
 
-**Release 1.2, in progress.** The work for the next release is on main, built in a stage build
-but not yet signed off (runs/spares-and-views.rst). Release 1.1 below is the signed-off state.
+**Release 1.2, in progress.** The work for the next release is on main, built level by level in
+a stage build of the RTL of commit f1909dc and not yet signed off as a whole
+(runs/core-reset.rst). Release 1.1 below is the signed-off state. Since release 1.1:
 
+- A core reset stops all three streams after the third `clk` edge after `rst_n` falls, and every
+  weight beat that the port has accepted is written whole: the handshake registers take the
+  reset register's input, and the weight write path a load reset that follows the core reset
+  by ten edges (commit f1909dc; doc/plan.rst, section Resets). The bench's `core_reset` run
+  checks every stream's last transfer edge and a weight beat offered in each cycle from ten
+  before the fall to the fourth edge after it (commits 730da2f and a83d334).
+- Flat timing and the boundary comparison read the sign-off runs' parasitics, a file and an
+  sta session for each corner (commit a965b8a). `FLAT_PARASITICS=flow` reads the flow's own.
 - Revision B is now a change of metal and vias only on A's layout. The base carries 504 spare
   cells in 28 clusters (55.8 um2 with their ties), among them 28 scan flops stitched into the
-  chains (doc/plan.rst, sections Spare cells and Revision B on spares). B's change maps onto
-  88 of them (82 in the register file, 6 in the predictor, 3 flops), plus 2 spare buffers that
-  tap start nets for setup and slew, and adds, removes, moves and resizes no cell.
-- The unit's Liberty views give the registers' clock tree path (592.6 / 651.0 ps at SS from the
-  pin on the stage build), which `make handoff-check` holds to each sign-off run's arrivals
-  within 5 ps.
-- The slices' views carry the sign-off derates and the input edge on their setup and hold
-  arcs, hold their scan inputs' checks on `scan_en`, and the fitted late derate of 1.14 and the
-  45 ps setup margin at the slices' clock pins are gone from the flow.
-- A's [frozen] exception names only the nine gates that A removes, and releases are named by
-  their commits, since a clone carries no tags.
+  chains (doc/plan.rst, sections Spare cells and Revision B on spares).
+- The unit's Liberty views give the registers' clock tree path, which `make handoff-check`
+  holds to each sign-off run's arrivals within 5 ps. The slices' views carry the sign-off
+  derates and the input edge on their setup and hold arcs and hold their scan inputs' checks on
+  `scan_en`, and the fitted late derate of 1.14 is gone from the flow.
+- A's [frozen] exception names only the gates that A removes, and releases are named by their
+  commits, since a clone carries no tags.
 
-The stage build of these changes (top flow at commit 8eae052, B's stage at 1554ea5, on release
-1.1's slice) gives, before the scan condition of commit 7913cb8 was in the views that built
-it:
+The stage build so far (slice and top flows as at commit 8888b4c, with the top's second capture
+clock pass of commit b5f690e):
 
-| level | sign-off (whole run, without --release) | notes |
+| level | sign-off | notes |
 |---|---|---|
-| base | SIGNOFF FAIL: slack, setup -6.1 ps at SS on 4 scan_in paths into the slices; every other check passes | -1.3 ps with the views of 7913cb8 on the same database (wgt_addr[5] into u_weight_load/row_write); flat timing +5.3 ps setup at SS, +4.2 ps hold at FF |
-| ECO A | SIGNOFF FAIL on the record check alone (40 cells added or moved against release 1.1's recorded 41); the other 30 checks pass, frozen with the nine names, DRC 0 markers; setup +9.0 / +122.1 / +174.6 ps and hold +18.1 / +14.2 / +9.2 ps at SS / TT / FF (views of 7913cb8) | 40 cells added (13 spares), 0 moved, 9 removed; picker loop +134.7 ps; flat timing +5.3 ps setup at SS, +3.1 ps hold at FF |
-| ECO B | SIGNOFF FAIL: equiv and rtl, on `u_bridge_core/read_data[3]` and `u_registers/irq_core`, because the spare flops that carry `cap_overflow` and `cap_overflow_flag` find no partner; frozen failed with a first layer list and passes with the committed one (a run of frozen alone); slack, bench, gate-level bench (24 runs, the CAP_OVERFLOW runs among them), LVS, routing, power and IR pass; DRC had not ended at landing | 0 cells added, removed, moved or resized; 90 spares used; chains equal A's and scan shift passes on A's listing; picker loop +134.3 ps; flat timing +5.3 ps setup at SS, +3.8 ps hold at FF |
+| slice | SIGNOFF PASS with `--release`, 29 checks | setup +8.1 ps at SS, hold +5.8 ps at FF; record written from this build; flat timing of the slice alone on its sign-off parasitics: func setup +8.1 ps at SS and hold +7.4 ps at FF, shift hold +5.8 ps |
+| base | whole run with `--release` on the final database: lock, design, bench, coverage, size, structure, equiv, rtl, crossings, placement, macros, grid, routing, power, IR, LVS, parasitics, corners, slack (36 of 36 items), clocks, electrical, SDC, constrained and exceptions passed; gatesim, mutants, DRC, levels, goals, faults and record had not ended at landing | flat timing on the sign-off parasitics of the base and the slices **fails**: func setup -61.7 ps at SS from `u_slice0/u_drain/drn_valid` into the result stage's entry gate enable (signoff/pending, row `flat_timing`); hold +3.6 ps (func) and +1.2 ps (shift) at FF, both from `tok_data[127]` |
+| ECO A | not built on this base | its layout stage was started on the final base and stopped before its detailed routing ended, to leave the cores to the base's run |
+| ECO B | not built on this base | B's layout stage and sign-off wait for A |
 
-Project checks on the stage build: flat timing of base, A and B passes in both modes (0
-unconstrained endpoints), scan shift passes on base, A and B (20 chains, 18,875 flops with the
-28 spare flops), targets 7 of 7 pass, supply wiring of A and B equals their starts, the
-hand-off folders of base, A and B pass `make handoff-check` (31 files each, clock tree path
-within 0.1 ps once the driver is added), and `make handoff-check-fails` and `make
-boundary-paths-fails` catch their bad inputs.
+Boundary paths on sign-off's parasitics (views minus flat, 20 worst each way): into the slices
+8.5 ps (setup at SS) and 2.9 ps (hold at FF); out of the slices 70.6 ps (setup at SS, the
+`drn_valid` path above) and 11.7 ps (hold at FF).
+
+The first stage build of these changes, before the core reset change, is recorded in
+runs/spares-and-views.rst: its base missed setup by 1.3 ps, A failed the record check alone, and
+B's equivalence and RTL checks failed on two spare flops.
 
 **Release 1.1** (built from commit 9b9831b). `make signoff SIGNOFF_FLAGS=--release` built both
 levels and ECO A and B from a fresh clone of commit 9b9831b into an empty build folder, with an
@@ -104,8 +110,10 @@ from:
 
 ## Targets and measured results
 
-Timing figures are at SS (0.63 V, 100 C) or FF with 5% OCV and the clock uncertainty, from
-the sign-off command on the routed and extracted databases unless a row says otherwise. Every
+The table gives release 1.1's signed-off figures; the stage build's are in the table under
+release 1.2 above. Timing figures are at SS (0.63 V, 100 C) or FF with 5% OCV and the clock
+uncertainty, from the sign-off command on the routed and extracted databases unless a row says
+otherwise. Every
 figure that includes the SRAMs rests on their abstract, typical-only views and is an estimate.
 
 | target | specification | measured | run, commit |
@@ -150,7 +158,9 @@ planned.
 ## RTL freeze
 
 The RTL is frozen at commit 30d52b8, which gave each down-lane column its own copy of the
-activation. The two ECOs after netlist freeze are patches in eco/ that make applies to a copy
+activation. The core reset change of commit f1909dc came after it, with its reason in the
+commit (a failing test: streams that transferred at the fourth edge after `rst_n` fell and
+accepted weight beats that were lost or written in part). The two ECOs after netlist freeze are patches in eco/ that make applies to a copy
 of the sources (doc/plan.rst, section Revisions), so rtl/ stays the base. The outlines follow from it (doc/plan.rst, section Sizes): the slice is 107.676 x
 257.040 um and the top 473.904 x 321.840 um. A later RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
@@ -172,7 +182,7 @@ results and is not committed.
 | `make signoff` | both levels and ECO A and B from a clean checkout to GDS, the sign-off command on each level and revision (the slice beside the top's layout, then base, A and B side by side), the project's own checks and the hand-off folders; `SIGNOFF_FLAGS=--release` applies the release bars; it takes five to six hours (283 minutes in release 1.1's run, 370 in release 1.0's) and runs outside CI |
 | `make scan-shift`, `make scan-shift-fails` | shifts every chain of both final netlists in Verilator, and shows that a swapped or cut scan input is caught |
 | `make four-state`, `make four-state-fails` | the RTL after reset in Icarus, with every control output checked for X and Z |
-| `make flat-timing`, `make flat-timing-fails` | both levels' final netlists and every copy's SPEF in sta, in both modes at SS, TT and FF |
+| `make flat-timing`, `make flat-timing-fails` | both levels' final netlists in sta with the sign-off runs' parasitics of the top and of every slice copy, in both modes at SS, TT and FF, a session for each corner (`FLAT_PARASITICS=flow` reads the flow's extraction); the bad inputs are timed at SS |
 | `make targets`, `make targets-fails` | the targets that the sign-off command does not measure: utilization, channels, SLVT share, both levels' IR drop, the picker loop and the score-to-weight latency |
 | `make cell-breakdown`, `make cell-breakdown-fails` | both levels' synthesized netlists and routed databases by class of cell (logic, flops, clock gates, clock, hold, repair and port buffers, taps and ties, spares, fill, macros), failing on any cell that fits no class |
 | `make eco-a`, `make eco-b` | the ECO revisions' sources in build/eco_a/src and build/eco_b/src, from the patches in eco/ |
@@ -184,7 +194,7 @@ results and is not committed.
 | `make eco-b-gds` | ECO B on A's routed database, metal only: B's new logic mapped onto A's free spares, the spares' pins moved off their ties, hold and slew with spares, the touched nets routed and checked again on the flow's extraction, GDS in build/ffn_unit_eco_b; it stops and names the function and place where no spare fits |
 | `make eco-a-check`, `make eco-b-check` | the sign-off command's equiv, rtl, structure and frozen checks on revision A or B |
 | `make eco-a-timing`, `make eco-a-picker-loop`, `make eco-a-scan-shift`, `make eco-a-flat-timing` | the sign-off command's timing of revision A, its picker loop, the shift through its new chain listing, and its flat timing with the four slices (likewise for B) |
-| `make boundary-paths`, `make boundary-paths-fails` | the 20 worst paths into and out of the slices at SS (setup) and FF (hold) on the slices' views against flat timing through the same pins, and a view without one arc or a missing SPEF refused |
+| `make boundary-paths`, `make boundary-paths-fails` | the 20 worst paths into and out of the slices at SS (setup) and FF (hold) on the slices' views against flat timing through the same pins, both on the sign-off runs' parasitics, and a view without one arc or a missing SPEF refused |
 | `make supply-compare`, `make supply-compare-fails` | each revision's VDD and VSS shapes against its start database, and the same with one strap moved in a copy |
 | `python3 tests/make_cases.py --check` | regenerates the bench's cases and compares them with the committed ones |
 
@@ -203,8 +213,9 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 ## Open items
 
-signoff/pending is empty: nothing that the sign-off command judges is open. The weaknesses
-below are listed so that the next owner of the block sees them.
+signoff/pending holds one row of the project's own, `flat_timing` (below); nothing that the
+sign-off command judges is listed there. The weaknesses below are listed so that the next owner
+of the block sees them.
 
 - The clock latency (finding 5 of the review of release 1.0) is measured, not lowered: slice
   registers at 296.8 / 337.1 / 373.3 ps (min, mean, max at SS), top at 579.4 / 613.3 / 637.9 ps
@@ -220,19 +231,33 @@ below are listed so that the next owner of the block sees them.
 - A trial of the top's input hold cells (runs/hold-recovery.rst, second trial) read -27.0 ps of
   setup at global route from `u_result_stage/read_entry` into `res_data`, which the base did
   not; what moved that path was not traced, and the flow's build does not show it.
-- Flat timing of the slice alone reads hold +2.6 ps at FF from the input `wld_word[0]` into
-  `u_weight_banks/load_ce[1]`, where the sign-off command's run of the slice reads +4.8 ps as
-  the slice's worst hold; both pass, and the margin at that input is thin.
-- Release 1.2's stage build is not signed off. Its base misses setup at SS by 1.3 ps with the
-  views of commit 7913cb8 (6.1 ps with the views that built it), on an input path where the
-  flow's extraction read +5.7 ps and flat timing +5.3 ps. The top has to be built again with
-  the new views, and then the release run (runs/spares-and-views.rst).
-- The slices' views keep `write_timing_model`'s output arcs. Against flat timing on the stage
-  build (`make boundary-paths`, 20 worst paths each way) they read up to 61.8 ps more setup
-  slack at SS out of the slices (`drn_valid`, which the slice drives over 95 um of wire from
-  its last buffer to the pin; 94 outputs have more than 40 um) and up to 11.8 ps more hold at
-  FF. Paths into the slices agree within 4.8 and 3.4 ps. Flat timing passes, and the fix at
-  the cause is a buffer at each slice output pin, which needs a new slice layout.
+- Flat timing of release 1.1's slice alone read hold +2.6 ps at FF from the input `wld_word[0]`
+  into `u_weight_banks/load_ce[1]` on the flow's extraction. On the stage build's slice and its
+  sign-off parasitics it reads +7.4 ps in func and +5.8 ps in shift, as the sign-off run does.
+- Release 1.2 is not signed off as a whole: the stage build's levels are listed above with
+  what ran on each, and `make signoff SIGNOFF_FLAGS=--release` from a fresh clone has not been
+  run on it.
+- The bench's reset edge checks drop `rst_n` at one phase of the clock, try each cycle once,
+  and probe word 0 of neurons 0 to 3 and predictor addresses 12 to 15. The access sweep of the
+  `core_reset` run holds `rst_n` low for about 12.5 cycles, below the minimum of 16, since its
+  wait runs beside the quiet check instead of after it; the run passes, and the sweep is left
+  as it is.
+- A write of RUN = 1 at the second edge after the last result beat of a switch to load mode
+  cancels the switch but raises LOAD_ACTIVE for one cycle, and one at the third edge lets
+  `wgt_ready` rise for one cycle (measured in simulation for the Interface specification).
+- An AHB-Lite write that starts 2.5 to 6 ns before `rst_n` falls ends with ERROR, but at one
+  clock phase its strobe reaches the register at the edge that lowers `core_reset_n`, which
+  holds the written value for one `clk` cycle before the reset clears it. No port shows it,
+  since the streams are already stopped.
+- Flat timing of the base fails: -61.7 ps of setup at SS in func, from `u_slice0/u_drain/drn_valid`
+  into `u_result_stage/g_entry[0].u_entry_gate/u_icg_copy8/ENA` (signoff/pending, row
+  `flat_timing`). The slices' views keep `write_timing_model`'s output arcs, and on sign-off's
+  parasitics they read up to 70.6 ps more setup slack at SS out of the slices than flat timing
+  does (`make boundary-paths`, 20 worst paths each way) and up to 11.7 ps more hold at FF; into
+  the slices they agree within 8.5 and 2.9 ps. The slice drives `drn_valid` over 95 um of wire
+  from its last buffer to the pin (94 outputs have more than 40 um), so the top's sign-off,
+  which times the slices by their views, passes the path. The fix at the cause is a buffer at
+  each slice output pin, which needs a new slice layout.
 - The unit's views give the registers' clock tree path from the clock pin, without the SDC's
   driving cell (9.8, 6.2 and 4.6 ps at SS, TT and FF). The hand-off check adds that share,
   measured in the session that writes the view, before it compares with sign-off.
