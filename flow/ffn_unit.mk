@@ -204,11 +204,62 @@ $(TOP)/17_skew.odb: $(TOP)/17_skew.inputs $(TOP_SKEW2_TIMING)/parasitics/FF.spef
 	export FFN_LOAD=flow/scripts/top_load_corners.tcl FFN_SPEF_DIR=$(TOP_SKEW2_TIMING)/parasitics FFN_SKEW_HOLD_KEEP=3; \
 	$(call top_run,$(TOP)/16_skew.odb,$@,top_skew,top_skew2); fi
 
-$(TOP)/final.inputs: FORCE $(TOP)/17_skew.odb
-	$(call stamp,$(TOP)/17_skew.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
+# SLICE OUTPUT BUFFERS
+# The slices' views leave out the resistance of a slice's wire between its last buffer and its
+# pin, which also carries the top's net: on the build of commit d8e7f32, flat timing on
+# sign-off's parasitics read u_slice0/drn_valid into the result stage's gate enables at
+# -61.7 ps at SS, where the views read +8.9 ps. scripts/slice_output_wires.py lists each slice
+# output pin with that resistance, the top's capacitance on it (sign-off's SS parasitics of the
+# second capture clock pass) and their product; the stage buffers the pins where the product
+# is large and the setup slack through the pin small, puts repeaters on the long nets of the
+# worst path after each buffered pin (flow/scripts/top_slice_outputs.tcl), and routes only the
+# changed nets.
+TOP_OUTPUTS_TIMING := build/signoff/ffn_unit_skewed2
+
+$(TOP_OUTPUTS_TIMING)/parasitics/FF.spef: $(TOP)/17_skew.odb
+	signoff run signoff/ffn_unit.toml --only parasitics,slack -D stage=17_skew --out $(TOP_OUTPUTS_TIMING) -j 4 \
+		-D slice_views=$(patsubst $(CURDIR)/%,%,$(SLICE_ABSTRACT_DIR)); \
+	test -f $(TOP_OUTPUTS_TIMING)/parasitics/SS.spef && test -f $@
+
+$(TOP)/slice_outputs.txt: $(TOP_OUTPUTS_TIMING)/parasitics/FF.spef $(SLICE_ABSTRACT_DIR)/ffn_slice.spef \
+		scripts/slice_output_wires.py
+	python3 scripts/slice_output_wires.py --slice-spef $(SLICE_ABSTRACT_DIR)/ffn_slice.spef \
+		--top-spef $(TOP_OUTPUTS_TIMING)/parasitics/SS.spef --out $@
+
+$(TOP)/18_outputs.inputs: FORCE $(TOP)/17_skew.odb $(TOP)/slice_outputs.txt
+	$(call stamp,$(TOP)/17_skew.odb $(TOP)/slice_outputs.txt flow/scripts/top_slice_outputs.tcl $(TOP_LATE_COMMON))
+
+$(TOP)/18_outputs.odb: $(TOP)/18_outputs.inputs $(TOP_OUTPUTS_TIMING)/parasitics/FF.spef
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	export FFN_LOAD=flow/scripts/top_load_corners.tcl FFN_SPEF_DIR=$(TOP_OUTPUTS_TIMING)/parasitics \
+		FFN_SLICE_OUTPUTS=$(TOP)/slice_outputs.txt; \
+	$(call top_run,$(TOP)/17_skew.odb,$@,top_slice_outputs)
+
+# THRESHOLD SWAPS
+# On sign-off's parasitics of the buffered database, the regular-threshold cells of the worst
+# paths through each slice output buffer, and then of each path under 20 ps of setup slack at
+# SS, become their low-threshold twins where hold allows (flow/scripts/eco_vt.tcl, the stage
+# that the revisions also run). No cell moves and no wire changes, so sign-off's parasitics of
+# this database are those of the buffered one.
+TOP_VT_TIMING := build/signoff/ffn_unit_outputs
+
+$(TOP_VT_TIMING)/parasitics/FF.spef: $(TOP)/18_outputs.odb
+	signoff run signoff/ffn_unit.toml --only parasitics,slack -D stage=18_outputs --out $(TOP_VT_TIMING) -j 4 \
+		-D slice_views=$(patsubst $(CURDIR)/%,%,$(SLICE_ABSTRACT_DIR)); \
+	test -f $(TOP_VT_TIMING)/parasitics/SS.spef && test -f $@
+
+$(TOP)/19_vt.inputs: FORCE $(TOP)/18_outputs.odb
+	$(call stamp,$(TOP)/18_outputs.odb flow/scripts/eco_vt.tcl $(TOP_LATE_COMMON))
+
+$(TOP)/19_vt.odb: $(TOP)/19_vt.inputs $(TOP_VT_TIMING)/parasitics/FF.spef
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	export FFN_SPEF_DIR=$(TOP_VT_TIMING)/parasitics; $(call top_run,$(TOP)/18_outputs.odb,$@,eco_vt)
+
+$(TOP)/final.inputs: FORCE $(TOP)/19_vt.odb
+	$(call stamp,$(TOP)/19_vt.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
 
 $(TOP)/final.odb: $(TOP)/final.inputs
-	$(call top_run,$(TOP)/17_skew.odb,$@,top_final)
+	$(call top_run,$(TOP)/19_vt.odb,$@,top_final)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 	. $(TOP)/flow.env && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -226,9 +277,11 @@ $(TOP)/final.gds: $(TOP)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/gds.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: top-final top-gds top-routed top-eco top-skew
+.PHONY: top-final top-gds top-routed top-eco top-skew top-skew2 top-outputs top-vt
 top-skew: $(TOP)/16_skew.odb
 top-skew2: $(TOP)/17_skew.odb
+top-outputs: $(TOP)/18_outputs.odb
+top-vt: $(TOP)/19_vt.odb
 top-final: $(TOP)/final.odb
 top-routed: $(TOP)/routed.odb
 top-eco: $(TOP)/15_eco.odb

@@ -23,14 +23,25 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # PARASITICS
-# The flow's extraction of the same database, written by flow/scripts/eco_extract.tcl in a
-# session of its own, because extraction drops the router's patches from the database that
-# this stage writes.
-if {![file exists $::env(FFN_ECO_SPEF)]} {
-    error "eco_vt: no parasitics at $::env(FFN_ECO_SPEF)"
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FFN_ECO_SPEF)
+# For a revision, the flow's extraction of the same database, written by
+# flow/scripts/eco_extract.tcl in a session of its own, because extraction drops the router's
+# patches from the database that this stage writes. For the base, whose stage comes after a
+# sign-off timing run of the same database (FFN_SPEF_DIR), sign-off's own parasitics, a file a
+# corner.
+if {[info exists ::env(FFN_SPEF_DIR)]} {
+    foreach {corner file} {slow SS fast FF} {
+        if {![file exists $::env(FFN_SPEF_DIR)/$file.spef]} {
+            error "eco_vt: no parasitics at $::env(FFN_SPEF_DIR)/$file.spef"
+        }
+        read_spef -corner $corner $::env(FFN_SPEF_DIR)/$file.spef
+    }
+} else {
+    if {![file exists $::env(FFN_ECO_SPEF)]} {
+        error "eco_vt: no parasitics at $::env(FFN_ECO_SPEF)"
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(FFN_ECO_SPEF)
+    }
 }
 
 proc worst {side scene} {
@@ -65,11 +76,35 @@ proc twin {inst} {
     return [$::db findMaster [string range $master 0 end-1]L]
 }
 
+# BUFFERED SLICE OUTPUTS
+# The base's slice output stage (flow/scripts/top_slice_outputs.tcl) buffers slice pins that sit
+# behind a long wire in the slice. The buffer still sees the slow edge at the end of that wire,
+# which the slice's view does not give, so the views read these paths short by an amount that
+# no stage of the flow measures: on the build of commit d8e7f32, flat timing read the path from
+# u_slice0/drn_valid 32 ps slower than the views at its buffer's output. Round 0 therefore swaps
+# every regular-threshold cell on the worst paths through each such buffer, whatever their
+# slack, with the same hold rule.
+set output_buffers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *slice_output_* $name] && ![string match *slice_output_repeater_* $name]} {
+        lappend output_buffers $name
+    }
+}
+puts "eco_vt: [llength $output_buffers] slice output buffers"
+
 set swapped {}
 set undone 0
-for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -scenes slow -slack_max $eco_vt_target \
-        -group_path_count $eco_vt_paths -endpoint_path_count 1 -sort_by_slack]
+for {set round 0} {$round <= $eco_vt_rounds} {incr round} {
+    if {$round == 0} {
+        if {![llength $output_buffers]} continue
+        set through [get_pins [lmap name $output_buffers {string cat $name /A}]]
+        set paths [find_timing_paths -path_delay max -scenes slow -through $through \
+            -group_path_count $eco_vt_paths -endpoint_path_count 1 -sort_by_slack]
+    } else {
+        set paths [find_timing_paths -path_delay max -scenes slow -slack_max $eco_vt_target \
+            -group_path_count $eco_vt_paths -endpoint_path_count 1 -sort_by_slack]
+    }
     if {![llength $paths]} break
     set round_swaps {}
     foreach path $paths {
@@ -106,9 +141,10 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
         }
     }
     hold_test_ports
-    puts [format "eco_vt: round %d, %d paths under %d ps, %d cells swapped, setup now %+.1f ps at SS" \
-        $round [llength $paths] $eco_vt_target [llength $round_swaps] [worst max slow]]
-    if {![llength $round_swaps]} break
+    set which [expr {$round == 0 ? "through the slice output buffers" : "under $eco_vt_target ps"}]
+    puts [format "eco_vt: round %d, %d paths %s, %d cells swapped, setup now %+.1f ps at SS" \
+        $round [llength $paths] $which [llength $round_swaps] [worst max slow]]
+    if {$round > 0 && ![llength $round_swaps]} break
 }
 
 free_test_ports
