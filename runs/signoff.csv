@@ -17,19 +17,19 @@ ffn_slice,wire_length_um,336228
 ffn_unit-base,bench_conflict_stall_cycles,384
 ffn_unit-base,bench_cycles_per_token,127.91
 ffn_unit-base,bench_lone_issue_cycles,288
-ffn_unit-base,cell_area_um2,6153.55
+ffn_unit-base,cell_area_um2,6326.47
 ffn_unit-base,core_area_um2,150807
 ffn_unit-base,die_area_um2,152521
-ffn_unit-base,excepted_endpoints,3182
+ffn_unit-base,excepted_endpoints,3188
 ffn_unit-base,exceptions,9
-ffn_unit-base,hold_slack_ns,0.007171
+ffn_unit-base,hold_slack_ns,0.001854
 ffn_unit-base,max_delays_ns,23.8
 ffn_unit-base,period_ns,1
-ffn_unit-base,power_mw,471.499
-ffn_unit-base,setup_slack_ns,0.00616
-ffn_unit-base,synth_cells,35672
-ffn_unit-base,timed_endpoints,29217
-ffn_unit-base,wire_length_um,452516
+ffn_unit-base,power_mw,473.119
+ffn_unit-base,setup_slack_ns,0.008507
+ffn_unit-base,synth_cells,35877
+ffn_unit-base,timed_endpoints,29313
+ffn_unit-base,wire_length_um,465468
 ffn_unit-eco_a,bench_conflict_stall_cycles,256
 ffn_unit-eco_a,bench_cycles_per_token,127.91
 ffn_unit-eco_a,bench_lone_issue_cycles,352
