@@ -1026,7 +1026,7 @@ is a spare, joined by routing alone.
 * The new gates are mapped with Yosys and ABC onto the spare functions alone (INVx1, BUFx2,
   NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, XOR2x1, XNOR2x1), one unit at a time.
 * Each gate and new register is placed with the others at the mean of the nearest pins of the
-  nets it joins, and takes the nearest free spare of its function within 60 um. A spare is
+  nets it joins, and takes the nearest free spare of its function within 65 um. A spare is
   free while every input but the clock and scan pins is on its cluster's tie net. A new
   register takes a spare flop whose clock comes from the same port without a gate. Where a
   placed net has buffered copies, each spare joins the copy nearest to it. When no spare

@@ -153,6 +153,10 @@ $(eval $(call eco_layout,a,$(ECO_A),$(ECO_BASE)))
 # gate and register of it is a spare of A's layout (scripts/eco_spares.py). The stage stops and
 # names the function and place when no spare is within reach.
 ECO_SPARE_FUNCTIONS := INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 XOR2x1 XNOR2x1
+# The longest distance from a gate's aim point to its spare. On the build of the core reset RTL
+# (commit f1909dc) one of B's predictor gates found its nearest free AND2x2 at 60.4 um, over the
+# 60 um first used; the metal stage's timing and slew limits on every changed net still apply.
+ECO_SPARE_REACH := 65
 ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_FUNCTION_LIBS = $(sort $(wildcard $(foreach family,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT, \
 	$(ECO_LIBERTY)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib.gz))) \
@@ -166,7 +170,7 @@ $(ECO_B)/patch.tcl: $(ECO_B)/synth.v $(ECO_A)/final.v $(ECO_A)/final.def $(ECO_B
 	. $(ECO_B)/flow.env && python3 scripts/eco_spares.py --tag b --new $(ECO_B)/synth.v --base $(ECO_BASE)/synth.v \
 		--placed $(ECO_A)/final.v --def $(ECO_A)/final.def --points eco/eco_b_points.txt \
 		--lefs $$FFN_TECH_LEF $$FFN_LEFS --libs $(ECO_FUNCTION_LIBS) --spare-libs $(ECO_SPARE_LIBS) \
-		--spare-masters $(ECO_SPARE_FUNCTIONS) --work $(ECO_B)/spare_map \
+		--spare-masters $(ECO_SPARE_FUNCTIONS) --reach $(ECO_SPARE_REACH) --work $(ECO_B)/spare_map \
 		--out $@ 2>&1 | tee $(ECO_B)/logs/eco_spares.log; test $${PIPESTATUS[0]} -eq 0
 
 $(ECO_B)/eco.odb: $(ECO_B)/patch.tcl $(ECO_B)/start.odb flow/scripts/eco_metal.tcl $(ECO_METAL_COMMON)
