@@ -33,20 +33,20 @@ ffn_unit-base,wire_length_um,465468
 ffn_unit-eco_a,bench_conflict_stall_cycles,256
 ffn_unit-eco_a,bench_cycles_per_token,127.91
 ffn_unit-eco_a,bench_lone_issue_cycles,352
-ffn_unit-eco_a,cell_area_um2,6157.88
+ffn_unit-eco_a,cell_area_um2,6330.71
 ffn_unit-eco_a,core_area_um2,150807
 ffn_unit-eco_a,die_area_um2,152521
-ffn_unit-eco_a,eco_cells_added_or_moved,41
-ffn_unit-eco_a,excepted_endpoints,3182
+ffn_unit-eco_a,eco_cells_added_or_moved,40
+ffn_unit-eco_a,excepted_endpoints,3188
 ffn_unit-eco_a,exceptions,9
-ffn_unit-eco_a,hold_slack_ns,0.007243
+ffn_unit-eco_a,hold_slack_ns,0.002134
 ffn_unit-eco_a,max_delays_ns,23.8
 ffn_unit-eco_a,period_ns,1
-ffn_unit-eco_a,power_mw,471.516
-ffn_unit-eco_a,setup_slack_ns,0.009456
-ffn_unit-eco_a,synth_cells,35770
-ffn_unit-eco_a,timed_endpoints,29217
-ffn_unit-eco_a,wire_length_um,452847
+ffn_unit-eco_a,power_mw,473.135
+ffn_unit-eco_a,setup_slack_ns,0.008452
+ffn_unit-eco_a,synth_cells,35872
+ffn_unit-eco_a,timed_endpoints,29313
+ffn_unit-eco_a,wire_length_um,465896
 ffn_unit-eco_b,bench_conflict_stall_cycles,256
 ffn_unit-eco_b,bench_cycles_per_token,127.91
 ffn_unit-eco_b,bench_lone_issue_cycles,352
