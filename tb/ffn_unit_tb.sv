@@ -12,6 +12,7 @@ module ffn_unit_tb;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
+  logic test_mode_pin = 1'b0;  // scan stays off; the test-mode reset run alone raises this
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -90,7 +91,7 @@ module ffn_unit_tb;
     .hrdata    (hrdata),
     .irq       (irq),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode_pin),
     .scan_in   (20'b0),
     .scan_out  (scan_out)
   );
@@ -980,6 +981,29 @@ module ffn_unit_tb;
     join_none
   endtask
 
+  // TEST-MODE RESET
+  // With test_mode high and scan off, rst_n itself stops the streams and resets the core,
+  // without the synchronizer, and the core leaves reset when rst_n rises: wgt_ready rises again
+  // and CTRL reads back 0 within the core's ready time. The run goes back to functional mode
+  // after it.
+  task automatic test_mode_reset();
+    wait_clk(10);
+    @(negedge clk);
+    test_mode_pin = 1'b1;
+    wait_clk(4);
+    core_reset_low();
+    wait_clk(2);
+    quiet = 1'b1;
+    wait_clk(RESET_CYCLES - 2);
+    core_reset_high(-1);
+    wait_clk(CLEARING_CYCLES);
+    quiet = 1'b0;
+    core_ready_after_reset();
+    @(negedge clk);
+    test_mode_pin = 1'b0;
+    wait_clk(10);
+  endtask
+
   // RESET EDGES
 
   // Edges are counted from the fall of rst_n: edge 1 is the first rising clk edge after it and
@@ -1805,6 +1829,7 @@ module ffn_unit_tb;
         test_core_reset();
         start_up();
         test_reset_edges();
+        test_mode_reset();
       end
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
