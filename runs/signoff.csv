@@ -50,17 +50,18 @@ ffn_unit-eco_a,wire_length_um,465896
 ffn_unit-eco_b,bench_conflict_stall_cycles,256
 ffn_unit-eco_b,bench_cycles_per_token,127.91
 ffn_unit-eco_b,bench_lone_issue_cycles,352
-ffn_unit-eco_b,cell_area_um2,6180.77
+ffn_unit-eco_b,cell_area_um2,6330.71
 ffn_unit-eco_b,core_area_um2,150807
 ffn_unit-eco_b,die_area_um2,152521
 ffn_unit-eco_b,eco_cells_added_or_moved,273
-ffn_unit-eco_b,excepted_endpoints,3190
+ffn_unit-eco_b,eco_cells_changed,0
+ffn_unit-eco_b,excepted_endpoints,3196
 ffn_unit-eco_b,exceptions,9
-ffn_unit-eco_b,hold_slack_ns,0.007168
+ffn_unit-eco_b,hold_slack_ns,0.002537
 ffn_unit-eco_b,max_delays_ns,23.8
 ffn_unit-eco_b,period_ns,1
-ffn_unit-eco_b,power_mw,471.52
-ffn_unit-eco_b,setup_slack_ns,0.010436
-ffn_unit-eco_b,synth_cells,36007
-ffn_unit-eco_b,timed_endpoints,29229
-ffn_unit-eco_b,wire_length_um,455636
+ffn_unit-eco_b,power_mw,473.128
+ffn_unit-eco_b,setup_slack_ns,0.005469
+ffn_unit-eco_b,synth_cells,36038
+ffn_unit-eco_b,timed_endpoints,29319
+ffn_unit-eco_b,wire_length_um,468594
