@@ -673,6 +673,39 @@ estimate.
      - 
      - 
      - 77.9%
+   * - Core reset, top after the slice output stage and threshold swaps (commit ee18859)
+     - ffn_unit
+     - GDS, whole sign-off run with --release: SIGNOFF PASS, 30 checks; flat timing passes (+8.0)
+     - +8.5
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 
+     - 6,326.5 (cells)
+     - 
+   * - Core reset, ECO A on that base
+     - ffn_unit
+     - GDS, whole sign-off run with --release: SIGNOFF PASS, 31 checks; flat timing passes (+8.0)
+     - +8.5
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 
+     - 6,330.7 (cells)
+     - 
+   * - Core reset, ECO B on spares (commits 3ad8f66 and 5e06b75)
+     - ffn_unit
+     - GDS, whole sign-off run with --release running; flat timing fails by 0.1 ps (hold, FF, shift)
+     - +5.5
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 
+     - 
+     - 
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
 third top's flow, clock-span-top-route.rst; the fourth top's last two stages, the routed repair

@@ -29,6 +29,12 @@ a stage build of the RTL of commit f1909dc and not yet signed off as a whole
   before the fall to the fourth edge after it (commits 730da2f and a83d334).
 - Flat timing and the boundary comparison read the sign-off runs' parasitics, a file and an
   sta session for each corner (commit a965b8a). `FLAT_PARASITICS=flow` reads the flow's own.
+- The top buffers a slice output pin that sits behind a long wire in the slice where its paths
+  are short, puts repeaters on the long nets after it, and swaps the cells of the paths through
+  that buffer to the low threshold (stages 18_outputs and 19_vt, commit ee18859). On this
+  build it buffered `u_slice0/drn_valid`, which flat timing had read at -61.7 ps of setup at SS
+  where the slices' views read +8.9 ps; flat timing now passes (runs/core-reset.rst, section
+  Slice output stage).
 - Revision B is now a change of metal and vias only on A's layout. The base carries 504 spare
   cells in 28 clusters (55.8 um2 with their ties), among them 28 scan flops stitched into the
   chains (doc/plan.rst, sections Spare cells and Revision B on spares).
@@ -39,19 +45,20 @@ a stage build of the RTL of commit f1909dc and not yet signed off as a whole
 - A's [frozen] exception names only the gates that A removes, and releases are named by their
   commits, since a clone carries no tags.
 
-The stage build so far (slice and top flows as at commit 8888b4c, with the top's second capture
-clock pass of commit b5f690e):
+The stage build so far (slice flow as at commit 8888b4c; top flow as at commit ee18859; ECO
+flows as at commit 5e06b75):
 
 | level | sign-off | notes |
 |---|---|---|
 | slice | SIGNOFF PASS with `--release`, 29 checks | setup +8.1 ps at SS, hold +5.8 ps at FF; record written from this build; flat timing of the slice alone on its sign-off parasitics: func setup +8.1 ps at SS and hold +7.4 ps at FF, shift hold +5.8 ps |
-| base | whole run with `--release` on the final database: lock, design, bench, coverage, size, structure, equiv, rtl, crossings, placement, macros, grid, routing, power, IR, LVS, parasitics, corners, slack (36 of 36 items), clocks, electrical, SDC, constrained and exceptions passed; gatesim, mutants, DRC, levels, goals, faults and record had not ended at landing | flat timing on the sign-off parasitics of the base and the slices **fails**: func setup -61.7 ps at SS from `u_slice0/u_drain/drn_valid` into the result stage's entry gate enable (signoff/pending, row `flat_timing`); hold +3.6 ps (func) and +1.2 ps (shift) at FF, both from `tok_data[127]` |
-| ECO A | not built on this base | its layout stage was started on the final base and stopped before its detailed routing ended, to leave the cores to the base's run |
-| ECO B | not built on this base | B's layout stage and sign-off wait for A |
+| base | **SIGNOFF PASS** with `--release`, 30 checks (not applicable: frozen, antenna, rebuilt, faults); record written from this build | setup +8.5 / +113.2 / +168.6 ps and hold +13.3 / +9.6 / +1.9 ps at SS / TT / FF; port-register skew 45.8 ps at SS (at most 50); IR drop 1.42% VDD, 1.41% VSS; DRC (258 rules) 0 markers; mutants 28 of 30 and 16 of 20; power 473.1 mW (estimate); flat timing on the sign-off parasitics of the base and the slices passes: func setup +8.0 ps at SS, hold +10.4 / +8.6 / +2.5 ps at SS / TT / FF, shift hold +13.0 / +4.9 / +0.3 ps |
+| ECO A | **SIGNOFF PASS** with `--release`, 31 checks (not applicable: antenna, rebuilt, faults); record written from this build | 40 cells added, 0 moved; [frozen] with the nine picker gates, equivalence and RTL check pass; setup +8.5 / +113.9 / +168.6 ps and hold +13.1 / +10.7 / +2.1 ps at SS / TT / FF; port-register skew 45.9 ps at SS; 256 conflict stalls against the base's 384; DRC 0 markers; flat timing passes: func setup +8.0 ps at SS, hold +9.3 / +5.7 / +3.4 ps at SS / TT / FF, shift hold +13.1 / +5.7 / +0.7 ps |
+| ECO B | whole run with `--release` running at this commit; record written from this build (0 cells changed, setup +5.5 ps, hold +2.5 ps); frozen, equiv and rtl (with the pulse and flag under `[[retimed]]`), slack, LVS, bench, coverage, IR and the other checks that have ended pass | 115 spares, 0 cells added, moved, removed or resized; flat timing **fails** by 0.1 ps: hold -0.1 ps at FF in shift from `tok_data[127]` (signoff/pending, row `flat_timing`); func setup +5.5 ps at SS, hold +10.8 / +5.4 / +3.0 ps at SS / TT / FF, shift hold +12.8 / +3.7 ps at SS / TT |
 
-Boundary paths on sign-off's parasitics (views minus flat, 20 worst each way): into the slices
-8.5 ps (setup at SS) and 2.9 ps (hold at FF); out of the slices 70.6 ps (setup at SS, the
-`drn_valid` path above) and 11.7 ps (hold at FF).
+Boundary paths on sign-off's parasitics of the base (views minus flat, 20 worst each way): into
+the slices 8.5 ps (setup at SS) and 2.9 ps (hold at FF); out of the slices 33.4 ps (setup at SS,
+the `drn_valid` paths behind the slice output buffer, +70.4 ps on the views and +37.0 ps flat)
+and 11.7 ps (hold at FF).
 
 The first stage build of these changes, before the core reset change, is recorded in
 runs/spares-and-views.rst: its base missed setup by 1.3 ps, A failed the record check alone, and
@@ -213,8 +220,8 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 ## Open items
 
-signoff/pending holds one row of the project's own, `flat_timing` (below); nothing that the
-sign-off command judges is listed there. The weaknesses below are listed so that the next owner
+signoff/pending holds one row of the project's own, `flat_timing` (B's 0.1 ps, below); nothing
+that the sign-off command judges is listed there. The weaknesses below are listed so that the next owner
 of the block sees them.
 
 - The clock latency (finding 5 of the review of release 1.0) is measured, not lowered: slice
@@ -249,23 +256,37 @@ of the block sees them.
   clock phase its strobe reaches the register at the edge that lowers `core_reset_n`, which
   holds the written value for one `clk` cycle before the reset clears it. No port shows it,
   since the streams are already stopped.
-- Flat timing of the base fails: -61.7 ps of setup at SS in func, from `u_slice0/u_drain/drn_valid`
-  into `u_result_stage/g_entry[0].u_entry_gate/u_icg_copy8/ENA` (signoff/pending, row
-  `flat_timing`). The slices' views keep `write_timing_model`'s output arcs, and on sign-off's
-  parasitics they read up to 70.6 ps more setup slack at SS out of the slices than flat timing
-  does (`make boundary-paths`, 20 worst paths each way) and up to 11.7 ps more hold at FF; into
-  the slices they agree within 8.5 and 2.9 ps. The slice drives `drn_valid` over 95 um of wire
-  from its last buffer to the pin (94 outputs have more than 40 um), so the top's sign-off,
-  which times the slices by their views, passes the path. The fix at the cause is a buffer at
-  each slice output pin, which needs a new slice layout.
+- The slices' views keep `write_timing_model`'s output arcs, which drive the top's net from the
+  slice's pin with the edge of the slice's last buffer. Where a pin sits behind a long wire in
+  the slice (94 outputs have more than 40 um), the views read the paths out of it short: on
+  this build, flat timing read `u_slice0/drn_valid`'s paths 70.5 ps slower than the views before
+  the slice output stage, and 33.4 ps slower after its buffer (`make boundary-paths`). The stage
+  buffers only pins whose Elmore product is 10 ps or more and whose paths are short, and gives
+  the buffered paths every low-threshold swap, so flat timing passes (+37.0 ps on that path);
+  the fix at the cause, a buffer at each slice output pin inside the slice, needs a new slice
+  layout and is not made.
+- Flat timing of B fails by 0.1 ps: hold -0.1 ps at FF in shift mode from the input
+  `tok_data[127]` into `u_ingress/pin_data[127]`, a path inside the top whose clock and wires
+  B's routing of its spare nets moved (signoff/pending, row `flat_timing`). The sign-off
+  command's timing of B passes it; the base and A read +0.3 and +0.7 ps on it in flat timing.
+  The input hold paths are the thinnest at FF on every revision (+1.9 to +2.5 ps in sign-off).
+- The mutant that inverts `rst_n` in the test-mode branch of `stream_reset_n` survived the
+  base's `--release` run, since the bench tied `test_mode` to 0. The `core_reset` run now ends
+  with a core reset in test mode, which catches it (commit 958ecf5); the sign-off runs of base
+  and A were made with the bench before that commit, and no mutant run has been made since.
 - The unit's views give the registers' clock tree path from the clock pin, without the SDC's
   driving cell (9.8, 6.2 and 4.6 ps at SS, TT and FF). The hand-off check adds that share,
   measured in the session that writes the view, before it compares with sign-off.
-- B's equivalence and RTL checks fail on the stage build: the sign-off command pairs registers
-  by name or by their next-state function from a common start, and B's pulse and flag sit in
-  spare flops named after their clusters, the pulse with no reset, so `read_data[3]` and
-  `irq_core`, which read them, are not proved. Renaming the spares moves them in the [frozen]
-  check (a probe run counted a renamed spare as removed and added). The fix is open.
+- B's CAP_OVERFLOW pulse and flag sit in spare flops named after their clusters, and the pulse
+  has no reset, so the sign-off command's equivalence and RTL checks, which pair registers by
+  name or by their next-state function from a common start, cannot pair them; a renamed spare
+  counts as removed and added in [frozen]. They are listed under `[[retimed]]`
+  (signoff/ffn_unit.eco_b.toml), so what they feed (`read_data[3]`, `irq_core`) rests on the
+  checks' random runs rather than on a proof.
+- B's spares lie where A's layout has them: on this build one predictor gate's nearest free
+  AND2x2 was 60.4 um away (the reach is now 65 um), and the register file decode reaches B's
+  new registers with +5.9 ps of setup on placement parasitics, so B's metal stage now stops on
+  negative slack instead of under 20 ps and leaves the routed change to sign-off.
 - B's routing changes M1 to M7 and V1 to V6, thirteen masks, since the detailed router
   reroutes neighbours of the changed nets, clock nets among them. Only the layers above the
   top's routing stay A's.
