@@ -421,7 +421,9 @@ Not run
 -------
 
 - ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone.
-- The mutants with the bench of commit 958ecf5, which adds a core reset in test mode to the
-  ``core_reset`` run; that bench's runs were made on the RTL of base, A and B (design and bench
-  only, in a scratch checkout) and with the mutant planted by hand, but no sign-off run of any
-  level has used it.
+- Whole sign-off runs with the bench of commit 958ecf5, which adds a core reset in test mode to
+  the ``core_reset`` run. That bench's runs were made on the RTL of base, A and B (design and
+  bench only, in a scratch checkout) and with the mutant planted by hand, and the sign-off
+  command's mutant check of the base, in ``.ci/run`` on a fresh clone of commit 90dfb52, caught
+  the test-mode mutant (29 of 30 and 16 of 20; the survivors are the five that
+  mutants-top.rst explains).

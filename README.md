@@ -272,8 +272,10 @@ of the block sees them.
   The input hold paths are the thinnest at FF on every revision (+1.9 to +2.5 ps in sign-off).
 - The mutant that inverts `rst_n` in the test-mode branch of `stream_reset_n` survived the
   base's `--release` run, since the bench tied `test_mode` to 0. The `core_reset` run now ends
-  with a core reset in test mode, which catches it (commit 958ecf5); the sign-off runs of base
-  and A were made with the bench before that commit, and no mutant run has been made since.
+  with a core reset in test mode (commit 958ecf5), and the sign-off command's mutant check of
+  the base (`.ci/run` on a fresh clone of commit 90dfb52) caught it: 29 of 30 and 16 of 20. The
+  sign-off runs of base, A and B above were made with the bench before that commit. The five
+  other survivors are those that runs/mutants-top.rst explains as out of any test's reach.
 - The unit's views give the registers' clock tree path from the clock pin, without the SDC's
   driving cell (9.8, 6.2 and 4.6 ps at SS, TT and FF). The hand-off check adds that share,
   measured in the session that writes the view, before it compares with sign-off.
