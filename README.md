@@ -10,9 +10,9 @@ a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. Th
 
 <img src="doc/images/ffn_unit.png" alt="routed top" width="480"> <img src="doc/images/ffn_slice.png" alt="routed slice" width="136">
 
-The pictures show release 1.1's top (flow at commit 97f1c7c, with the slice of commit a806c4a
-inside) and that slice, drawn from the hold recovery's stage build, whose GDS the release build
-equals but for header dates. They are drawn from each level's GDS by
+The pictures show the base top of release 1.2's stage build (RTL of commit f1909dc, top flow as
+at commit ee18859) and its slice (slice flow as at commit 8888b4c), drawn from that build's GDS
+(runs/core-reset.rst). They are drawn from each level's GDS by
 scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing left out.
 Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black
 the partitions and red the signal pins.
