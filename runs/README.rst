@@ -697,7 +697,7 @@ estimate.
      - 
    * - Core reset, ECO B on spares (commits 3ad8f66 and 5e06b75)
      - ffn_unit
-     - GDS, whole sign-off run with --release running; flat timing fails by 0.1 ps (hold, FF, shift)
+     - GDS, whole sign-off run with --release: SIGNOFF FAIL on a stale record figure alone, 31 checks pass; flat timing fails by 0.1 ps (hold, FF, shift)
      - +5.5
      - 0
      - +2.5

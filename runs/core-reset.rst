@@ -393,9 +393,28 @@ not B's function:
 B then used 115 spares (2 as setup taps, none in series for hold), changed no cell, and routed
 257 nets (0 violations at the end of its detailed routing); on the flow's extraction its worst hold through the
 changed nets was +19.0 ps, so the fix stage added nothing. Its record was written from it
-(commit d9a0d6b: setup +5.5 ps at SS, hold +2.5 ps at FF, 0 cells changed). Its whole run with ``--release`` (6
-jobs, beside the record run) was still running when this was written; every check that had
-ended had passed, equiv and rtl among them.
+(commit d9a0d6b: setup +5.5 ps at SS, hold +2.5 ps at FF, 0 cells changed). Its whole run with ``--release`` at 6
+jobs, beside the record run, took 81 minutes and gave SIGNOFF FAIL on the record check alone
+(31 checks pass; not applicable: antenna, rebuilt):
+
+::
+
+    fail measured: 1 recorded figures were not measured: eco_cells_added_or_moved
+
+runs/signoff.csv still held release 1.1's ``eco_cells_added_or_moved`` (273) for B, whose goal
+became ``eco_cells_changed`` when B turned into a change of metal and vias; ``--record`` renews
+the figures that a run measures and leaves others. The row was removed from the file, and a
+run of the checks that give B's figures with the record check (without ``--release``, which
+refuses ``--only``) gave PASS on the record check (18 of 18 items) and on the ten others, SIGNOFF PARTIAL. B's whole
+run was not repeated after it.
+
+B's figures in the whole run: setup +5.5 / +112.8 / +167.9 ps and hold +13.3 / +10.2 / +2.5 ps
+at SS / TT / FF, the worst setup at SS from ``u_ahb_slave/access_addr[1]`` through B's spares;
+port-register skew 46.2 ps at SS; [frozen] 0 changes (base layers, placement, clock tree, pins,
+outline, M8, M9, V7, V8) and 0 cells changed; equivalence proves 6,141 of 6,141 registers with
+the pulse and flag under ``[[retimed]]`` (commit 7c6f377); the RTL check passes with 48 of
+20,326 points on random runs (the predictor's pair sums, as on the base); the CAP_OVERFLOW fault
+is caught; DRC 0 markers; mutants 28 of 30 and 16 of 20 (with the bench before commit 958ecf5).
 
 B's flat timing on its sign-off parasitics:
 

@@ -53,7 +53,6 @@ ffn_unit-eco_b,bench_lone_issue_cycles,352
 ffn_unit-eco_b,cell_area_um2,6330.71
 ffn_unit-eco_b,core_area_um2,150807
 ffn_unit-eco_b,die_area_um2,152521
-ffn_unit-eco_b,eco_cells_added_or_moved,273
 ffn_unit-eco_b,eco_cells_changed,0
 ffn_unit-eco_b,excepted_endpoints,3196
 ffn_unit-eco_b,exceptions,9

@@ -53,7 +53,7 @@ flows as at commit 5e06b75):
 | slice | SIGNOFF PASS with `--release`, 29 checks | setup +8.1 ps at SS, hold +5.8 ps at FF; record written from this build; flat timing of the slice alone on its sign-off parasitics: func setup +8.1 ps at SS and hold +7.4 ps at FF, shift hold +5.8 ps |
 | base | **SIGNOFF PASS** with `--release`, 30 checks (not applicable: frozen, antenna, rebuilt, faults); record written from this build | setup +8.5 / +113.2 / +168.6 ps and hold +13.3 / +9.6 / +1.9 ps at SS / TT / FF; port-register skew 45.8 ps at SS (at most 50); IR drop 1.42% VDD, 1.41% VSS; DRC (258 rules) 0 markers; mutants 28 of 30 and 16 of 20; power 473.1 mW (estimate); flat timing on the sign-off parasitics of the base and the slices passes: func setup +8.0 ps at SS, hold +10.4 / +8.6 / +2.5 ps at SS / TT / FF, shift hold +13.0 / +4.9 / +0.3 ps |
 | ECO A | **SIGNOFF PASS** with `--release`, 31 checks (not applicable: antenna, rebuilt, faults); record written from this build | 40 cells added, 0 moved; [frozen] with the nine picker gates, equivalence and RTL check pass; setup +8.5 / +113.9 / +168.6 ps and hold +13.1 / +10.7 / +2.1 ps at SS / TT / FF; port-register skew 45.9 ps at SS; 256 conflict stalls against the base's 384; DRC 0 markers; flat timing passes: func setup +8.0 ps at SS, hold +9.3 / +5.7 / +3.4 ps at SS / TT / FF, shift hold +13.1 / +5.7 / +0.7 ps |
-| ECO B | whole run with `--release` running at this commit; record written from this build (0 cells changed, setup +5.5 ps, hold +2.5 ps); frozen, equiv and rtl (with the pulse and flag under `[[retimed]]`), slack, LVS, bench, coverage, IR and the other checks that have ended pass | 115 spares, 0 cells added, moved, removed or resized; flat timing **fails** by 0.1 ps: hold -0.1 ps at FF in shift from `tok_data[127]` (signoff/pending, row `flat_timing`); func setup +5.5 ps at SS, hold +10.8 / +5.4 / +3.0 ps at SS / TT / FF, shift hold +12.8 / +3.7 ps at SS / TT |
+| ECO B | whole run with `--release`: SIGNOFF FAIL on the record check alone, 31 checks pass (not applicable: antenna, rebuilt); the record held release 1.1's `eco_cells_added_or_moved` for B, a figure that the metal-only B no longer measures, and the row is removed (a run of the checks that give its figures with the record check then passed it, 18 of 18 items, SIGNOFF PARTIAL) | 115 spares, 0 cells added, moved, removed or resized, [frozen] 0 changes on M8, M9, V7, V8 and the base layers; equivalence proves all 6,141 registers (the pulse and flag under `[[retimed]]`), RTL check passes; the CAP_OVERFLOW fault caught; setup +5.5 / +112.8 / +167.9 ps and hold +13.3 / +10.2 / +2.5 ps at SS / TT / FF (worst setup from `access_addr[1]` through B's spares); port-register skew 46.2 ps at SS; DRC 0 markers; flat timing **fails** by 0.1 ps: hold -0.1 ps at FF in shift from `tok_data[127]` (signoff/pending, row `flat_timing`); func setup +5.5 ps at SS, hold +10.8 / +5.4 / +3.0 ps at SS / TT / FF, shift hold +12.8 / +3.7 ps at SS / TT |
 
 Boundary paths on sign-off's parasitics of the base (views minus flat, 20 worst each way): into
 the slices 8.5 ps (setup at SS) and 2.9 ps (hold at FF); out of the slices 33.4 ps (setup at SS,
