@@ -265,6 +265,10 @@ of the block sees them.
   the buffered paths every low-threshold swap, so flat timing passes (+37.0 ps on that path);
   the fix at the cause, a buffer at each slice output pin inside the slice, needs a new slice
   layout and is not made.
+- The port-register skew at SS is 45.8, 45.9 and 46.2 ps on base, A and B, against the
+  specification's 50 ps (release 1.1: 24.7 ps); the earliest register is
+  `u_weight_load/wld_data[312]`, about 46 ps before the mean. What moved it since release 1.1
+  was not traced.
 - Flat timing of B fails by 0.1 ps: hold -0.1 ps at FF in shift mode from the input
   `tok_data[127]` into `u_ingress/pin_data[127]`, a path inside the top whose clock and wires
   B's routing of its spare nets moved (signoff/pending, row `flat_timing`). The sign-off
