@@ -32,16 +32,3 @@ reason = "revision B follows A's base layers, so it may change only the metal an
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_moved + cells_resized"
 max = 0
-
-# EQUIVALENCE OF THE SPARE REGISTERS
-# B's CAP_OVERFLOW pulse (u_predictor.cap_overflow, which B's patch gives no reset) and the flag
-# that it sets (u_registers.cap_overflow_flag) sit in two spare scan flops of A's layout, which
-# keep their cluster names: a renamed spare counts as removed and added in [frozen], and B may
-# change no cell. The equivalence and RTL checks pair registers by name or by their next-state
-# function from a common start, and pair neither of these two, so the registers that read them
-# (u_bridge_core.read_data[3] and u_registers.irq_core) were left unproved and failed. Listed
-# here, what the two feed rests on the checks' random runs, which the bench's CAP_OVERFLOW runs
-# and the gate-level bench also drive. Nothing was moved across logic.
-[[retimed]]
-registers = ["u_predictor.cap_overflow", "u_registers.cap_overflow_flag"]
-reason = "the two registers sit in spare flops named after their clusters, which a metal-only change cannot rename, so the checks cannot pair them by name"
