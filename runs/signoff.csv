@@ -56,11 +56,11 @@ ffn_unit-eco_b,die_area_um2,152521
 ffn_unit-eco_b,eco_cells_changed,0
 ffn_unit-eco_b,excepted_endpoints,3196
 ffn_unit-eco_b,exceptions,9
-ffn_unit-eco_b,hold_slack_ns,0.002537
+ffn_unit-eco_b,hold_slack_ns,0.002968
 ffn_unit-eco_b,max_delays_ns,23.8
 ffn_unit-eco_b,period_ns,1
 ffn_unit-eco_b,power_mw,473.128
-ffn_unit-eco_b,setup_slack_ns,0.005469
-ffn_unit-eco_b,synth_cells,36038
+ffn_unit-eco_b,setup_slack_ns,0.000672
+ffn_unit-eco_b,synth_cells,36142
 ffn_unit-eco_b,timed_endpoints,29319
-ffn_unit-eco_b,wire_length_um,468594
+ffn_unit-eco_b,wire_length_um,468464
