@@ -951,7 +951,7 @@ routed database.
 
 ECO B adds three flops: the dropped-winner pulse, registered in the predictor so that the score
 compare does not reach across to the register file, and CAP_OVERFLOW and its enable in the
-register file. Its bit joins the ``irq`` OR ahead of the existing register. The rule is given in
+register file, each reset synchronously by the core reset. Its bit joins the ``irq`` OR ahead of the existing register. The rule is given in
 the Interface specification, section Cap overflow. The model counts the tokens over CAP
 (``cap_exceeded``), and B's cases carry that count per group.
 
@@ -1053,9 +1053,11 @@ is a spare, joined by routing alone.
   1.1's B.
 * A spare flop that B uses keeps its place in the scan chain, so scan shift runs on A's chain
   listing, and ``make eco-b-scan-shift`` first checks that B's traced listing equals A's.
-* The mapping reaches across groups. On the stage build, three of B's predictor cells, its
-  pulse register among them, take spares of the picker's clusters, which lie between the
-  predictor and the register file, two take the predictor's, and 83 take the register file's.
+* The mapping reaches across groups. On B of the core reset build with the pulse's reset
+  (commit 16897ef), 24 of B's 35 predictor cells, its pulse register among them, take spares
+  of the picker's clusters, which lie between the predictor and the register file, 6 the
+  register file's and 5 the result stage's; 81 of the register file's 82 take its own
+  clusters' and one the bridge's.
 
 The frozen items are checked by the sign-off command's ``frozen`` check against the start
 database that the stage copies beside its results. The power grid is not one of them, so

@@ -706,6 +706,17 @@ estimate.
      - 
      - 
      - 
+   * - ECO B with the pulse's reset (commit 16897ef), on A again
+     - ffn_unit
+     - GDS, whole sign-off run with --release: SIGNOFF PASS, 32 checks, equivalence with no [[retimed]] entry; flat timing passes (+0.7 setup, +0.5 shift hold at FF)
+     - +0.7
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 
+     - 6,330.7 (cells)
+     - 
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
 third top's flow, clock-span-top-route.rst; the fourth top's last two stages, the routed repair
@@ -719,7 +730,9 @@ signoff`` from a clean checkout with the comparison of that build with the stage
 record written again from it, in release-1.1.rst. The spares in the base, revision B on spares
 and the views that match the layout are recorded in spares-and-views.rst, and the core reset
 change with the build of every level on it, and flat timing on the sign-off runs' parasitics,
-in core-reset.rst.
+in core-reset.rst. Revision B with its pulse's reset, laid out again on A and proved
+equivalent, and the whole runs of the base and A with the bench's core reset in test mode, are
+in eco-b-reset.rst.
 
 Runs of the benches alone reach no layout and are not in the table. Their records are
 eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and

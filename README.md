@@ -44,16 +44,22 @@ a stage build of the RTL of commit f1909dc and not yet signed off as a whole
   `scan_en`, and the fitted late derate of 1.14 is gone from the flow.
 - A's [frozen] exception names only the gates that A removes, and releases are named by their
   commits, since a clone carries no tags.
+- B's CAP_OVERFLOW pulse resets synchronously from the core reset, as the Interface
+  specification asks of every register (commit 16897ef). The sign-off command's equivalence
+  and RTL checks then pair the pulse and its flag in their spare flops by function, with no
+  `[[retimed]]` entry (runs/eco-b-reset.rst).
 
 The stage build so far (slice flow as at commit 8888b4c; top flow as at commit ee18859; ECO
-flows as at commit 5e06b75):
+flows as at commit 5e06b75; B's patch as at commit 16897ef). The base, A and B had their whole
+sign-off runs with the release bars on the bench of commit 958ecf5; the slice's run was made
+with the bench before it:
 
 | level | sign-off | notes |
 |---|---|---|
 | slice | SIGNOFF PASS with `--release`, 29 checks | setup +8.1 ps at SS, hold +5.8 ps at FF; record written from this build; flat timing of the slice alone on its sign-off parasitics: func setup +8.1 ps at SS and hold +7.4 ps at FF, shift hold +5.8 ps |
-| base | **SIGNOFF PASS** with `--release`, 30 checks (not applicable: frozen, antenna, rebuilt, faults); record written from this build | setup +8.5 / +113.2 / +168.6 ps and hold +13.3 / +9.6 / +1.9 ps at SS / TT / FF; port-register skew 45.8 ps at SS (at most 50); IR drop 1.42% VDD, 1.41% VSS; DRC (258 rules) 0 markers; mutants 28 of 30 and 16 of 20; power 473.1 mW (estimate); flat timing on the sign-off parasitics of the base and the slices passes: func setup +8.0 ps at SS, hold +10.4 / +8.6 / +2.5 ps at SS / TT / FF, shift hold +13.0 / +4.9 / +0.3 ps |
-| ECO A | **SIGNOFF PASS** with `--release`, 31 checks (not applicable: antenna, rebuilt, faults); record written from this build | 40 cells added, 0 moved; [frozen] with the nine picker gates, equivalence and RTL check pass; setup +8.5 / +113.9 / +168.6 ps and hold +13.1 / +10.7 / +2.1 ps at SS / TT / FF; port-register skew 45.9 ps at SS; 256 conflict stalls against the base's 384; DRC 0 markers; flat timing passes: func setup +8.0 ps at SS, hold +9.3 / +5.7 / +3.4 ps at SS / TT / FF, shift hold +13.1 / +5.7 / +0.7 ps |
-| ECO B | whole run with `--release`: SIGNOFF FAIL on the record check alone, 31 checks pass (not applicable: antenna, rebuilt); the record held release 1.1's `eco_cells_added_or_moved` for B, a figure that the metal-only B no longer measures, and the row is removed (a run of the checks that give its figures with the record check then passed it, 18 of 18 items, SIGNOFF PARTIAL) | 115 spares, 0 cells added, moved, removed or resized, [frozen] 0 changes on M8, M9, V7, V8 and the base layers; equivalence proves all 6,141 registers (the pulse and flag under `[[retimed]]`), RTL check passes; the CAP_OVERFLOW fault caught; setup +5.5 / +112.8 / +167.9 ps and hold +13.3 / +10.2 / +2.5 ps at SS / TT / FF (worst setup from `access_addr[1]` through B's spares); port-register skew 46.2 ps at SS; DRC 0 markers; flat timing **fails** by 0.1 ps: hold -0.1 ps at FF in shift from `tok_data[127]` (signoff/pending, row `flat_timing`); func setup +5.5 ps at SS, hold +10.8 / +5.4 / +3.0 ps at SS / TT / FF, shift hold +12.8 / +3.7 ps at SS / TT |
+| base | **SIGNOFF PASS** with `--release`, 30 checks (not applicable: frozen, antenna, rebuilt, faults); record written from this build | setup +8.5 / +113.2 / +168.6 ps and hold +13.3 / +9.6 / +1.9 ps at SS / TT / FF; port-register skew 45.8 ps at SS (at most 50); IR drop 1.42% VDD, 1.41% VSS; DRC (258 rules) 0 markers; mutants 29 of 30 and 16 of 20; power 473.1 mW (estimate); flat timing on the sign-off parasitics of the base and the slices passes: func setup +8.0 ps at SS, hold +10.4 / +8.6 / +2.5 ps at SS / TT / FF, shift hold +13.0 / +4.9 / +0.3 ps |
+| ECO A | **SIGNOFF PASS** with `--release`, 31 checks (not applicable: antenna, rebuilt, faults); record written from this build | 40 cells added, 0 moved; [frozen] with the nine picker gates, equivalence and RTL check pass; mutants 29 of 30 and 16 of 20; setup +8.5 / +113.9 / +168.6 ps and hold +13.1 / +10.7 / +2.1 ps at SS / TT / FF; port-register skew 45.9 ps at SS; 256 conflict stalls against the base's 384; DRC 0 markers; flat timing passes: func setup +8.0 ps at SS, hold +9.3 / +5.7 / +3.4 ps at SS / TT / FF, shift hold +13.1 / +5.7 / +0.7 ps |
+| ECO B | **SIGNOFF PASS** with `--release`, 32 checks (not applicable: antenna, rebuilt); record written from this build | 120 spares, 0 cells added, moved, removed or resized, [frozen] 0 changes on M8, M9, V7, V8 and the base layers; equivalence proves all 6,141 registers with no `[[retimed]]` entry; RTL check passes (48 compare points of the predictor's pair sums on random runs); the CAP_OVERFLOW fault caught; setup +0.7 / +113.3 / +168.2 ps and hold +13.3 / +10.8 / +3.0 ps at SS / TT / FF (worst setup from `u_predictor/score_neuron[4]` through nets that carry B's spare pins); port-register skew 46.1 ps at SS; DRC 0 markers; mutants 29 of 30 and 16 of 20; flat timing passes: func setup +0.7 ps at SS, hold +9.3 / +8.3 / +3.0 ps at SS / TT / FF, shift hold +11.8 / +5.6 / +0.5 ps |
 
 Boundary paths on sign-off's parasitics of the base (views minus flat, 20 worst each way): into
 the slices 8.5 ps (setup at SS) and 2.9 ps (hold at FF); out of the slices 33.4 ps (setup at SS,
@@ -220,9 +226,8 @@ Each project check fails when it cannot run (a missing netlist, listing or repor
 
 ## Open items
 
-signoff/pending holds one row of the project's own, `flat_timing` (B's 0.1 ps, below); nothing
-that the sign-off command judges is listed there. The weaknesses below are listed so that the next owner
-of the block sees them.
+signoff/pending is empty. The weaknesses below are listed so that the next owner of the block
+sees them.
 
 - The clock latency (finding 5 of the review of release 1.0) is measured, not lowered: slice
   registers at 296.8 / 337.1 / 373.3 ps (min, mean, max at SS), top at 579.4 / 613.3 / 637.9 ps
@@ -241,9 +246,9 @@ of the block sees them.
 - Flat timing of release 1.1's slice alone read hold +2.6 ps at FF from the input `wld_word[0]`
   into `u_weight_banks/load_ce[1]` on the flow's extraction. On the stage build's slice and its
   sign-off parasitics it reads +7.4 ps in func and +5.8 ps in shift, as the sign-off run does.
-- Release 1.2 is not signed off as a whole: the stage build's levels are listed above with
-  what ran on each, and `make signoff SIGNOFF_FLAGS=--release` from a fresh clone has not been
-  run on it.
+- Release 1.2 is not signed off as a whole: each level and revision of the stage build passed
+  its own whole run with the release bars (above), but `make signoff SIGNOFF_FLAGS=--release`
+  from a fresh clone has not been run on it.
 - The bench's reset edge checks drop `rst_n` at one phase of the clock, try each cycle once,
   and probe word 0 of neurons 0 to 3 and predictor addresses 12 to 15. The access sweep of the
   `core_reset` run holds `rst_n` low for about 12.5 cycles, below the minimum of 16, since its
@@ -265,30 +270,24 @@ of the block sees them.
   the buffered paths every low-threshold swap, so flat timing passes (+37.0 ps on that path);
   the fix at the cause, a buffer at each slice output pin inside the slice, needs a new slice
   layout and is not made.
-- The port-register skew at SS is 45.8, 45.9 and 46.2 ps on base, A and B, against the
+- The port-register skew at SS is 45.8, 45.9 and 46.1 ps on base, A and B, against the
   specification's 50 ps (release 1.1: 24.7 ps); the earliest register is
   `u_weight_load/wld_data[312]`, about 46 ps before the mean. What moved it since release 1.1
   was not traced.
-- Flat timing of B fails by 0.1 ps: hold -0.1 ps at FF in shift mode from the input
-  `tok_data[127]` into `u_ingress/pin_data[127]`, a path inside the top whose clock and wires
-  B's routing of its spare nets moved (signoff/pending, row `flat_timing`). The sign-off
-  command's timing of B passes it; the base and A read +0.3 and +0.7 ps on it in flat timing.
-  The input hold paths are the thinnest at FF on every revision (+1.9 to +2.5 ps in sign-off).
+- B's setup margin at SS is +0.7 ps (sign-off and flat timing), on the path from
+  `u_predictor/score_neuron[4]` through the score compare into `u_neuron_queue/entry[21][0]`:
+  two of its nets carry spare pins of B's change. A's worst setup is +8.5 ps. The input hold
+  paths are the thinnest at FF on every revision (+1.9 to +3.0 ps in sign-off; flat timing in
+  shift +0.3, +0.7 and +0.5 ps from `tok_data[127]` on base, A and B).
 - The mutant that inverts `rst_n` in the test-mode branch of `stream_reset_n` survived the
   base's `--release` run, since the bench tied `test_mode` to 0. The `core_reset` run now ends
   with a core reset in test mode (commit 958ecf5), and the sign-off command's mutant check of
-  the base (`.ci/run` on a fresh clone of commit 90dfb52) caught it: 29 of 30 and 16 of 20. The
-  sign-off runs of base, A and B above were made with the bench before that commit. The five
+  the base caught it: 29 of 30 and 16 of 20, in `.ci/run` on a fresh clone of commit 90dfb52 and
+  in the base's whole run with the release bars (runs/eco-b-reset.rst). The five
   other survivors are those that runs/mutants-top.rst explains as out of any test's reach.
 - The unit's views give the registers' clock tree path from the clock pin, without the SDC's
   driving cell (9.8, 6.2 and 4.6 ps at SS, TT and FF). The hand-off check adds that share,
   measured in the session that writes the view, before it compares with sign-off.
-- B's CAP_OVERFLOW pulse and flag sit in spare flops named after their clusters, and the pulse
-  has no reset, so the sign-off command's equivalence and RTL checks, which pair registers by
-  name or by their next-state function from a common start, cannot pair them; a renamed spare
-  counts as removed and added in [frozen]. They are listed under `[[retimed]]`
-  (signoff/ffn_unit.eco_b.toml), so what they feed (`read_data[3]`, `irq_core`) rests on the
-  checks' random runs rather than on a proof.
 - B's spares lie where A's layout has them: on this build one predictor gate's nearest free
   AND2x2 was 60.4 um away (the reach is now 65 um), and the register file decode reaches B's
   new registers with +5.9 ps of setup on placement parasitics, so B's metal stage now stops on
@@ -298,9 +297,6 @@ of the block sees them.
   top's routing stay A's.
 - B's mapping takes nets of A by their signatures over 8,192 random patterns. A false match
   would fail the sign-off command's equivalence check, but the script proves no match itself.
-- B's patch registers the predictor's `cap_overflow` pulse without a reset, while the
-  Interface specification says every register resets synchronously. The patch stays as it is,
-  since B's function is fixed; the pulse clears one edge after `score_valid` falls.
 - In a scratch trial on release 1.1's placed top, the spares alone cost about 20 ps of setup
   at global route (-33.6 against -14.0 ps), on paths of the top's own into `res_data`.
 - The hand-off SPEF is the flow's own extraction, not the sign-off command's.
