@@ -121,18 +121,37 @@ The shift hold path at FF is still the input ``tok_data[127]`` into
 ``u_ingress/pin_data[127]``, which read -0.1 ps on the layout before this change; the row
 ``flat_timing`` is removed from signoff/pending.
 
-Whole runs of the base and A with the bench of commit 958ecf5
--------------------------------------------------------------
+Whole runs of the slice, the base and A with the bench of commit 958ecf5
+------------------------------------------------------------------------
+
+That commit changed the unit's bench, which is the slice's bench too, after the slice's, the
+base's and A's whole runs of the previous record (runs/core-reset.rst).
+
+The slice's layout is unchanged; its whole run with ``--release`` at 6 jobs (15:27 to 15:44
+UTC) gave **SIGNOFF PASS**, 29 checks (not applicable: frozen, antenna, rebuilt, levels,
+faults), with setup +8.1 ps at SS, hold +5.8 ps at FF and mutants 27 of 30 and 16 of 20, as
+before.
 
 The base's layout is unchanged; its whole run with ``--release`` at 5 jobs (12:35 to 14:05
 UTC) gave **SIGNOFF PASS**, 30 checks (not applicable: frozen, antenna, rebuilt, faults), with
 the same timing, IR and DRC figures as its run before that commit, and mutants 29 of 30 and
-16 of 20 caught (28 of 30 before). The survivors are those that runs/mutants-top.rst explains.
+16 of 20 caught (28 of 30 before). The five survivors, as the check prints them (20:
+``u_picker.pick_issue`` stuck at 1 in the logic of ``iss_slot``; 96: ``bridge_reset_n`` stuck
+at 1; 102: the up lane's ``stage5_valid && stage5_last`` stuck at 1; 103: the scale gate's
+enable stuck at 1; 107: the hidden store's ``write_enable`` reset removed), make the same
+changes as five of the six that runs/mutants-top.rst explains on an earlier draw; the caught
+one is the test-mode ``rst_n`` mutant that commit 958ecf5 was written for.
 
 A's layout is unchanged too; its whole run with ``--release`` at 4 jobs (13:48 to 15:24 UTC)
 gave **SIGNOFF PASS**, 31 checks (not applicable: antenna, rebuilt, faults): 40 cells added,
 0 moved, setup +8.5 ps at SS, hold +2.1 ps at FF, port-register skew 45.9 ps, as in its run
 before that commit, and mutants 29 of 30 and 16 of 20 caught.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit b3f4143, with an empty HOME and the lock folder beside
+it, passed in 25 minutes (ci: 1 passed, 0 failed), B's bench on the patched RTL among its runs.
 
 Not run
 -------

@@ -50,16 +50,16 @@ a stage build of the RTL of commit f1909dc and not yet signed off as a whole
   `[[retimed]]` entry (runs/eco-b-reset.rst).
 
 The stage build so far (slice flow as at commit 8888b4c; top flow as at commit ee18859; ECO
-flows as at commit 5e06b75; B's patch as at commit 16897ef). The base, A and B had their whole
-sign-off runs with the release bars on the bench of commit 958ecf5; the slice's run was made
-with the bench before it:
+flows as at commit 5e06b75; B's patch as at commit 16897ef). Every level and revision below had
+its whole sign-off run with the release bars on the bench of commit 958ecf5
+(runs/eco-b-reset.rst):
 
 | level | sign-off | notes |
 |---|---|---|
-| slice | SIGNOFF PASS with `--release`, 29 checks | setup +8.1 ps at SS, hold +5.8 ps at FF; record written from this build; flat timing of the slice alone on its sign-off parasitics: func setup +8.1 ps at SS and hold +7.4 ps at FF, shift hold +5.8 ps |
+| slice | **SIGNOFF PASS** with `--release`, 29 checks (not applicable: frozen, antenna, rebuilt, levels, faults) | setup +8.1 ps at SS, hold +5.8 ps at FF; mutants 27 of 30 and 16 of 20; record written from this build; flat timing of the slice alone on its sign-off parasitics: func setup +8.1 ps at SS and hold +7.4 ps at FF, shift hold +5.8 ps |
 | base | **SIGNOFF PASS** with `--release`, 30 checks (not applicable: frozen, antenna, rebuilt, faults); record written from this build | setup +8.5 / +113.2 / +168.6 ps and hold +13.3 / +9.6 / +1.9 ps at SS / TT / FF; port-register skew 45.8 ps at SS (at most 50); IR drop 1.42% VDD, 1.41% VSS; DRC (258 rules) 0 markers; mutants 29 of 30 and 16 of 20; power 473.1 mW (estimate); flat timing on the sign-off parasitics of the base and the slices passes: func setup +8.0 ps at SS, hold +10.4 / +8.6 / +2.5 ps at SS / TT / FF, shift hold +13.0 / +4.9 / +0.3 ps |
 | ECO A | **SIGNOFF PASS** with `--release`, 31 checks (not applicable: antenna, rebuilt, faults); record written from this build | 40 cells added, 0 moved; [frozen] with the nine picker gates, equivalence and RTL check pass; mutants 29 of 30 and 16 of 20; setup +8.5 / +113.9 / +168.6 ps and hold +13.1 / +10.7 / +2.1 ps at SS / TT / FF; port-register skew 45.9 ps at SS; 256 conflict stalls against the base's 384; DRC 0 markers; flat timing passes: func setup +8.0 ps at SS, hold +9.3 / +5.7 / +3.4 ps at SS / TT / FF, shift hold +13.1 / +5.7 / +0.7 ps |
-| ECO B | **SIGNOFF PASS** with `--release`, 32 checks (not applicable: antenna, rebuilt); record written from this build | 120 spares, 0 cells added, moved, removed or resized, [frozen] 0 changes on M8, M9, V7, V8 and the base layers; equivalence proves all 6,141 registers with no `[[retimed]]` entry; RTL check passes (48 compare points of the predictor's pair sums on random runs); the CAP_OVERFLOW fault caught; setup +0.7 / +113.3 / +168.2 ps and hold +13.3 / +10.8 / +3.0 ps at SS / TT / FF (worst setup from `u_predictor/score_neuron[4]` through nets that carry B's spare pins); port-register skew 46.1 ps at SS; DRC 0 markers; mutants 29 of 30 and 16 of 20; flat timing passes: func setup +0.7 ps at SS, hold +9.3 / +8.3 / +3.0 ps at SS / TT / FF, shift hold +11.8 / +5.6 / +0.5 ps |
+| ECO B | **SIGNOFF PASS** with `--release`, 32 checks (not applicable: antenna, rebuilt); record written from this build | 120 spares, 0 cells added, moved, removed or resized, [frozen] 0 changes on M8, M9, V7, V8 and the base layers; equivalence proves all 6,141 registers; RTL check passes (48 compare points of the predictor's pair sums on random runs); the CAP_OVERFLOW fault caught; setup +0.7 / +113.3 / +168.2 ps and hold +13.3 / +10.8 / +3.0 ps at SS / TT / FF (worst setup from `u_predictor/score_neuron[4]` through nets that carry B's spare pins); port-register skew 46.1 ps at SS; DRC 0 markers; mutants 29 of 30 and 16 of 20; flat timing passes: func setup +0.7 ps at SS, hold +9.3 / +8.3 / +3.0 ps at SS / TT / FF, shift hold +11.8 / +5.6 / +0.5 ps |
 
 Boundary paths on sign-off's parasitics of the base (views minus flat, 20 worst each way): into
 the slices 8.5 ps (setup at SS) and 2.9 ps (hold at FF); out of the slices 33.4 ps (setup at SS,
