@@ -322,14 +322,16 @@ Switch to load mode (RUN written 0):
   the cycle after the write, and that token is then completed too. ``wgt_ready`` rises once
   every slot has drained and the pipeline is empty, at the third ``clk`` edge after the last
   result beat has been transferred. LOAD_ACTIVE rises one edge before it. A write of RUN = 1
-  before ``wgt_ready`` has risen cancels the switch to load mode.
+  before ``wgt_ready`` has risen cancels the switch to load mode. One that takes effect at the
+  second edge after the last result beat still leaves LOAD_ACTIVE high for one cycle.
 
 Switch to run mode (RUN written 1):
   ``wgt_ready`` falls. The switch takes effect once the last accepted weight beat has been
   written, and ``tok_ready`` can rise from then on. LOAD_ACTIVE falls with it. With no
   predictor beat being written, ``tok_ready`` rises two ``clk`` edges after ``wgt_ready``
-  falls. A predictor beat being written holds it until the tenth edge after the one that took
-  the beat, two edges after its last row.
+  falls, or three when an up or down beat is taken at the edge at which it falls. A predictor
+  beat being written holds it until the tenth edge after the one that took the beat, two edges
+  after its last row.
 
 No weight write ever meets a read of the same memory.
 

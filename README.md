@@ -140,13 +140,13 @@ figure that includes the SRAMs rests on their abstract, typical-only views and i
 | hold, slice | 8 ps uncertainty | +17.3 ps at SS, +14.2 ps at TT, +4.8 ps at FF (release 1.0: +31.0, +21.6, +5.3 ps) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
 | clock latency and port-register skew, slice | at most 50 ps skew | register arrival 296.8 / 337.1 / 373.3 ps (min, mean, max at SS; release 1.0: 296.0 / 337.6 / 372.1); skew 36.1 ps | release 1.1 run, 9b9831b (runs/release-1.1.rst); arrivals by scripts/clock_arrivals.py on its sign-off output |
 | clock slew, slice | at most 60 ps at TT | 39.8 ps (release 1.0: 59.2 ps) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| flat timing, slice alone | no negative slack | func setup +5.4 ps at SS, hold +2.6 ps at FF (from the input `wld_word[0]`); shift passes; 0 unconstrained | `make flat-timing FLAT_LEVEL=ffn_slice` on the stage build, whose slice equals the release 1.1 build's, 9b9831b (runs/release-1.1.rst) |
+| flat timing, slice alone | no negative slack | func setup +5.4 ps at SS, hold +2.6 ps at FF (from the input `wld_word[0]`); shift passes; 0 unconstrained (flow's extraction) | `make flat-timing FLAT_LEVEL=ffn_slice` on the stage build, whose slice equals the release 1.1 build's, 9b9831b (runs/release-1.1.rst) |
 | core clock, top | 1.0 GHz | base: setup +6.2 ps at SS, +123.9 ps at TT, +178.4 ps at FF; ECO A +9.5, +123.7 and +178.1 ps; ECO B +10.4, +124.6 and +178.5 ps (release 1.0: base +1.4 ps at SS) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
 | hold, top | 8 ps uncertainty | base: +15.9 ps at SS, +11.6 ps at TT, +7.2 ps at FF; ECO A +16.1, +11.7 and +7.2 ps; ECO B +14.9, +10.8 and +7.2 ps (release 1.0: base +9.9, +9.9, +9.2 ps) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
 | clock latency and port-register skew, top | at most 50 ps skew | base: register arrival 579.4 / 613.3 / 637.9 ps (min, mean, max at SS; release 1.0: 586.9 / 619.9 / 645.6); skew 24.7 ps at SS, 19.7 ps at TT, 17.7 ps at FF, 0 of 2,102 port registers over; A 24.5 ps and B 25.4 ps at SS | release 1.1 run, 9b9831b (runs/release-1.1.rst); arrivals by scripts/clock_arrivals.py on its sign-off output |
 | clock slew, top | at most 60 ps at TT | base, A and B: 31.3 ps | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
 | data slew, top | 320 ps | base, A and B: 0 pins over; slice data inputs within 120 ps (worst 114.5 ps at SS); A before its slew buffers (release 1.0's stage build): 37 pins over (501 ps), after: 0 | release 1.1 run, 9b9831b (runs/release-1.1.rst); runs/eco-layout-top4.rst |
-| flat timing, top with four slices | no negative slack | base: func setup +5.3 ps at SS, hold +5.1 ps at FF in func and shift; ECO A and B the same (+5.3 ps and +5.1 ps); 0 unconstrained endpoints in both modes (pass) | `make flat-timing`, `make eco-a-flat-timing`, `make eco-b-flat-timing` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| flat timing, top with four slices | no negative slack | base: func setup +5.3 ps at SS, hold +5.1 ps at FF in func and shift; ECO A and B the same (+5.3 ps and +5.1 ps); 0 unconstrained endpoints in both modes (pass) (flow's extraction) | `make flat-timing`, `make eco-a-flat-timing`, `make eco-b-flat-timing` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
 | picker loop | one cycle | base +110.6 ps at SS (flow's extraction); ECO A and B +115.9 ps (sign-off parasitics) | `make targets`, `make eco-a-picker-loop`, `make eco-b-picker-loop` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
 | score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
 | partition utilization | 47% | 46.64% (band 45% to 49%; release 1.0: 48.03%) | `make targets` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
@@ -254,9 +254,6 @@ sees them.
   `core_reset` run holds `rst_n` low for about 12.5 cycles, below the minimum of 16, since its
   wait runs beside the quiet check instead of after it; the run passes, and the sweep is left
   as it is.
-- A write of RUN = 1 at the second edge after the last result beat of a switch to load mode
-  cancels the switch but raises LOAD_ACTIVE for one cycle, and one at the third edge lets
-  `wgt_ready` rise for one cycle (measured in simulation for the Interface specification).
 - An AHB-Lite write that starts 2.5 to 6 ns before `rst_n` falls ends with ERROR, but at one
   clock phase its strobe reaches the register at the edge that lowers `core_reset_n`, which
   holds the written value for one `clk` cycle before the reset clears it. No port shows it,
