@@ -217,6 +217,43 @@ def groups():
     return table
 
 
+# RESET CASES
+# The core_reset run with +cases=tests/reset_cases. Its random group is the random group above
+# behind one over-long token of 400 beats, so that the reset 200 cycles into the group falls
+# while the ingress discards. The weights, the after group and the random group's results,
+# which the discarded token leaves as they are, are links to tests/cases.
+RESET_CASES = ROOT / "tests" / "reset_cases"
+RESET_LINKS = ["weights_hadamard", "after_config", "after_tokens", "after_results",
+               "random_results"]
+EXCESS_BEATS = 383
+
+
+def reset_groups():
+    rng = np.random.default_rng(7005)
+    random_group = next(group for group in groups() if group["name"] == "random")
+    long_token = token_list(rng, [0.28])[0]
+    long_token[-1] = (long_token[-1][0], False)
+    long_token += [(int.from_bytes(rng.bytes(64), "little"), k == EXCESS_BEATS - 1)
+                   for k in range(EXCESS_BEATS)]
+    return [dict(random_group, beats=long_token + random_group["beats"], errors=1)]
+
+
+def generate_reset(folder, cases=CASES):
+    folder.mkdir(parents=True, exist_ok=True)
+    weights = weight_sets()
+    scales = scale_sets()
+    summary = []
+    for group in reset_groups():
+        write_group(folder, group, weights, scales, summary)
+    for name in RESET_LINKS:
+        link = folder / f"{name}.hex"
+        if link.is_symlink() or link.exists():
+            assert filecmp.cmp(link, cases / link.name, shallow=False), link.name
+            link.unlink()
+        link.symlink_to(pathlib.Path("..") / cases.name / link.name)
+    return [f"reset {line}" for line in summary]
+
+
 # WRITERS
 
 def write_lines(path, lines):
@@ -306,26 +343,42 @@ def generate(folder):
     return summary
 
 
+def same_entry(fresh, committed):
+    if fresh.is_symlink() or committed.is_symlink():
+        return committed.is_symlink() and fresh.is_symlink() and \
+            fresh.readlink() == committed.readlink()
+    return committed.is_file() and filecmp.cmp(fresh, committed, shallow=False)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true",
-                        help="compare a fresh generation with tests/cases")
+                        help="compare a fresh generation with tests/cases and tests/reset_cases")
     arguments = parser.parse_args()
 
     if not arguments.check:
-        for line in generate(CASES):
+        for line in generate(CASES) + generate_reset(RESET_CASES):
             print(line)
         return 0
 
+    names = []
+    stale = []
+    extra = []
     with tempfile.TemporaryDirectory() as scratch:
-        fresh = pathlib.Path(scratch)
-        generate(fresh)
-        names = sorted(p.name for p in fresh.iterdir())
-        stale = [n for n in names if not (CASES / n).exists()
-                 or not filecmp.cmp(fresh / n, CASES / n, shallow=False)]
-        extra = sorted(p.name for p in CASES.glob("*.hex") if p.name not in names)
+        fresh_cases = pathlib.Path(scratch) / CASES.name
+        fresh_reset = pathlib.Path(scratch) / RESET_CASES.name
+        generate(fresh_cases)
+        generate_reset(fresh_reset, fresh_cases)
+        for fresh, committed in ((fresh_cases, CASES), (fresh_reset, RESET_CASES)):
+            folder = committed.relative_to(ROOT)
+            fresh_names = sorted(p.name for p in fresh.iterdir())
+            names += fresh_names
+            stale += [f"{folder}/{n}" for n in fresh_names
+                      if not same_entry(fresh / n, committed / n)]
+            extra += [f"{folder}/{p.name}" for p in sorted(committed.glob("*.hex"))
+                      if p.name not in fresh_names]
     for name in stale + extra:
-        print(f"out of date: tests/cases/{name}")
+        print(f"out of date: {name}")
     print(f"{len(names) - len(stale)} passed, {len(stale) + len(extra)} failed")
     return 1 if stale or extra else 0
 
