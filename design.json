@@ -62,7 +62,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/reset_cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -73,6 +74,7 @@
       "+test=framing",
       "+test=mode",
       "+test=core_reset",
+      "+test=core_reset +cases=tests/reset_cases",
       "+test=fabric_reset",
       "+test=both_resets +seed=1",
       "+test=both_resets +seed=2",

@@ -62,7 +62,8 @@
     ],
     "inc": [],
     "data": [
-      "build/eco_a/src/tests/cases"
+      "build/eco_a/src/tests/cases",
+      "build/eco_a/src/tests/reset_cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -73,6 +74,7 @@
       "+test=framing +picker=eco_a +cases=build/eco_a/src/tests/cases",
       "+test=mode +picker=eco_a +cases=build/eco_a/src/tests/cases",
       "+test=core_reset +picker=eco_a +cases=build/eco_a/src/tests/cases",
+      "+test=core_reset +picker=eco_a +cases=build/eco_a/src/tests/reset_cases",
       "+test=fabric_reset +picker=eco_a +cases=build/eco_a/src/tests/cases",
       "+test=both_resets +seed=1 +picker=eco_a +cases=build/eco_a/src/tests/cases",
       "+test=both_resets +seed=2 +picker=eco_a +cases=build/eco_a/src/tests/cases",
