@@ -312,7 +312,7 @@ assertions-fail:
 	if python3 scripts/bench_assertions.py --out build/assertions_fail --patch tests/faults/assertion_fires.patch; \
 	then echo "the planted assertion fault was not caught"; exit 1; else echo "planted assertion fault caught"; fi
 
-ci: ci-signoff assertions assertions-fail four-state four-state-fails ci-flow
+ci: ci-signoff assertions assertions-fail four-state four-state-fails reset-discard-fails ci-flow
 
 -include flow/ffn_unit.mk
 -include flow/checks.mk

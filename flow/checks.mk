@@ -48,6 +48,18 @@ four-state-fails:
 	@$(call caught_failure,python3 scripts/four_state.py --out build/checks/four_state_fault \
 		--drop-line rtl/ffn_ahb_slave.sv "hreadyout <= 1'b1;" $(FOUR_STATE_SOURCES),unreset hreadyout)
 
+# CORE RESET IN MID-DISCARD
+# The copy leaves the ingress's discard flag out of the core reset. The reset cases' random group
+# starts with an over-long token, so the reset 200 cycles in falls while its excess beats are
+# dropped, and the first token after the reset is then lost. The run must be one of the bench's.
+RESET_DISCARD_RUN := +test=core_reset +cases=tests/reset_cases
+
+.PHONY: reset-discard-fails
+reset-discard-fails:
+	@grep -qF '"$(RESET_DISCARD_RUN)"' design.json || { echo "design.json has no run $(RESET_DISCARD_RUN)"; exit 1; }
+	@$(call caught_failure,python3 scripts/bench_assertions.py --out build/checks/reset_discard_fault \
+		--run "$(RESET_DISCARD_RUN)" --drop-line rtl/ffn_ingress.sv "discard <= 1'b0;",discard flag kept through a core reset)
+
 # CELL BREAKDOWN
 # Each level's routed database and synthesized netlist, by class of cell. The netlist is linked
 # against the LEFs of its level's flow settings. Other inputs can be named on make's command line.

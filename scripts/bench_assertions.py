@@ -19,16 +19,38 @@ endmodule
 """
 
 
+class CannotRun(Exception):
+    pass
+
+
 def run(command, cwd, log):
     with open(log, "w") as handle:
         result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, timeout=900)
     return result.returncode
 
 
+def drop_line(tree, name, text):
+    target = tree / name
+    if not target.is_file():
+        raise CannotRun(f"{name} is not in the tree")
+    lines = target.read_text().splitlines(keepends=True)
+    matches = [number for number, line in enumerate(lines) if line.strip() == text]
+    if not matches:
+        raise CannotRun(f"{name} has no line '{text}'")
+    del lines[matches[0]]
+    target.write_text("".join(lines))
+    print(f"fault: line {matches[0] + 1} of {name} ('{text}') removed in {target}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/assertions")
+    parser.add_argument("--design", default="design.json", help="design file of the sources and runs")
+    parser.add_argument("--run", action="append", metavar="PLUSARGS",
+                        help="run these plusargs instead of every run of the design file")
     parser.add_argument("--patch", help="apply this patch to a copy of the tree first")
+    parser.add_argument("--drop-line", nargs=2, metavar=("FILE", "TEXT"),
+                        help="remove the first line of FILE that reads TEXT, in a copy of the tree")
     args = parser.parse_args()
 
     out = (ROOT / args.out).resolve()
@@ -38,19 +60,24 @@ def main():
 
     # TREE
     tree = ROOT
-    if args.patch:
+    if args.patch or args.drop_line:
         tree = pathlib.Path(tempfile.mkdtemp(prefix="assertions-", dir=out))
-        for name in ("rtl", "tb", "tests", "design.json"):
+        for name in ("rtl", "tb", "tests", args.design):
             source = ROOT / name
+            (tree / name).parent.mkdir(parents=True, exist_ok=True)
             if source.is_dir():
                 shutil.copytree(source, tree / name)
             else:
                 shutil.copy(source, tree / name)
-        with open((ROOT / args.patch).resolve()) as patch:
-            subprocess.run(["patch", "-s", "-p1"], cwd=tree, stdin=patch, check=True)
+        if args.patch:
+            with open((ROOT / args.patch).resolve()) as patch:
+                subprocess.run(["patch", "-s", "-p1"], cwd=tree, stdin=patch, check=True)
+        if args.drop_line:
+            drop_line(tree, *args.drop_line)
 
-    design = json.loads((tree / "design.json").read_text())
+    design = json.loads((tree / args.design).read_text())
     bench = design["bench"]
+    runs = args.run or bench["plusargs"]
     period = design["clocks"][0]["period_ns"]
 
     # BUILD
@@ -62,15 +89,13 @@ def main():
              "--build-jobs", "8", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0",
              "--Mdir", str(out / "obj"), "-o", "bench"] + files
     if run(build, tree, out / "build.log") != 0:
-        print(f"FAIL build: see {out / 'build.log'}")
-        print("assertions: 0 passed, 1 failed")
-        return 1
+        raise CannotRun(f"the build failed, see {out / 'build.log'}")
 
     # RUNS
     passed = 0
     failed = 0
-    for plusargs in bench["plusargs"]:
-        name = plusargs.replace("+", "").replace(" ", ",")
+    for plusargs in runs:
+        name = plusargs.replace("+", "").replace(" ", ",").replace("/", "_")
         log = out / f"{name}.log"
         command = [str(out / "obj" / "bench")] + plusargs.split() + [f"+period_ns={period:g}"]
         try:
@@ -96,4 +121,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except CannotRun as error:
+        print(f"cannot run: {error}")
+        sys.exit(2)
