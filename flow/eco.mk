@@ -56,11 +56,18 @@ eco-signoff-b: build/eco_b/src.done
 
 eco-signoff-function: eco-signoff-a eco-signoff-b
 
-# The revisions' benches take about two minutes together, so every landing runs them with
-# the patch check.
+# B's bench already has the twelve runs that the sign-off command allows, so its run of the
+# reset cases is built by the assertion script instead.
+.PHONY: eco-b-reset-cases
+eco-b-reset-cases: build/eco_b/src.done
+	python3 scripts/bench_assertions.py --design designs/ffn_unit_eco_b.json --out build/checks/eco_b_reset_cases \
+		--run "+test=core_reset +picker=eco_a +cases=build/eco_b/src/tests/reset_cases"
+
+# The revisions' benches take about two minutes together and B's run of the reset cases about
+# one and a half more, so every landing runs them with the patch check.
 .PHONY: ci-eco
 ci-eco: eco-patch-fails
-	$(MAKE) -k eco-signoff-function ECO_SIGNOFF_OUT=build/ci
+	$(MAKE) -k eco-signoff-function eco-b-reset-cases ECO_SIGNOFF_OUT=build/ci
 
 ci: ci-eco
 
