@@ -373,7 +373,10 @@ Several rules guard the results that leave the unit:
 * A token without ``tok_last`` exactly on beat 16 is discarded up to and including its
   ``tok_last``. It sets FRAME_ERR, frees its slot and gives no result, so the cross-unit
   reduction never receives a partial or misaligned token. A core reset in mid-token is the
-  usual cause, since the sender then continues a token that the unit has forgotten.
+  usual cause, since the sender then continues a token that the unit has forgotten. The core
+  reset also ends a discard, so the first token after it is framed afresh. The bench's
+  ``core_reset`` run on tests/reset_cases checks this, since its random group starts with an
+  over-long token of 400 beats and the first reset falls among the dropped beats.
 * The bridge's address, write data and direction registers are not reset by ``hresetn``. They
   hold until the ``clk`` half is in reset, so a write cut by a fabric reset lands whole or not
   at all.
@@ -936,7 +939,10 @@ its own targets. For A and B the databases come from the physical ECO (build/ffn
 build/ffn_unit_eco_b), and their target is fewer conflict stall cycles on the workload than the
 base's 384. The benches of A and B run with ``+picker=eco_a``, so that every group's counters
 are compared with the model's figures for that picker, and read the cases of their own copy.
-B's bench adds the run ``cap_overflow``.
+B's bench adds the run ``cap_overflow``. Both revisions also run ``core_reset`` on their copy
+of tests/reset_cases, as the base does. B's bench already has the twelve runs that the
+sign-off command allows, so B's run of the reset cases is built by the assertion script instead
+(``make eco-b-reset-cases``, part of ``make ci``).
 
 ECO A changes only the picker. Entry 2 needs no slot compare, because a marker separates
 tokens, so it is of the oldest neuron's token whenever entry 1 is and entry 2 is a neuron. The

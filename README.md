@@ -189,17 +189,19 @@ results and is not committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of the top, the slice's bench and coverage, the RTL assertions over every run, the four-state reset run, the slice through placement with the floorplan checks, the early sign-off of both levels, and the benches of ECO A and B with the patch check |
+| `make ci` | the test command: bench, coverage and mutants of the top, the slice's bench and coverage, the RTL assertions over every run, the four-state reset run and its fault, the core reset in mid-discard and its fault, the slice through placement with the floorplan checks, the early sign-off of both levels, and the benches of ECO A and B (with B's run of the reset cases) and the patch check |
 | `make slice-gds`, `make slice-abstract` | the slice to GDS and its views for the top, stage by stage |
 | `make top-gds` | the top to GDS on the slice's views (`SLICE_ABSTRACT_DIR` names another set) |
 | `make signoff` | both levels and ECO A and B from a clean checkout to GDS, the sign-off command on each level and revision (the slice beside the top's layout, then base, A and B side by side), the project's own checks and the hand-off folders; `SIGNOFF_FLAGS=--release` applies the release bars; it takes five to six hours (283 minutes in release 1.1's run, 370 in release 1.0's) and runs outside CI |
 | `make scan-shift`, `make scan-shift-fails` | shifts every chain of both final netlists in Verilator, and shows that a swapped or cut scan input is caught |
 | `make four-state`, `make four-state-fails` | the RTL after reset in Icarus, with every control output checked for X and Z |
+| `make reset-discard-fails` | the bench's `core_reset` run on tests/reset_cases, with assertions, on a copy of the RTL whose ingress keeps its discard flag through a core reset; it passes only when the run fails |
 | `make flat-timing`, `make flat-timing-fails` | both levels' final netlists in sta with the sign-off runs' parasitics of the top and of every slice copy, in both modes at SS, TT and FF, a session for each corner (`FLAT_PARASITICS=flow` reads the flow's extraction); the bad inputs are timed at SS |
 | `make targets`, `make targets-fails` | the targets that the sign-off command does not measure: utilization, channels, SLVT share, both levels' IR drop, the picker loop and the score-to-weight latency |
 | `make cell-breakdown`, `make cell-breakdown-fails` | both levels' synthesized netlists and routed databases by class of cell (logic, flops, clock gates, clock, hold, repair and port buffers, taps and ties, spares, fill, macros), failing on any cell that fits no class |
 | `make eco-a`, `make eco-b` | the ECO revisions' sources in build/eco_a/src and build/eco_b/src, from the patches in eco/ |
 | `make eco-signoff-a`, `make eco-signoff-b` | the sign-off command's lock, design and bench checks on revision A or B |
+| `make eco-b-reset-cases` | B's `core_reset` run on its copy of tests/reset_cases, with assertions, since B's bench already has the twelve runs that the sign-off command allows |
 | `make eco-workload`, `make eco-workload-fails` | the workload on the base and ECO A with their result streams compared, and the same with one result bit flipped |
 | `make handoff`, `make handoff-check`, `make handoff-check-fails` | each revision's views for chip integration in build/handoff/REVISION from its final database and the slice's views (GDS, LEF, Liberty with the registers' clock tree path and clock latency at SS, TT and FF, netlist, SPEF, flat SDC per mode, north pin order, scan chains), stopping on a revision without a database; the check fails on a missing or empty file and on a clock tree path more than 5 ps from the sign-off run's register arrivals, which the -fails targets show |
 | `make eco-patch-fails` | shows that a patch whose context has changed is refused |
@@ -209,10 +211,18 @@ results and is not committed.
 | `make eco-a-timing`, `make eco-a-picker-loop`, `make eco-a-scan-shift`, `make eco-a-flat-timing` | the sign-off command's timing of revision A, its picker loop, the shift through its new chain listing, and its flat timing with the four slices (likewise for B) |
 | `make boundary-paths`, `make boundary-paths-fails` | the 20 worst paths into and out of the slices at SS (setup) and FF (hold) on the slices' views against flat timing through the same pins, both on the sign-off runs' parasitics, and a view without one arc or a missing SPEF refused |
 | `make supply-compare`, `make supply-compare-fails` | each revision's VDD and VSS shapes against its start database, and the same with one strap moved in a copy |
-| `python3 tests/make_cases.py --check` | regenerates the bench's cases and compares them with the committed ones |
+| `python3 tests/make_cases.py --check` | regenerates the bench's cases (tests/cases and tests/reset_cases) and compares them with the committed ones |
 
 Each project check fails when it cannot run (a missing netlist, listing or report), and each
 `-fails` target passes only when the check fails on its bad input.
+
+The bench runs `core_reset` twice, on tests/cases and on tests/reset_cases. The second folder's
+random group starts with an over-long token of 400 beats, so the reset 200 cycles into the
+group falls while the ingress drops its excess beats. Its weights, its after group and the
+random group's results are links into tests/cases. `make reset-discard-fails` drops
+`discard <= 1'b0;` from the ingress's reset branch in a copy, and the run then fails on the
+first token after the reset, which the ingress drops whole. The run on tests/cases passes on
+that copy.
 
 `.ci/run` installs what it needs and runs `make ci`.
 
