@@ -309,8 +309,8 @@ assertions:
 	python3 scripts/bench_assertions.py --out build/assertions
 
 assertions-fail:
-	if python3 scripts/bench_assertions.py --out build/assertions_fail --patch tests/faults/assertion_fires.patch; \
-	then echo "the planted assertion fault was not caught"; exit 1; else echo "planted assertion fault caught"; fi
+	@$(call caught_failure,python3 scripts/bench_assertions.py --out build/assertions_fail \
+		--patch tests/faults/assertion_fires.patch,planted assertion fault)
 
 ci: ci-signoff assertions assertions-fail four-state four-state-fails reset-discard-fails ci-flow
 

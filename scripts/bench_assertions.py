@@ -71,7 +71,8 @@ def main():
                 shutil.copy(source, tree / name)
         if args.patch:
             with open((ROOT / args.patch).resolve()) as patch:
-                subprocess.run(["patch", "-s", "-p1"], cwd=tree, stdin=patch, check=True)
+                if subprocess.run(["patch", "-s", "-p1"], cwd=tree, stdin=patch).returncode != 0:
+                    raise CannotRun(f"{args.patch} does not apply")
         if args.drop_line:
             drop_line(tree, *args.drop_line)
 
