@@ -255,11 +255,24 @@ $(TOP)/19_vt.odb: $(TOP)/19_vt.inputs $(TOP_VT_TIMING)/parasitics/FF.spef
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	export FFN_SPEF_DIR=$(TOP_VT_TIMING)/parasitics; $(call top_run,$(TOP)/18_outputs.odb,$@,eco_vt)
 
-$(TOP)/final.inputs: FORCE $(TOP)/19_vt.odb
-	$(call stamp,$(TOP)/19_vt.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
+# SLICE INPUT CHAINS
+# Each slice input that misses setup or the view's edge limit on sign-off's parasitics gets a
+# repeater chain of its own from the last logic cell of its worst path
+# (flow/scripts/top_slice_inputs.tcl). The threshold swaps moved no wire, so the parasitics of
+# the buffered database still hold.
+$(TOP)/20_inputs.inputs: FORCE $(TOP)/19_vt.odb
+	$(call stamp,$(TOP)/19_vt.odb flow/scripts/top_slice_inputs.tcl $(TOP_LATE_COMMON))
+
+$(TOP)/20_inputs.odb: $(TOP)/20_inputs.inputs $(TOP_VT_TIMING)/parasitics/FF.spef
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	export FFN_LOAD=flow/scripts/top_load_corners.tcl FFN_SPEF_DIR=$(TOP_VT_TIMING)/parasitics; \
+	$(call top_run,$(TOP)/19_vt.odb,$@,top_slice_inputs)
+
+$(TOP)/final.inputs: FORCE $(TOP)/20_inputs.odb
+	$(call stamp,$(TOP)/20_inputs.odb flow/scripts/top_final.tcl $(TOP_LATE_COMMON))
 
 $(TOP)/final.odb: $(TOP)/final.inputs
-	$(call top_run,$(TOP)/19_vt.odb,$@,top_final)
+	$(call top_run,$(TOP)/20_inputs.odb,$@,top_final)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 	. $(TOP)/flow.env && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -277,7 +290,8 @@ $(TOP)/final.gds: $(TOP)/final.odb $(SLICE_ABSTRACT_DIR)/ffn_slice.gds
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/gds.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: top-final top-gds top-routed top-eco top-skew top-skew2 top-outputs top-vt
+.PHONY: top-final top-gds top-routed top-eco top-skew top-skew2 top-outputs top-vt top-inputs
+top-inputs: $(TOP)/20_inputs.odb
 top-skew: $(TOP)/16_skew.odb
 top-skew2: $(TOP)/17_skew.odb
 top-outputs: $(TOP)/18_outputs.odb

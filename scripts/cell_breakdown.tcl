@@ -71,6 +71,7 @@ set name_rules {
     {^(input|output)\d+$}                       port_buffers
     {^(rebuffer|split|clone|wire|load_slew|place)\d*$} repair_buffers
     {^slew_split_\d+$}                          repair_buffers
+    {^slice_(output|input)_(repeater_)?\d+$}    repair_buffers
 }
 
 proc classify {inst} {
