@@ -768,6 +768,16 @@ At the top:
   routes made late. Before repairing, it sizes up slow leaf buffers on their clock paths and
   passes by the delay buffer nearest the register in the chains ahead of those still over 35 ps
   after the mean (flow/ffn_unit/eco.tcl).
+* After the threshold swaps, each register that launches a path into a slice input with less
+  than 15 ps of setup slack at SS, on sign-off's parasitics, is clocked earlier: its clock pin
+  moves up its own clock path one buffer at a time, as long as its D pin keeps 20 ps of setup
+  slack, its output keeps 10 ps of hold slack at SS and FF with the test ports free, and a port
+  register stays within 40 ps of the port registers' mean arrival. Each slice input whose edge
+  is over 112 ps at SS gets a repeater halfway from its driver (flow/scripts/top_slice_inputs.tcl).
+  ``u_result_stage/drn_ready`` drives all four slices from the strip above ``u_slice0``, about
+  350 um from ``u_slice3``'s pin, and its repeaters there were already about as close as the
+  wire allows, so the launch clock is the lever. A chain of its own for the far pin, with
+  repeaters 87 um apart, read 20 ps slower on the placement estimate.
 * The flow's stages add 5 ps of hold uncertainty at the slices' clock pins, because hold into
   a slice reads up to 3 ps better on its views than flat. The views' setup and hold arcs are
   timed again with the sign-off derates over the input edge (flow/scripts/views.tcl), since

@@ -66,7 +66,7 @@ set name_rules {
     {^clkload\d+$}                              tree_buffers
     {^clock_(root_buffer|spine_|tap_)\d+$}      tree_buffers
     {^clock_enable_\d+$}                        repair_buffers
-    {^clock_(delay|leaf|macro|skew)_\d+$}       balance_buffers
+    {^clock_(delay|leaf|macro|skew|capture)_\d+$} balance_buffers
     {^hold\d+$}                                 hold_buffers
     {^(input|output)\d+$}                       port_buffers
     {^(rebuffer|split|clone|wire|load_slew|place)\d*$} repair_buffers

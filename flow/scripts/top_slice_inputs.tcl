@@ -88,6 +88,57 @@ foreach pin $slice_inputs {
     puts [format "inputs: %s, setup %+.1f ps at SS from %s" $name $slack $register]
 }
 
+# CAPTURE CLOCKS
+# The capture clock stages delay a register by one buffer at most (flow/scripts/top_skew.tcl),
+# and leave one that needs more. On the build of commit 31ee63a, u_activation/total_b[21] kept
+# -22.1 ps of setup at SS from u_activation/input_b[3][4], whose clock comes from a gate copy,
+# with every cell of the path already at the low threshold. Each register whose D pin is still
+# under zero gets one cell on its own clock pin, the slowest of capture_trials that leaves
+# capture_hold_keep ps of hold at SS and FF and capture_launch_keep ps of setup on the paths
+# that it launches, since a part of the shortfall is all that one cell can give. The first
+# screen takes a BUFx2 as in the capture clock stage.
+set capture_cell BUFx2_ASAP7_75t_L
+set capture_trials {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set capture_delay_ss 25
+set capture_delay_ff 12
+set capture_hold_keep 5
+set capture_launch_keep 20
+
+proc worst_min {pins scene} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay min -to $pins -scenes $scene -group_path_count 10] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set capture {}
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell] || ![string match SDFH* [get_property $cell ref_name]] || [get_property $pin lib_pin_name] ne "D"} continue
+    set name [get_full_name $cell]
+    set slack [get_property $path slack]
+    free_test_ports
+    set pins [list [pin_of $cell D] [pin_of $cell SI]]
+    set hold_ss [worst_min $pins slow]
+    set hold_ff [worst_min $pins fast]
+    hold_test_ports
+    set launch_slack [get_property [pin_of $cell QN] slack_max]
+    if {$hold_ss eq "" || $hold_ff eq "" || $hold_ss - $capture_delay_ss < $capture_hold_keep ||
+            $hold_ff - $capture_delay_ff < $capture_hold_keep || $launch_slack - $capture_delay_ss < $capture_launch_keep} {
+        puts [format "inputs: %s setup %+.1f ps at SS, hold %s ps at SS and %s ps at FF, launch setup %+.1f ps; no capture delay" \
+            $name $slack $hold_ss $hold_ff $launch_slack]
+        continue
+    }
+    puts [format "inputs: %s setup %+.1f ps, hold %+.1f ps at SS and %+.1f ps at FF, launch setup %+.1f ps: capture delay" \
+        $name $slack $hold_ss $hold_ff $launch_slack]
+    lappend capture $name
+}
+
 # REPEATERS
 remove_fillers
 global_route -start_incremental
@@ -138,24 +189,88 @@ foreach name $slew_pins {
         [expr {($dx + $px) / 2.0}] [expr {($dy + $py) / 2.0}]]
 }
 
-# LAUNCH CLOCKS
-# Each step moves the clock pin past one more buffer, and the register's checks are timed again
-# on the moved pin, at SS and FF and with the test ports free for hold, so that its scan path
-# counts. The first step that fails a rule is taken back and ends the walk.
-proc launch_figures {cell} {
+set delayed 0
+foreach name $capture {
+    set cell [get_cells $name]
     set clock_pin [pin_of $cell CLK]
-    set setup_d [get_property [pin_of $cell D] slack_max]
-    set setup_q [get_property [pin_of $cell QN] slack_max]
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    incr delayed
+    insert_buffer -buffer_cell $capture_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_capture_$delayed -net_name clknet_capture_$delayed
+    set buffer NULL
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $capture_cell} {
+        error "inputs: no capture buffer made for $name"
+    }
+    foreach bterm [$buffer getITerms] {
+        set bnet [$bterm getNet]
+        if {$bnet ne "NULL" && [$bnet getSigType] ni {POWER GROUND}} {
+            $bnet setSigType CLOCK
+            touch $bnet
+        }
+    }
+    # The slowest cell that leaves the register's hold and launch paths their margins.
+    foreach master $capture_trials {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        free_test_ports
+        set pins [list [pin_of $cell D] [pin_of $cell SI]]
+        set hold [expr {min([worst_min $pins slow], [worst_min $pins fast])}]
+        hold_test_ports
+        set launch_slack [get_property [pin_of $cell QN] slack_max]
+        set setup [get_property [pin_of $cell D] slack_max]
+        if {$hold >= $capture_hold_keep && $launch_slack >= $capture_launch_keep} break
+    }
+    puts [format "inputs: %s behind %s (%s), setup now %+.1f ps at SS, hold %+.1f ps, launch setup %+.1f ps" \
+        $name [$buffer getName] $master $setup $hold $launch_slack]
+}
+
+# LAUNCH CLOCKS
+# Each step moves the clock pin past one more buffer, and the checks are timed again on the
+# moved pin, at SS and FF and with the test ports free for hold, so that scan paths count. A
+# register behind a clock gate copy moves with the copy, whose clock pin then moves, and every
+# register of the copy is held to the rules. The first step that fails a rule is taken back and
+# ends the walk. A register whose capture delay above left its D pin under zero has its
+# launching register added here.
+foreach name $capture {
+    set path [lindex [find_timing_paths -path_delay max -to [pin_of [get_cells $name] D] -scenes slow -group_path_count 1] 0]
+    set slack [get_property $path slack]
+    if {$slack >= 0} continue
+    set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {![llength $start] || ![string match SDFH* [get_property $start ref_name]]} continue
+    set register [get_full_name $start]
+    set need [expr {-$slack}]
+    if {![dict exists $launch $register] || [dict get $launch $register] < $need} {
+        dict set launch $register $need
+    }
+    puts [format "inputs: %s, setup %+.1f ps at SS after its capture delay, from %s" $name $slack $register]
+}
+
+proc launch_figures {cells target} {
+    set arrival 1e9
+    set setup_d 1e9
+    foreach cell $cells {
+        set arrival [expr {min($arrival, [get_property [pin_of $cell CLK] arrival_max_rise])}]
+        set setup_d [expr {min($setup_d, [get_property [pin_of $cell D] slack_max])}]
+    }
+    set setup_q [get_property [pin_of $target QN] slack_max]
     free_test_ports
     set hold_q 1e9
     foreach scene {slow fast} {
-        set path [lindex [find_timing_paths -path_delay min -through [pin_of $cell QN] -scenes $scene -group_path_count 1] 0]
-        if {$path ne ""} {
-            set hold_q [expr {min($hold_q, [get_property $path slack])}]
+        foreach cell $cells {
+            set path [lindex [find_timing_paths -path_delay min -through [pin_of $cell QN] -scenes $scene -group_path_count 1] 0]
+            if {$path ne ""} {
+                set hold_q [expr {min($hold_q, [get_property $path slack])}]
+            }
         }
     }
     hold_test_ports
-    return [list [get_property $clock_pin arrival_max_rise] $setup_d $setup_q $hold_q]
+    return [list $arrival $setup_d $setup_q $hold_q]
 }
 
 proc move_clock {clock_pin net} {
@@ -166,11 +281,29 @@ proc move_clock {clock_pin net} {
 
 set moved 0
 dict for {register need} $launch {
-    set cell [get_cells $register]
-    set clock_pin [pin_of $cell CLK]
+    set target [get_cells $register]
+    set clock_pin [pin_of $target CLK]
+    set cells [list $target]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set gate [get_cells -of_objects $driver]
+        set clock_pin [pin_of $gate CLK]
+        set cells {}
+        foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[string match SDFH* [get_property $cell ref_name]]} {
+                lappend cells $cell
+            }
+        }
+    }
+    set floor -1e9
+    foreach cell $cells {
+        if {[dict exists $port_arrivals [get_full_name $cell]]} {
+            set floor [expr {$port_mean - $inputs_port_keep}]
+        }
+    }
     set home [get_nets -of_objects $clock_pin]
-    set floor [expr {[dict exists $port_arrivals $register] ? $port_mean - $inputs_port_keep : -1e9}]
-    lassign [launch_figures $cell] arrival setup_d setup_q hold_q
+    lassign [launch_figures $cells $target] arrival setup_d setup_q hold_q
     set before [format "arrival %.1f ps, D setup %+.1f, QN setup %+.1f, QN hold %+.1f ps" $arrival $setup_d $setup_q $hold_q]
     set best $home
     set best_figures ""
@@ -182,10 +315,10 @@ dict for {register need} $launch {
         if {![string match BUF* [get_property $driver_cell ref_name]]} break
         set net [get_nets -of_objects [pin_of $driver_cell A]]
         move_clock $clock_pin $net
-        lassign [launch_figures $cell] arrival setup_d setup_q hold_q
+        lassign [launch_figures $cells $target] arrival setup_d setup_q hold_q
         if {$setup_d < $inputs_setup_keep || $hold_q < $inputs_hold_keep || $arrival < $floor} {
             puts [format "inputs: %s from %s: arrival %.1f ps (floor %.1f), D setup %+.1f, QN hold %+.1f ps; not taken" \
-                $register [get_full_name $net] $arrival $floor $setup_d $hold_q]
+                [get_full_name $clock_pin] [get_full_name $net] $arrival $floor $setup_d $hold_q]
             move_clock $clock_pin $best
             break
         }
@@ -196,12 +329,11 @@ dict for {register need} $launch {
         puts "inputs: $register needs $need ps more setup ($before); not moved"
         continue
     }
-    set block_nets [list [$block findNet [get_full_name $home]] [$block findNet [get_full_name $best]]]
-    foreach db_net $block_nets {
+    foreach db_net [list [$block findNet [get_full_name $home]] [$block findNet [get_full_name $best]]] {
         touch $db_net
     }
     incr moved
-    puts "inputs: $register clocked from [get_full_name $best]; before $before; after $best_figures"
+    puts "inputs: [get_full_name $clock_pin] ([llength $cells] registers) clocked from [get_full_name $best] for $register; before $before; after $best_figures"
 }
 
 detailed_placement
@@ -215,7 +347,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "inputs: $count repeaters, $moved registers clocked earlier, [dict size $touched] nets to route"
+puts "inputs: $count repeaters, $delayed capture delays, $moved registers clocked earlier, [dict size $touched] nets to route"
 global_route -end_incremental -congestion_report_file $reports/congestion_inputs.rpt
 
 # DETAILED ROUTE
