@@ -717,6 +717,17 @@ estimate.
      - 
      - 6,330.7 (cells)
      - 
+   * - Fresh build of commit 31ee63a with the slice input stage (20_inputs), base
+     - ffn_unit
+     - GDS, sign-off's parasitics, slack, clocks and electrical checks (before the stage: -23.0 ps into u_slice3/drn_ready, -22.1 ps into u_activation/total_b[21], a 129.2 ps slice input edge)
+     - +10.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - not read
+     - not read
+     - not read
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
 third top's flow, clock-span-top-route.rst; the fourth top's last two stages, the routed repair
@@ -732,7 +743,8 @@ and the views that match the layout are recorded in spares-and-views.rst, and th
 change with the build of every level on it, and flat timing on the sign-off runs' parasitics,
 in core-reset.rst. Revision B with its pulse's reset, laid out again on A and proved
 equivalent, and the whole runs of the base and A with the bench's core reset in test mode, are
-in eco-b-reset.rst.
+in eco-b-reset.rst. The fresh build of every level on commit 31ee63a, which differs from the
+stage build, and the top's slice input stage are in slice-inputs.rst.
 
 Runs of the benches alone reach no layout and are not in the table. Their records are
 eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and

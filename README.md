@@ -44,10 +44,31 @@ a stage build of the RTL of commit f1909dc and not yet signed off as a whole
   `scan_en`, and the fitted late derate of 1.14 is gone from the flow.
 - A's [frozen] exception names only the gates that A removes, and releases are named by their
   commits, since a clone carries no tags.
+- The top has a slice input stage (20_inputs) after the threshold swaps. On sign-off's
+  parasitics it clocks a register earlier whose paths into a slice input, or into a register
+  that the capture clock stages could not mend, are short, one clock buffer at a time within
+  its setup, hold and port-skew rules; it gives such a register one delay cell on its clock
+  pin, and a slice input over 112 ps of edge a repeater (commits 02c3016 and 4c45253;
+  doc/plan.rst, section Clock structure; runs/slice-inputs.rst).
+- The bench runs `core_reset` a second time on tests/reset_cases, whose first reset falls
+  while the ingress drops the excess beats of an over-long token, and `make
+  reset-discard-fails` shows that the run fails when the ingress keeps its discard flag
+  through a core reset (commits 41e1b7b to 101e584).
 - B's CAP_OVERFLOW pulse resets synchronously from the core reset, as the Interface
   specification asks of every register (commit 16897ef). The sign-off command's equivalence
   and RTL checks then pair the pulse and its flag in their spare flops by function, with no
   `[[retimed]]` entry (runs/eco-b-reset.rst).
+
+**Fresh build.** A build of every level from an empty build folder on commit 31ee63a did not
+give the stage build's databases: its slice passed its whole run with the release bars (setup
++1.8 ps at SS, hold +5.4 ps at FF, record 17 of 17), but its base top missed setup by 23.0 ps
+at SS into `u_slice3/drn_ready` and by 22.1 ps into `u_activation/total_b[21]`, and read a
+129.2 ps edge at `u_slice3/act_neuron_a[0]` against the slice view's 120 ps. What makes the two
+builds differ was not traced. The slice input stage (commit 4c45253) on that build gives the
+base setup +10.5 / +125.8 / +182.9 ps and hold +9.6 / +6.2 / +5.3 ps at SS / TT / FF, a worst
+slice input edge of 102.8 ps and a port-register skew of 25.1 ps at SS; slack, electrical,
+clocks and parasitics pass, in a run of those checks alone (runs/slice-inputs.rst, which also
+lists what was not run on it). The table below is the earlier stage build's.
 
 The stage build so far (slice flow as at commit 8888b4c; top flow as at commit ee18859; ECO
 flows as at commit 5e06b75; B's patch as at commit 16897ef). Every level and revision below had
@@ -256,9 +277,18 @@ sees them.
 - Flat timing of release 1.1's slice alone read hold +2.6 ps at FF from the input `wld_word[0]`
   into `u_weight_banks/load_ce[1]` on the flow's extraction. On the stage build's slice and its
   sign-off parasitics it reads +7.4 ps in func and +5.8 ps in shift, as the sign-off run does.
-- Release 1.2 is not signed off as a whole: each level and revision of the stage build passed
-  its own whole run with the release bars (above), but `make signoff SIGNOFF_FLAGS=--release`
-  from a fresh clone has not been run on it.
+- Release 1.2 is not signed off as a whole. Each level and revision of the earlier stage build
+  passed its own whole run with the release bars (above). On the fresh build of commit 4c45253
+  the slice passed its whole run with the release bars, and the base passed slack, electrical,
+  clocks and parasitics; the base's whole run (DRC, mutants, the gate-level bench and the rest),
+  ECO A and B on that base, flat timing and the hand-off folders were not run, and `make signoff
+  SIGNOFF_FLAGS=--release` from a fresh clone has not been run on it (runs/slice-inputs.rst).
+- The slice input stage works from the launch side. `u_result_stage/drn_ready` drives all four
+  slices from the strip above `u_slice0`, and its register is now clocked 32.4 ps earlier, at
+  25.5 ps before the port registers' mean, with +16.9 ps of hold on its outputs; the next step
+  up its clock path would have left 5.7 ps of hold and broken the stage's 40 ps rule. A
+  copy of the register near the far slices, a netlist change, was not tried. `u_activation/total_b[21]` rests on
+  an HB1xp67 on its clock pin and a clock gate copy moved 18.6 ps earlier.
 - The bench's reset edge checks drop `rst_n` at one phase of the clock, try each cycle once,
   and probe word 0 of neurons 0 to 3 and predictor addresses 12 to 15. The access sweep of the
   `core_reset` run holds `rst_n` low for about 12.5 cycles, below the minimum of 16, since its
