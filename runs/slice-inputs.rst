@@ -151,16 +151,32 @@ signoff/ffn_unit.toml --only parasitics,slack,clocks,electrical`` on it (19:42 t
 slack, electrical, clocks and parasitics pass (SIGNOFF PARTIAL, since the other checks were
 left out of that run).
 
+Other checks
+------------
+
+``signoff run signoff/ffn_unit.toml --only lock,design,structure,equiv,rtl,placement,macros,grid,routing,power,ir,lvs,corners,sdc,constrained,exceptions,levels,goals,record,parasitics,slack,clocks,electrical``
+at 5 jobs (19:52 to 20:06 UTC): lock, design, placement, structure, grid, equiv, parasitics,
+electrical, slack, corners, macros, LVS, routing, power, rtl, IR, clocks, constrained,
+exceptions, SDC, levels and record (13 of 13) pass. goals fails with an error on one item,
+``bench_cycles_per_token``, because that run left the bench out; its other two items pass. The
+verdict is SIGNOFF FAIL for that reason, and the goal was not judged. Figures: cell area
+6,280.5 um2, wire length 460,990 um, power 472.1 mW (estimate).
+
 Not run
 -------
 
 - The base's whole sign-off run with the release bars: DRC, mutants, the gate-level bench,
   bench, coverage, crossings, antenna and faults were not run on the final database. A run of
-  the other checks was started beside ECO A's layout (section Other checks, where it ended).
-- ECO A and B on this base: A's layout was started at 19:42 UTC; B was not built.
+  the other checks is in section Other checks.
+- ECO A's whole run and its logic checks; B was not built on this base. A's layout on it
+  (``make eco-a-gds``, 19:42 to 20:08 UTC) was timed by ``signoff run signoff/ffn_unit.toml -D
+  variant=eco_a --only parasitics,slack,clocks,electrical``: slack and electrical pass, setup
+  +10.9 / +183.9 ps at SS / FF, hold +9.6 / +5.3 ps at SS / FF, worst slice input edge 102.8 ps
+  (read from the run's reports; its clocks check had not ended when this record was written).
 - Flat timing, the boundary comparison, scan shift, the targets, the cell breakdown and the
   hand-off folders were not run on this build.
 - ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone was not run.
-- The run of the stage before its capture delay and gate copy steps (commit 02c3016) was
-  stopped once its first result was timed, since ``total_b[21]`` was left at -22.1 ps; its
-  GDS and the first ECO A layout on it were not used.
+- The first version of the stage (commit 02c3016), without the capture delay and the gate copy
+  step, ran to GDS, and sign-off's timing of it read ``u_slice3/drn_ready`` met and
+  ``total_b[21]`` at -22.1 ps (the one endpoint under zero). The base's whole run and ECO A's
+  layout started on that database were stopped.

@@ -67,8 +67,11 @@ at SS into `u_slice3/drn_ready` and by 22.1 ps into `u_activation/total_b[21]`, 
 builds differ was not traced. The slice input stage (commit 4c45253) on that build gives the
 base setup +10.5 / +125.8 / +182.9 ps and hold +9.6 / +6.2 / +5.3 ps at SS / TT / FF, a worst
 slice input edge of 102.8 ps and a port-register skew of 25.1 ps at SS; slack, electrical,
-clocks and parasitics pass, in a run of those checks alone (runs/slice-inputs.rst, which also
-lists what was not run on it). The table below is the earlier stage build's.
+clocks and parasitics pass, and a run of 22 further checks (equiv, rtl, LVS, IR, record among
+them) passes all but goals, which errs on the bench figure that the run left out. ECO A on that
+base passes slack and electrical (setup +10.9 ps at SS, hold +5.3 ps at FF). The base's DRC,
+mutants and gate-level bench, A's other checks and B were not run on it (runs/slice-inputs.rst).
+The table below is the earlier stage build's.
 
 The stage build so far (slice flow as at commit 8888b4c; top flow as at commit ee18859; ECO
 flows as at commit 5e06b75; B's patch as at commit 16897ef). Every level and revision below had
@@ -279,10 +282,11 @@ sees them.
   sign-off parasitics it reads +7.4 ps in func and +5.8 ps in shift, as the sign-off run does.
 - Release 1.2 is not signed off as a whole. Each level and revision of the earlier stage build
   passed its own whole run with the release bars (above). On the fresh build of commit 4c45253
-  the slice passed its whole run with the release bars, and the base passed slack, electrical,
-  clocks and parasitics; the base's whole run (DRC, mutants, the gate-level bench and the rest),
-  ECO A and B on that base, flat timing and the hand-off folders were not run, and `make signoff
-  SIGNOFF_FLAGS=--release` from a fresh clone has not been run on it (runs/slice-inputs.rst).
+  the slice passed its whole run with the release bars, the base passed every check that was run
+  on it but DRC, mutants, bench, coverage, the gate-level bench, crossings and antenna, which
+  were not run, and A passed slack and electrical; B, flat timing and the hand-off folders were
+  not run on it, and `make signoff SIGNOFF_FLAGS=--release` from a fresh clone has not been run
+  (runs/slice-inputs.rst).
 - The slice input stage works from the launch side. `u_result_stage/drn_ready` drives all four
   slices from the strip above `u_slice0`, and its register is now clocked 32.4 ps earlier, at
   25.5 ps before the port registers' mean, with +16.9 ps of hold on its outputs; the next step
