@@ -283,8 +283,9 @@ sees them.
 - Release 1.2 is not signed off as a whole. Each level and revision of the earlier stage build
   passed its own whole run with the release bars (above). On the fresh build of commit 4c45253
   the slice passed its whole run with the release bars, the base passed every check that was run
-  on it but DRC, mutants, bench, coverage, the gate-level bench, crossings and antenna, which
-  were not run, and A passed slack and electrical; B, flat timing and the hand-off folders were
+  on it but goals, which erred on the bench figure that the run left out (its DRC, mutants,
+  bench, coverage, gate-level bench, crossings and antenna were not run), and A passed slack and
+  electrical; B, flat timing and the hand-off folders were
   not run on it, and `make signoff SIGNOFF_FLAGS=--release` from a fresh clone has not been run
   (runs/slice-inputs.rst).
 - The slice input stage works from the launch side. `u_result_stage/drn_ready` drives all four
