@@ -170,9 +170,9 @@ Not run
   the other checks is in section Other checks.
 - ECO A's whole run and its logic checks; B was not built on this base. A's layout on it
   (``make eco-a-gds``, 19:42 to 20:08 UTC) was timed by ``signoff run signoff/ffn_unit.toml -D
-  variant=eco_a --only parasitics,slack,clocks,electrical``: slack and electrical pass, setup
-  +10.9 / +183.9 ps at SS / FF, hold +9.6 / +5.3 ps at SS / FF, worst slice input edge 102.8 ps
-  (read from the run's reports; its clocks check had not ended when this record was written).
+  variant=eco_a --only parasitics,slack,clocks,electrical`` (SIGNOFF PARTIAL, 4 passed): slack,
+  electrical, clocks and parasitics pass, setup +10.9 / +183.9 ps at SS / FF, hold +9.6 /
+  +5.3 ps at SS / FF, port-register skew 25.1 ps at SS, worst slice input edge 102.8 ps.
 - Flat timing, the boundary comparison, scan shift, the targets, the cell breakdown and the
   hand-off folders were not run on this build.
 - ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone was not run.

@@ -69,7 +69,8 @@ base setup +10.5 / +125.8 / +182.9 ps and hold +9.6 / +6.2 / +5.3 ps at SS / TT 
 slice input edge of 102.8 ps and a port-register skew of 25.1 ps at SS; slack, electrical,
 clocks and parasitics pass, and a run of 22 further checks (equiv, rtl, LVS, IR, record among
 them) passes all but goals, which errs on the bench figure that the run left out. ECO A on that
-base passes slack and electrical (setup +10.9 ps at SS, hold +5.3 ps at FF). The base's DRC,
+base passes slack, electrical and clocks (setup +10.9 ps at SS, hold +5.3 ps at FF, skew
+25.1 ps). The base's DRC,
 mutants and gate-level bench, A's other checks and B were not run on it (runs/slice-inputs.rst).
 The table below is the earlier stage build's.
 
@@ -284,8 +285,8 @@ sees them.
   passed its own whole run with the release bars (above). On the fresh build of commit 4c45253
   the slice passed its whole run with the release bars, the base passed every check that was run
   on it but goals, which erred on the bench figure that the run left out (its DRC, mutants,
-  bench, coverage, gate-level bench, crossings and antenna were not run), and A passed slack and
-  electrical; B, flat timing and the hand-off folders were
+  bench, coverage, gate-level bench, crossings and antenna were not run), and A passed slack,
+  electrical and clocks; B, flat timing and the hand-off folders were
   not run on it, and `make signoff SIGNOFF_FLAGS=--release` from a fresh clone has not been run
   (runs/slice-inputs.rst).
 - The slice input stage works from the launch side. `u_result_stage/drn_ready` drives all four
