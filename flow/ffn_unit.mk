@@ -255,11 +255,14 @@ $(TOP)/19_vt.odb: $(TOP)/19_vt.inputs $(TOP_VT_TIMING)/parasitics/FF.spef
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	export FFN_SPEF_DIR=$(TOP_VT_TIMING)/parasitics; $(call top_run,$(TOP)/18_outputs.odb,$@,eco_vt)
 
-# SLICE INPUT CHAINS
-# Each slice input that misses setup or the view's edge limit on sign-off's parasitics gets a
-# repeater chain of its own from the last logic cell of its worst path
-# (flow/scripts/top_slice_inputs.tcl). The threshold swaps moved no wire, so the parasitics of
-# the buffered database still hold.
+# SLICE INPUTS
+# On sign-off's parasitics of the buffered database, which still hold since the threshold swaps
+# moved no wire, the stage clocks a register earlier whose paths into a slice input are under
+# its setup target, one clock buffer at a time within its setup, hold and port-skew rules; gives
+# a register that is still under zero one delay cell on its clock pin, and clocks the register
+# that launches its path earlier by the same rules; and gives a slice input whose edge is over
+# the limit a repeater halfway from its driver (flow/scripts/top_slice_inputs.tcl; doc/plan.rst,
+# section Clock structure). Only the changed nets are routed again.
 $(TOP)/20_inputs.inputs: FORCE $(TOP)/19_vt.odb
 	$(call stamp,$(TOP)/19_vt.odb flow/scripts/top_slice_inputs.tcl $(TOP_LATE_COMMON))
 

@@ -2,13 +2,9 @@ source $::env(FFN_LOAD)
 
 # SLICE INPUTS
 # The top's registers that feed the slices sit in the strip above them, and a net that reaches
-# all four slices runs up to 350 um to u_slice3. On the build of commit 31ee63a, sign-off read
-# -23.0 ps of setup from u_result_stage/drn_ready into u_slice3/drn_ready, through an inverter
-# and six buffers (373 ps from the register's clock pin), and a 129.2 ps edge at
-# u_slice3/act_neuron_a[0] against the view's limit of 120 ps, 97 um after its last buffer. A
-# separate repeater chain from the inverter to u_slice3 was slower on the placement estimate
-# (-34.7 against -14.6 ps), because the wire between repeaters 87 um apart costs more than
-# their cells save, so the far pins are met from the launch side instead.
+# all four slices runs up to 350 um to u_slice3. A repeater chain of its own for a far slice pin
+# costs more in the wire between its repeaters than its cells save, so the far pins are met
+# from the launch side: the stage clocks the launching registers earlier instead.
 #
 # On sign-off's parasitics, with the test ports held:
 # - Each slice data input whose edge at SS is over inputs_slew_limit ps gets a repeater halfway
@@ -90,9 +86,8 @@ foreach pin $slice_inputs {
 
 # CAPTURE CLOCKS
 # The capture clock stages delay a register by one buffer at most (flow/scripts/top_skew.tcl),
-# and leave one that needs more. On the build of commit 31ee63a, u_activation/total_b[21] kept
-# -22.1 ps of setup at SS from u_activation/input_b[3][4], whose clock comes from a gate copy,
-# with every cell of the path already at the low threshold. Each register whose D pin is still
+# and leave one that needs more, such as a register whose paths already run on low-threshold
+# cells from a register behind a clock gate copy. Each register whose D pin is still
 # under zero gets one cell on its own clock pin, the slowest of capture_trials that leaves
 # capture_hold_keep ps of hold at SS and FF and capture_launch_keep ps of setup on the paths
 # that it launches, since a part of the shortfall is all that one cell can give. The first
