@@ -1051,17 +1051,19 @@ is a spare, joined by routing alone.
 * flow/scripts/eco_metal.tcl moves the spares' pins from their ties to the patch's nets and
   moves the loads of the changed registers and ports. A start net whose driver loses more than
   5 ps of setup to the spares' load and is left under 60 ps, or whose driver's slew rises over
-  240 ps at SS by more than 20 ps, feeds those spare pins through a free BUFx2 beside its
-  driver; where no free BUFx2 helps and the net keeps positive setup slack without the slew
-  rise, it keeps the spare pins itself. An endpoint under 12 ps of hold through the changed nets gets a spare HB1xp67 in
-  series (a BUFx2 where no hold cell is within reach), nearest first, and each is timed again
-  and taken out if it leaves setup under 20 ps. The stage stops when a path through the
-  changed nets has negative setup slack, or a changed net is over 240 ps of slew, on placement
-  parasitics (it stopped under 20 ps until B on the core reset RTL, whose register file decode
-  reaches its new registers through spares with +5.9 ps); sign-off's timing of the routed
-  change judges the rest. It checks that every cell keeps its master, place and orientation, and routes
-  only the touched nets, globally and then in detail, incrementally. There is no threshold
-  swap and no fill change.
+  240 ps at SS by more than 20 ps, feeds those spare pins through a free BUFx2 near its
+  driver. The nets are taken worst first, by the setup that they keep with the spares' pins,
+  and each tries every free BUFx2 within reach and keeps the one that leaves its driver the
+  most setup; where none helps, the net keeps the spare pins itself. An endpoint under 12 ps
+  of hold through the changed nets gets a spare HB1xp67 in series (a BUFx2 where no hold cell
+  is within reach), nearest first, and each is timed again and taken out if it leaves setup
+  under 20 ps. The stage stops when a changed net is over 240 ps of slew on placement
+  parasitics. A path through the changed nets with negative setup slack there is reported,
+  with the tapped nets under zero, in the stage's log and summary, and the stage goes on:
+  sign-off's timing of the routed change is the verdict, and a B that misses it is still laid
+  out, so that its other checks and its hand-off can run. The stage checks that every cell
+  keeps its master, place and orientation, and routes only the touched nets, globally and then
+  in detail, incrementally. There is no threshold swap and no fill change.
 * flow/scripts/eco_metal_fix.tcl times the same nets again on the flow's extraction of the
   routed change (flow/scripts/eco_extract.tcl, in a session of its own), and puts spare hold
   cells within 20 um ahead of endpoints under 8 ps of hold, routing them in turn. The

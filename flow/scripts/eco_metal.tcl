@@ -74,20 +74,22 @@ puts "eco: [dict size $spares_used] spares used, [llength $eco_reconnect] pins m
 # is left under setup_keep ps, or whose driver's slew at SS rose over slew_limit by more than
 # slew_rise ps, feeds those loads through a free spare buffer beside its driver, so that the
 # driver sees one pin. The slew limit is 75% of the specification's 320 ps, on the placement
-# estimate. Where no free buffer helps, a net that keeps eco_setup_stop ps of setup without
-# the slew rise keeps the spare pins itself; otherwise the stage stops.
+# estimate. The nets are taken worst first, by the setup that they keep with the spares' pins,
+# so that the net that needs a buffer most has the first choice, and each tries every free BUFx2
+# within reach and keeps the one that leaves its driver the most setup. Where no free buffer
+# helps, the net keeps the spare pins itself. A net over the slew rule then stops the stage; a
+# net under eco_setup_stop ps of setup is reported and the stage goes on, since sign-off's
+# timing of the routed change is the verdict on it.
 set setup_loss 5
 set setup_keep 60
 set eco_setup_margin 20
-# The stage stops under eco_setup_stop ps through the changed nets. It was the 20 ps margin
-# until B on the core reset RTL (commit f1909dc), whose register file decode reached its new
-# registers through spares with +5.9 ps on placement parasitics, the spares being where A's
-# layout has them; sign-off's timing of the routed result judges it.
 set eco_setup_stop 0
 set slew_limit 240
 set slew_rise 20
 estimate_parasitics -placement
 set taps 0
+set setup_misses {}
+set wanted {}
 dict for {name loads} $new_loads {
     if {![dict exists $setup_before $name]} continue
     set net [$block findNet $name]
@@ -103,32 +105,51 @@ dict for {name loads} $new_loads {
     set slew_start [dict get $slews_before $name]
     set slow [expr {$slew > $slew_limit && $slew > $slew_start + $slew_rise}]
     if {($after >= $before - $setup_loss || $after >= $setup_keep) && !$slow} continue
-    set tapped 0
+    lappend wanted [list $after $name $driver $loads $before $slew $slew_start]
+}
+foreach entry [lsort -real -index 0 $wanted] {
+    lassign $entry - name driver loads before - slew_start
+    set net [$block findNet $name]
+    # Timed again, since the buffers taken by the nets before it move their loads.
+    set after [setup_through [sta_pin $driver]]
+    set slew [get_property [sta_pin $driver] slew_max]
+    set slow [expr {$slew > $slew_limit && $slew > $slew_start + $slew_rise}]
+    if {($after >= $before - $setup_loss || $after >= $setup_keep) && !$slow} continue
+    set best {}
     foreach spare [spares_near [centre [$driver getInst]] {BUFx2} $eco_reach] {
         set tie_net [[$spare findITerm A] getNet]
         insert_series $spare $net $loads
         estimate_parasitics -placement
         set tapped_setup [setup_through [sta_pin $driver]]
         set tapped_slew [get_property [sta_pin $driver] slew_max]
-        if {$tapped_setup >= min($after, $before - $setup_loss) && $tapped_slew <= max($slew_limit, $slew_start + $slew_rise)} {
-            puts [format "eco: %s taps %s for %d spare pins, setup at its driver %+.1f ps before, %+.1f ps with the pins, %+.1f ps tapped, slew %.1f, %.1f and %.1f ps" \
-                [$spare getName] $name [llength $loads] $before $after $tapped_setup $slew_start $slew $tapped_slew]
-            set tapped 1
-            incr taps
-            break
-        }
         remove_series $spare $net $loads $tie_net
+        puts [format "eco: %s would tap %s, setup at its driver %+.1f ps, slew %.1f ps" [$spare getName] $name \
+            $tapped_setup $tapped_slew]
+        if {$tapped_setup >= min($after, $before - $setup_loss) && $tapped_slew <= max($slew_limit, $slew_start + $slew_rise)
+                && ($best eq "" || $tapped_setup > [lindex $best 1])} {
+            set best [list $spare $tapped_setup $tapped_slew]
+        }
     }
-    # Where no tap helps and the net keeps the stage's own setup margin without a slew rise,
-    # the spares stay on the net itself.
-    if {!$tapped && $after >= $eco_setup_stop && !$slow} {
-        puts [format "eco: %s loses %.1f ps of setup to the spares (%+.1f ps left, at least %d) and no free BUFx2 beside its driver helps; untapped" \
-            $name [expr {$before - $after}] $after $eco_setup_stop]
+    if {$best ne ""} {
+        lassign $best spare tapped_setup tapped_slew
+        insert_series $spare $net $loads
+        estimate_parasitics -placement
+        puts [format "eco: %s taps %s for %d spare pins, setup at its driver %+.1f ps before, %+.1f ps with the pins, %+.1f ps tapped, slew %.1f, %.1f and %.1f ps" \
+            [$spare getName] $name [llength $loads] $before $after $tapped_setup $slew_start $slew $tapped_slew]
+        incr taps
+        if {$tapped_setup < $eco_setup_stop} {
+            lappend setup_misses [format "%s %+.1f ps tapped" $name $tapped_setup]
+        }
         continue
     }
-    if {!$tapped} {
-        error [format "eco: %s loses %.1f ps of setup to the spares (%+.1f ps left) or reaches %.1f ps of slew (start %.1f ps), and no free BUFx2 beside its driver helps" \
-            $name [expr {$before - $after}] $after $slew $slew_start]
+    if {$slow} {
+        error [format "eco: %s reaches %.1f ps of slew with the spares' pins (start %.1f ps), and no free BUFx2 beside its driver helps" \
+            $name $slew $slew_start]
+    }
+    puts [format "eco: %s loses %.1f ps of setup to the spares (%+.1f ps left) and no free BUFx2 beside its driver helps; untapped" \
+        $name [expr {$before - $after}] $after]
+    if {$after < $eco_setup_stop} {
+        lappend setup_misses [format "%s %+.1f ps untapped" $name $after]
     }
 }
 
@@ -143,8 +164,8 @@ estimate_parasitics -placement
 lassign [worst_through [dict keys $touched] max] worst_setup worst_endpoint
 puts [format "eco: worst setup through the changed nets %+.1f ps at %s" $worst_setup $worst_endpoint]
 if {$worst_setup < $eco_setup_stop} {
-    error [format "eco: setup through the changed nets is %+.1f ps at %s, under %d ps" \
-        $worst_setup $worst_endpoint $eco_setup_stop]
+    puts [format "eco: setup through the changed nets is %+.1f ps at %s on placement parasitics, under %d ps; the stage goes on, and sign-off's timing of the routed change is the verdict (nets: %s)" \
+        $worst_setup $worst_endpoint $eco_setup_stop [join $setup_misses ", "]]
 }
 
 # SLEW
@@ -175,7 +196,8 @@ foreach line [list \
         "eco $tag: 0 cells added, 0 moved, 0 removed, 0 resized" \
         "eco $tag: [dict size $spares_used] spares used, $taps as setup taps and $hold_cells in series for hold" \
         [format "eco %s: worst setup through the changed nets %+.1f ps on placement parasitics" $tag $worst_setup] \
-        "eco $tag: [dict size $touched] nets rerouted"] {
+        "eco $tag: [dict size $touched] nets rerouted" \
+        "eco $tag: [llength $setup_misses] tapped nets under $eco_setup_stop ps of setup on placement parasitics[expr {[llength $setup_misses] ? ": [join $setup_misses {, }]" : ""}]"] {
     puts $line
     puts $handle $line
 }
