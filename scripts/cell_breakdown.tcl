@@ -69,7 +69,7 @@ set name_rules {
     {^clock_(delay|leaf|macro|skew|capture)_\d+$} balance_buffers
     {^hold\d+$}                                 hold_buffers
     {^(input|output)\d+$}                       port_buffers
-    {^(rebuffer|split|clone|wire|load_slew|place)\d*$} repair_buffers
+    {^(rebuffer|split|clone|wire|load_slew|place|max_length)\d*$} repair_buffers
     {^slew_split_\d+$}                          repair_buffers
     {^slice_(output|input)_(repeater_)?\d+$}    repair_buffers
 }
