@@ -728,6 +728,17 @@ estimate.
      - not read
      - not read
      - not read
+   * - Release 1.2 run, ECO B on the mended metal stage (commit 6f2f795)
+     - ffn_unit (ECO B)
+     - GDS, whole sign-off run with the release bars (SIGNOFF FAIL on slack alone)
+     - -12.6
+     - -323.6
+     - +5.3
+     - not read
+     - 0
+     - 46,621
+     - not read
+     - 77.87%
 
 The third top's record is slew-top-route.rst, and the fourth top's, with the clean build of the
 third top's flow, clock-span-top-route.rst; the fourth top's last two stages, the routed repair
@@ -744,7 +755,9 @@ change with the build of every level on it, and flat timing on the sign-off runs
 in core-reset.rst. Revision B with its pulse's reset, laid out again on A and proved
 equivalent, and the whole runs of the base and A with the bench's core reset in test mode, are
 in eco-b-reset.rst. The fresh build of every level on commit 31ee63a, which differs from the
-stage build, and the top's slice input stage are in slice-inputs.rst.
+stage build, and the top's slice input stage are in slice-inputs.rst. The release 1.2 run,
+``make signoff`` with the release bars on commit 848dba1, with revision B laid out on its
+mended metal stage, is in release-1.2.rst.
 
 Runs of the benches alone reach no layout and are not in the table. Their records are
 eco-workload.rst (the workload on the base and ECO A, with the result streams compared) and

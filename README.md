@@ -10,16 +10,16 @@ a 500 MHz fabric clock sets the threshold, the cap and the per-neuron scales. Th
 
 <img src="doc/images/ffn_unit.png" alt="routed top" width="480"> <img src="doc/images/ffn_slice.png" alt="routed slice" width="136">
 
-The pictures show the base top of release 1.2's stage build (RTL of commit f1909dc, top flow as
-at commit ee18859) and its slice (slice flow as at commit 8888b4c), drawn from that build's GDS
-(runs/core-reset.rst). They are drawn from each level's GDS by
+The pictures show the base top and the slice of the release 1.2 run on commit 848dba1
+(runs/release-1.2.rst). They are drawn from each level's GDS by
 scripts/layout_image.py (`make top-image`, `make slice-image`), with the routing left out.
 Blue is the placement density of the logic (darker is denser), orange the SRAM macros, black
 the partitions and red the signal pins.
 
-**Release 1.2, in progress.** The work for the next release is on main, built level by level in
-a stage build of the RTL of commit f1909dc and not yet signed off as a whole
-(runs/core-reset.rst). Release 1.1 below is the signed-off state. Since release 1.1:
+**Release 1.2, not signed off.** `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit 848dba1 gave SIGNOFF PASS with the release bars on the slice, the base and ECO A. ECO B
+misses setup at SS by 12.6 ps on a predictor path and is listed in signoff/pending
+(runs/release-1.2.rst). Release 1.1 below is the last signed-off state. Since release 1.1:
 
 - A core reset stops all three streams after the third `clk` edge after `rst_n` falls, and every
   weight beat that the port has accepted is written whole: the handshake registers take the
@@ -50,6 +50,10 @@ a stage build of the RTL of commit f1909dc and not yet signed off as a whole
   its setup, hold and port-skew rules; it gives such a register one delay cell on its clock
   pin, and a slice input over 112 ps of edge a repeater (commits 02c3016 and 4c45253;
   doc/plan.rst, section Clock structure; runs/slice-inputs.rst).
+- B's metal stage takes the nets that B taps worst first, gives each the free spare buffer
+  that leaves its driver the most setup, and reports a negative setup estimate instead of
+  stopping, so that sign-off judges a B that misses (commit 6f2f795; doc/plan.rst, section
+  Revision B on spares).
 - The bench runs `core_reset` a second time on tests/reset_cases, whose first reset falls
   while the ingress drops the excess beats of an over-long token, and `make
   reset-discard-fails` shows that the run fails when the ingress keeps its discard flag
@@ -59,41 +63,27 @@ a stage build of the RTL of commit f1909dc and not yet signed off as a whole
   and RTL checks then pair the pulse and its flag in their spare flops by function, with no
   `[[retimed]]` entry (runs/eco-b-reset.rst).
 
-**Fresh build.** A build of every level from an empty build folder on commit 31ee63a did not
-give the stage build's databases: its slice passed its whole run with the release bars (setup
-+1.8 ps at SS, hold +5.4 ps at FF, record 17 of 17), but its base top missed setup by 23.0 ps
-at SS into `u_slice3/drn_ready` and by 22.1 ps into `u_activation/total_b[21]`, and read a
-129.2 ps edge at `u_slice3/act_neuron_a[0]` against the slice view's 120 ps. What makes the two
-builds differ was not traced. The slice input stage (commit 4c45253) on that build gives the
-base setup +10.5 / +125.8 / +182.9 ps and hold +9.6 / +6.2 / +5.3 ps at SS / TT / FF, a worst
-slice input edge of 102.8 ps and a port-register skew of 25.1 ps at SS; slack, electrical,
-clocks and parasitics pass, and a run of 22 further checks (equiv, rtl, LVS, IR, record among
-them) passes all but goals, which errs on the bench figure that the run left out. ECO A on that
-base passes slack, electrical and clocks (setup +10.9 ps at SS, hold +5.3 ps at FF, skew
-25.1 ps). The base's DRC,
-mutants and gate-level bench, A's other checks and B were not run on it (runs/slice-inputs.rst).
-The table below is the earlier stage build's.
-
-The stage build so far (slice flow as at commit 8888b4c; top flow as at commit ee18859; ECO
-flows as at commit 5e06b75; B's patch as at commit 16897ef). Every level and revision below had
-its whole sign-off run with the release bars on the bench of commit 958ecf5
-(runs/eco-b-reset.rst):
+**The release 1.2 run.** `make signoff SIGNOFF_FLAGS=--release` ran on a clean checkout of
+commit 848dba1 from 21:02 to 23:41 UTC on 2026-12-28 and ended with status 1. Its build folder
+was not empty: it held the build made from an empty folder on commit 31ee63a with the slice
+input stage of commit 4c45253 (runs/slice-inputs.rst), and the content stamps rebuilt only
+stage 20_inputs (to a database equal byte for byte), ECO A (equal files) and ECO B. A run from
+an empty folder was not made. B's metal stage stopped on `u_predictor/_02436_`; B was laid out
+once on the mended stage (commit 6f2f795) and had its whole run beside the others. Every
+level and revision had its whole sign-off run with the release bars:
 
 | level | sign-off | notes |
 |---|---|---|
-| slice | **SIGNOFF PASS** with `--release`, 29 checks (not applicable: frozen, antenna, rebuilt, levels, faults) | setup +8.1 ps at SS, hold +5.8 ps at FF; mutants 27 of 30 and 16 of 20; record written from this build; flat timing of the slice alone on its sign-off parasitics: func setup +8.1 ps at SS and hold +7.4 ps at FF, shift hold +5.8 ps |
-| base | **SIGNOFF PASS** with `--release`, 30 checks (not applicable: frozen, antenna, rebuilt, faults); record written from this build | setup +8.5 / +113.2 / +168.6 ps and hold +13.3 / +9.6 / +1.9 ps at SS / TT / FF; port-register skew 45.8 ps at SS (at most 50); IR drop 1.42% VDD, 1.41% VSS; DRC (258 rules) 0 markers; mutants 29 of 30 and 16 of 20; power 473.1 mW (estimate); flat timing on the sign-off parasitics of the base and the slices passes: func setup +8.0 ps at SS, hold +10.4 / +8.6 / +2.5 ps at SS / TT / FF, shift hold +13.0 / +4.9 / +0.3 ps |
-| ECO A | **SIGNOFF PASS** with `--release`, 31 checks (not applicable: antenna, rebuilt, faults); record written from this build | 40 cells added, 0 moved; [frozen] with the nine picker gates, equivalence and RTL check pass; mutants 29 of 30 and 16 of 20; setup +8.5 / +113.9 / +168.6 ps and hold +13.1 / +10.7 / +2.1 ps at SS / TT / FF; port-register skew 45.9 ps at SS; 256 conflict stalls against the base's 384; DRC 0 markers; flat timing passes: func setup +8.0 ps at SS, hold +9.3 / +5.7 / +3.4 ps at SS / TT / FF, shift hold +13.1 / +5.7 / +0.7 ps |
-| ECO B | **SIGNOFF PASS** with `--release`, 32 checks (not applicable: antenna, rebuilt); record written from this build | 120 spares, 0 cells added, moved, removed or resized, [frozen] 0 changes on M8, M9, V7, V8 and the base layers; equivalence proves all 6,141 registers; RTL check passes (48 compare points of the predictor's pair sums on random runs); the CAP_OVERFLOW fault caught; setup +0.7 / +113.3 / +168.2 ps and hold +13.3 / +10.8 / +3.0 ps at SS / TT / FF (worst setup from `u_predictor/score_neuron[4]` through nets that carry B's spare pins); port-register skew 46.1 ps at SS; DRC 0 markers; mutants 29 of 30 and 16 of 20; flat timing passes: func setup +0.7 ps at SS, hold +9.3 / +8.3 / +3.0 ps at SS / TT / FF, shift hold +11.8 / +5.6 / +0.5 ps |
+| slice | **SIGNOFF PASS** with `--release`, 29 checks (not applicable: frozen, antenna, rebuilt, levels, faults) | setup +1.8 ps at SS, hold +5.4 ps at FF; mutants 27 of 30 and 16 of 20; record 17 of 17 |
+| base | **SIGNOFF PASS** with `--release`, 30 checks (not applicable: frozen, antenna, rebuilt, faults) | setup +10.5 / +125.8 / +182.9 ps and hold +9.6 / +6.2 / +5.3 ps at SS / TT / FF; port-register skew 25.1 ps at SS; IR drop 1.42% VDD; DRC 0 markers; mutants 29 of 30 and 16 of 20; power 472.1 mW (estimate); flat timing passes: func setup +1.7 ps at SS, hold +2.7 ps at FF, shift hold +3.8 ps at FF |
+| ECO A | **SIGNOFF PASS** with `--release`, 31 checks (not applicable: antenna, rebuilt, faults) | 40 cells added or moved; equivalence, RTL check and [frozen] pass; setup +10.9 ps at SS, hold +5.3 ps at FF; 256 conflict stalls against the base's 384; DRC 0 markers |
+| ECO B | **SIGNOFF FAIL** with `--release`, on slack alone (31 checks pass; not applicable: antenna, rebuilt); layout of commit 6f2f795 | setup **-12.6 ps** at SS (60 of 14,075 endpoints, from `u_predictor/score_neuron[1]` into `u_neuron_queue/entry[18][0]`), +127.4 ps at TT; hold +5.3 ps at FF; 0 cells changed, [frozen] 0 changes on M8, M9, V7, V8; equivalence, RTL check and the CAP_OVERFLOW fault pass; DRC 0 markers |
 
-Boundary paths on sign-off's parasitics of the base (views minus flat, 20 worst each way): into
-the slices 8.5 ps (setup at SS) and 2.9 ps (hold at FF); out of the slices 33.4 ps (setup at SS,
-the `drn_valid` paths behind the slice output buffer, +70.4 ps on the views and +37.0 ps flat)
-and 11.7 ps (hold at FF).
-
-The first stage build of these changes, before the core reset change, is recorded in
-runs/spares-and-views.rst: its base missed setup by 1.3 ps, A failed the record check alone, and
-B's equivalence and RTL checks failed on two spare flops.
+The project's checks of the base in that run passed (scan shift, four-state, flat timing,
+targets, each with its bad inputs caught) except the cell breakdown, which found two
+wire-length buffers of the repair without a class (classed from commit ad8d214). The ECO
+checks, the hand-off and its check could not run in it, since they need B's database; their
+run after it is in runs/release-1.2.rst.
 
 **Release 1.1** (built from commit 9b9831b). `make signoff SIGNOFF_FLAGS=--release` built both
 levels and ECO A and B from a fresh clone of commit 9b9831b into an empty build folder, with an
@@ -148,44 +138,45 @@ from:
 
 ## Targets and measured results
 
-The table gives release 1.1's signed-off figures; the stage build's are in the table under
-release 1.2 above. Timing figures are at SS (0.63 V, 100 C) or FF with 5% OCV and the clock
+The table gives the figures of the release 1.2 run on commit 848dba1 and of B's layout on
+commit 6f2f795 (runs/release-1.2.rst); release 1.1's signed-off figures are in
+runs/release-1.1.rst. Timing figures are at SS (0.63 V, 100 C) or FF with 5% OCV and the clock
 uncertainty, from the sign-off command on the routed and extracted databases unless a row says
-otherwise. Every
-figure that includes the SRAMs rests on their abstract, typical-only views and is an estimate.
+otherwise. Every figure that includes the SRAMs rests on their abstract, typical-only views and
+is an estimate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| function, bench on RTL and netlists | every run passes | slice, base, A and B: bench, gate-level bench, equivalence and RTL check pass | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| throughput, 8 winners, no conflict | at most 128 cycles per token | 127.91 | bench `workload`, slice sign-off in the release 1.1 run, 9b9831b |
-| bank-conflict and lone-issue cycles, random winners | reported | base 384 and 288, ECO A 256 and 352, with identical result streams over 2,048 beats (as the model predicts); the same on release 1.0's final netlists | `make eco-workload` (RTL) in the release 1.1 run, 9b9831b (runs/release-1.1.rst); runs/eco-layout-top4.rst (netlists) |
-| mutants caught | 26 of 30, 14 of 20 control | slice 27 of 30 and 16 of 20; base, A and B 28 of 30 and 16 of 20 | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| coverage | 90% lines and branches | slice 100% and 100%; base 100% and 99.4%, A 100% and 99.4%, B 100% and 99.4% | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | setup +5.4 ps at SS, +161.9 ps at TT, +236.1 ps at FF (release 1.0: +13.4, +143.3, +215.4 ps) | release 1.1 run, 9b9831b (runs/release-1.1.rst); first at 3c1493c |
-| hold, slice | 8 ps uncertainty | +17.3 ps at SS, +14.2 ps at TT, +4.8 ps at FF (release 1.0: +31.0, +21.6, +5.3 ps) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| clock latency and port-register skew, slice | at most 50 ps skew | register arrival 296.8 / 337.1 / 373.3 ps (min, mean, max at SS; release 1.0: 296.0 / 337.6 / 372.1); skew 36.1 ps | release 1.1 run, 9b9831b (runs/release-1.1.rst); arrivals by scripts/clock_arrivals.py on its sign-off output |
-| clock slew, slice | at most 60 ps at TT | 39.8 ps (release 1.0: 59.2 ps) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| flat timing, slice alone | no negative slack | func setup +5.4 ps at SS, hold +2.6 ps at FF (from the input `wld_word[0]`); shift passes; 0 unconstrained (flow's extraction) | `make flat-timing FLAT_LEVEL=ffn_slice` on the stage build, whose slice equals the release 1.1 build's, 9b9831b (runs/release-1.1.rst) |
-| core clock, top | 1.0 GHz | base: setup +6.2 ps at SS, +123.9 ps at TT, +178.4 ps at FF; ECO A +9.5, +123.7 and +178.1 ps; ECO B +10.4, +124.6 and +178.5 ps (release 1.0: base +1.4 ps at SS) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| hold, top | 8 ps uncertainty | base: +15.9 ps at SS, +11.6 ps at TT, +7.2 ps at FF; ECO A +16.1, +11.7 and +7.2 ps; ECO B +14.9, +10.8 and +7.2 ps (release 1.0: base +9.9, +9.9, +9.2 ps) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| clock latency and port-register skew, top | at most 50 ps skew | base: register arrival 579.4 / 613.3 / 637.9 ps (min, mean, max at SS; release 1.0: 586.9 / 619.9 / 645.6); skew 24.7 ps at SS, 19.7 ps at TT, 17.7 ps at FF, 0 of 2,102 port registers over; A 24.5 ps and B 25.4 ps at SS | release 1.1 run, 9b9831b (runs/release-1.1.rst); arrivals by scripts/clock_arrivals.py on its sign-off output |
-| clock slew, top | at most 60 ps at TT | base, A and B: 31.3 ps | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| data slew, top | 320 ps | base, A and B: 0 pins over; slice data inputs within 120 ps (worst 114.5 ps at SS); A before its slew buffers (release 1.0's stage build): 37 pins over (501 ps), after: 0 | release 1.1 run, 9b9831b (runs/release-1.1.rst); runs/eco-layout-top4.rst |
-| flat timing, top with four slices | no negative slack | base: func setup +5.3 ps at SS, hold +5.1 ps at FF in func and shift; ECO A and B the same (+5.3 ps and +5.1 ps); 0 unconstrained endpoints in both modes (pass) (flow's extraction) | `make flat-timing`, `make eco-a-flat-timing`, `make eco-b-flat-timing` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| picker loop | one cycle | base +110.6 ps at SS (flow's extraction); ECO A and B +115.9 ps (sign-off parasitics) | `make targets`, `make eco-a-picker-loop`, `make eco-b-picker-loop` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| partition utilization | 47% | 46.64% (band 45% to 49%; release 1.0: 48.03%) | `make targets` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| channels between partitions | at most 12 um | 10.26 um between slices, 10.8 um widest side | `make targets` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| SLVT share | at most 28% per level | slice 0% (0 of 35,342 cells); top 0% (0 of 45,237 cells) | `make targets` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| layers | slice M1-M6, top M1-M7 | routing check passes at both levels and on A and B | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| static IR drop, slice | 1.5% per rail | VDD 0.86%, VSS 0.83% | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| static IR drop, top | 1.5% per rail | base, A and B: VDD 1.42% (8.94 mV at u_slice0), VSS 1.41% (8.91 mV at u_slice1) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| power | reported | slice 114.2 mW (logic and clock 13.2 mW); top 471.5 mW with the four slices on base, A and B (top's own logic and clock 10.8 mW); release 1.0: 114.5 and 473.8 mW (estimates, typical SRAM views) | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| scan | every chain shifts | slice: 4 chains, 3,186 flops; top with four slices: 20 chains, 18,847 flops; ECO A and B: 18,847 and 18,850 flops with their own chain listings; no mismatch | `make scan-shift`, `make eco-a-scan-shift`, `make eco-b-scan-shift` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state` in the release 1.1 run, 9b9831b (runs/release-1.1.rst) |
-| size | slice about 23,000 cells, top about 17,000 | slice 31,108 after synthesis and 35,342 routed, 1,002 of them hold buffers; top 35,672 and 45,237 routed, 3,046 of them hold buffers (release 1.0: 41,000 and 53,815 routed, 6,821 and 11,494 hold buffers) | `make cell-breakdown` in the release 1.1 run, 9b9831b (runs/release-1.1.rst); doc/plan.rst section Routed size |
-| ECO cells and equivalence | at most 400 added or moved per ECO; each proved equivalent | A 41 added (12 spares), 0 moved, 9 removed; B 273 added (25 spares), 0 moved, 48 removed; equiv (against the resynthesized patched RTL) and rtl (against the patched design) pass on both; [frozen] 0 changes | release 1.1 run, 9b9831b (runs/release-1.1.rst) |
+| function, bench on RTL and netlists | every run passes | slice, base, A and B: bench, gate-level bench, equivalence and RTL check pass | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
+| throughput, 8 winners, no conflict | at most 128 cycles per token | 127.91 | bench `workload` in the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| bank-conflict and lone-issue cycles, random winners | reported | base 384 and 288; ECO A and B 256 and 352 | bench in the release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
+| mutants caught | 26 of 30, 14 of 20 control | slice 27 of 30 and 16 of 20; base, A and B 29 of 30 and 16 of 20 | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
+| coverage | 90% lines and branches | slice 100% and 100%; base 100% and 99.7%, A and B 100% and 99.7% | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
+| core clock, slice | 1.0 GHz, setup uncertainty 30 ps | setup +1.8 ps at SS, +150.9 ps at TT, +230.5 ps at FF | release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| hold, slice | 8 ps uncertainty | +17.0 ps at SS, +11.3 ps at TT, +5.4 ps at FF | release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| clock latency and port-register skew, slice | at most 50 ps skew | latest register arrival 345.9 ps at SS; skew 42.3 ps | release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| clock slew, slice | at most 60 ps at TT | 46.9 ps | release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| flat timing, slice alone | no negative slack | not run in the release 1.2 run | release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| core clock, top | 1.0 GHz | base: setup +10.5 ps at SS, +125.8 ps at TT, +182.9 ps at FF; ECO A +10.9, +126.1 and +183.9 ps; **ECO B -12.6 ps at SS** (60 endpoints, listed in signoff/pending), +127.4 and +182.7 ps | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
+| hold, top | 8 ps uncertainty | base: +9.6 ps at SS, +6.2 ps at TT, +5.3 ps at FF; ECO A +9.6, +6.2 and +5.3 ps; ECO B +9.5, +6.2 and +5.3 ps | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
+| clock latency and port-register skew, top | at most 50 ps skew | base: latest register arrival 644.6 ps at SS; skew 25.1 ps at SS, 22.1 ps at TT, 22.5 ps at FF, 0 of 2,101 port registers over; A 25.1 ps and B 25.6 ps at SS | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
+| clock slew, top | at most 60 ps at TT | base, A and B: 28.8 ps | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
+| data slew, top | 320 ps | base, A and B: 0 pins over; slice data inputs within 120 ps (worst 102.8 ps at SS, `u_slice1/act_value_a[1]`) | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
+| flat timing, top with four slices | no negative slack | base: func setup +1.7 ps at SS, hold +2.7 ps at FF; shift hold +3.8 ps at FF; 0 unconstrained endpoints in both modes (sign-off parasitics); A and B: FLATAB | `make flat-timing` in the release 1.2 run, 848dba1 (runs/release-1.2.rst); A and B after it (runs/release-1.2.rst) |
+| picker loop | one cycle | base +137.4 ps at SS (flow's extraction); PICKERAB | `make targets` in the release 1.2 run, 848dba1 (runs/release-1.2.rst); A and B after it |
+| score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets` in the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| partition utilization | 47% | 46.64% (band 45% to 49%) | `make targets` in the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| channels between partitions | at most 12 um | 10.8 um widest side | `make targets` in the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| SLVT share | at most 28% per level | slice 0% (0 of 35,308 cells); top 0% (0 of 46,590 cells) | `make targets` in the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| layers | slice M1-M6, top M1-M7 | routing check passes at both levels and on A and B | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
+| static IR drop, slice | 1.5% per rail | 0.86% (worst rail) | release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| static IR drop, top | 1.5% per rail | base, A and B: VDD 1.42% (8.93 mV at u_slice0), VSS 1.41% (8.90 mV at u_slice1) | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
+| static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets` in the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| power | reported | slice 114.2 mW (logic and clock 13.1 mW); top 472.1 mW with the four slices on base, A and B (top's own logic and clock 11.6 mW) (estimates, typical SRAM views) | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
+| scan | every chain shifts | slice: 4 chains, 3,186 flops; top with four slices: 20 chains, 18,885 flops; no mismatch; A and B: SCANAB | `make scan-shift` in the release 1.2 run, 848dba1 (runs/release-1.2.rst); A and B after it |
+| reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state` in the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| size | slice about 23,000 cells, top about 17,000 | slice 31,104 after synthesis and 35,308 placed; top 35,877 and 46,590 placed; SIZE | sign-off runs and `make cell-breakdown` after the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| ECO cells and equivalence | at most 400 added or moved per ECO; each proved equivalent | A 40 added or moved; B 0 cells changed (120 spares, metal and vias only); equiv (against the resynthesized patched RTL) and rtl (against the patched design) pass on both; [frozen] 0 changes outside A's listed picker gates and B's routing layers | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
 group is one 64-bit word, and 48 would issue three neurons at a time and pays off only above 8
@@ -206,7 +197,9 @@ review or a failing test, written in its commit.
 ## Building and testing
 
 Every build runs OpenROAD and synthesis at 8 threads, fixed in the Makefile (make stops where
-another count is given), so that a stage build and `make signoff` give the same databases.
+another count is given), so that a stage build and `make signoff` give the same databases; in
+release 1.2 the earlier stage build and a build from an empty folder still differed, for a cause
+not traced (Open items).
 The project needs the installed tools: `signoff` (the sign-off command; only its SIGNOFF PASS
 counts as signed off), OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD,
 Yosys with read_slang, Verilator, Icarus Verilog and Python 3 with NumPy. `build/` holds all
@@ -261,9 +254,24 @@ that copy.
 
 ## Open items
 
-signoff/pending is empty. The weaknesses below are listed so that the next owner of the block
-sees them.
+signoff/pending lists ECO B's setup miss at SS. The weaknesses below are listed so that the
+next owner of the block sees them.
 
+- **Release 1.2 is not signed off: ECO B misses setup at SS by 12.6 ps** (60 of 14,075
+  endpoints, 323.6 ps in all), on the paths from `u_predictor/score_neuron` through the score
+  compare into `u_neuron_queue/entry`. B needs the complement of `u_predictor/_02436_`, a MAJx2
+  output in that compare, whose paths keep +31.1 ps at SS on A, and the nearest free spare
+  buffer lies 17 um from its driver. Three attempts missed (runs/release-1.2.rst, section ECO
+  B): the stage as it was stopped at -20.8 ps (placement estimate); the best free spare buffer
+  as a tap gave -12.0 ps there and -12.6 ps in sign-off (the laid-out B, commit 6f2f795);
+  computing the compare again from nets with 60 ps of setup read -72.5 ps. The cause is in the
+  base: a spare cluster beside the predictor's compare, or more setup margin on those paths,
+  needs a new base layout and new A and B layouts, which were not made.
+- The release 1.2 run's build folder held the earlier build made from an empty folder (commit
+  31ee63a with the stage of 4c45253), so only stage 20_inputs, A and B were built again in it; a
+  run from an empty folder was not made. The databases of the earlier stage build (slice
+  setup +8.1 ps against +1.8 ps) are not what the tree makes now, and what made the two builds
+  differ was not traced.
 - The clock latency (finding 5 of the review of release 1.0) is measured, not lowered: slice
   registers at 296.8 / 337.1 / 373.3 ps (min, mean, max at SS), top at 579.4 / 613.3 / 637.9 ps
   (release 1.0: 586.9 / 619.9 / 645.6 ps). The top's mean is the spine (about 263 ps to the
@@ -272,23 +280,12 @@ sees them.
   (runs/hold-recovery.rst, section Clock latency, a first look).
 - On the input paths the top's HB4xp67 cells drive the wire from the pin to the register and
   take 106 to 124 ps each at SS. In release 1.1 the routed repair closed them. On release 1.2's
-  stage build 17 `wgt_data` paths still missed by up to 20.3 ps after it, with too little hold
+  earlier stage build 17 `wgt_data` paths still missed by up to 20.3 ps after it, with too little hold
   for a capture delay, and the capture clock stage made one HB4xp67 an HB2xp67 on 13 of them;
   the hold repair that put three of them in a row is the cause, and it is not changed.
 - A trial of the top's input hold cells (runs/hold-recovery.rst, second trial) read -27.0 ps of
   setup at global route from `u_result_stage/read_entry` into `res_data`, which the base did
   not; what moved that path was not traced, and the flow's build does not show it.
-- Flat timing of release 1.1's slice alone read hold +2.6 ps at FF from the input `wld_word[0]`
-  into `u_weight_banks/load_ce[1]` on the flow's extraction. On the stage build's slice and its
-  sign-off parasitics it reads +7.4 ps in func and +5.8 ps in shift, as the sign-off run does.
-- Release 1.2 is not signed off as a whole. Each level and revision of the earlier stage build
-  passed its own whole run with the release bars (above). On the fresh build of commit 4c45253
-  the slice passed its whole run with the release bars, the base passed every check that was run
-  on it but goals, which erred on the bench figure that the run left out (its DRC, mutants,
-  bench, coverage, gate-level bench, crossings and antenna were not run), and A passed slack,
-  electrical and clocks; B, flat timing and the hand-off folders were
-  not run on it, and `make signoff SIGNOFF_FLAGS=--release` from a fresh clone has not been run
-  (runs/slice-inputs.rst).
 - The slice input stage works from the launch side. `u_result_stage/drn_ready` drives all four
   slices from the strip above `u_slice0`, and its register is now clocked 32.4 ps earlier, at
   25.5 ps before the port registers' mean, with +16.9 ps of hold on its outputs; the next step
@@ -307,21 +304,19 @@ sees them.
 - The slices' views keep `write_timing_model`'s output arcs, which drive the top's net from the
   slice's pin with the edge of the slice's last buffer. Where a pin sits behind a long wire in
   the slice (94 outputs have more than 40 um), the views read the paths out of it short: on
-  this build, flat timing read `u_slice0/drn_valid`'s paths 70.5 ps slower than the views before
+  the earlier stage build, flat timing read `u_slice0/drn_valid`'s paths 70.5 ps slower than the views before
   the slice output stage, and 33.4 ps slower after its buffer (`make boundary-paths`). The stage
   buffers only pins whose Elmore product is 10 ps or more and whose paths are short, and gives
   the buffered paths every low-threshold swap, so flat timing passes (+37.0 ps on that path);
   the fix at the cause, a buffer at each slice output pin inside the slice, needs a new slice
   layout and is not made.
-- The port-register skew at SS is 45.8, 45.9 and 46.1 ps on base, A and B, against the
-  specification's 50 ps (release 1.1: 24.7 ps); the earliest register is
-  `u_weight_load/wld_data[312]`, about 46 ps before the mean. What moved it since release 1.1
-  was not traced.
-- B's setup margin at SS is +0.7 ps (sign-off and flat timing), on the path from
-  `u_predictor/score_neuron[4]` through the score compare into `u_neuron_queue/entry[21][0]`:
-  two of its nets carry spare pins of B's change. A's worst setup is +8.5 ps. The input hold
-  paths are the thinnest at FF on every revision (+1.9 to +3.0 ps in sign-off; flat timing in
-  shift +0.3, +0.7 and +0.5 ps from `tok_data[127]` on base, A and B).
+- The port-register skew at SS is 25.1, 25.1 and 25.6 ps on base, A and B in the release 1.2
+  run, against the specification's 50 ps; the earlier stage build read 45.8 to 46.1 ps, and
+  what moved it between the two builds was not traced.
+- The input hold paths are the thinnest at FF: flat timing of the base reads +2.7 ps in func
+  and +3.8 ps in shift from `tok_data[145]` into `u_ingress/pin_data[145]`, where sign-off's
+  views read +5.3 ps; the base's setup in flat timing is +1.7 ps at SS, inside `u_slice3`
+  (`product_b[1]` into `tree_b[14]`), where the slice alone reads +1.8 ps.
 - The mutant that inverts `rst_n` in the test-mode branch of `stream_reset_n` survived the
   base's `--release` run, since the bench tied `test_mode` to 0. The `core_reset` run now ends
   with a core reset in test mode (commit 958ecf5), and the sign-off command's mutant check of
@@ -331,10 +326,11 @@ sees them.
 - The unit's views give the registers' clock tree path from the clock pin, without the SDC's
   driving cell (9.8, 6.2 and 4.6 ps at SS, TT and FF). The hand-off check adds that share,
   measured in the session that writes the view, before it compares with sign-off.
-- B's spares lie where A's layout has them: on this build one predictor gate's nearest free
-  AND2x2 was 60.4 um away (the reach is now 65 um), and the register file decode reaches B's
-  new registers with +5.9 ps of setup on placement parasitics, so B's metal stage now stops on
-  negative slack instead of under 20 ps and leaves the routed change to sign-off.
+- B's spares lie where A's layout has them: on the earlier stage build one predictor gate's
+  nearest free AND2x2 was 60.4 um away (the reach is now 65 um), and the register file decode
+  reached B's new registers with +5.9 ps of setup on placement parasitics. B's metal stage now
+  reports a negative setup estimate and goes on, and sign-off's timing of the routed change is
+  the verdict (ECO B's miss above).
 - B's routing changes M1 to M7 and V1 to V6, thirteen masks, since the detailed router
   reroutes neighbours of the changed nets, clock nets among them. Only the layers above the
   top's routing stay A's.
