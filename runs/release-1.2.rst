@@ -158,7 +158,9 @@ The limit is the base: the predictor's compare paths keep about 31 ps at SS, and
 lies within a few um of their drivers, while each um of wire on the MAJx2 costs about 2.5 ps.
 A spare cluster beside the predictor's compare, or more setup margin on those paths, needs a
 new base layout and with it new A and B layouts; it was not made in this session. B's setup
-miss stands in signoff/pending.
+miss belongs in signoff/pending as ``ffn_unit-eco_b:slack:setup/func/SS``, but the sign-off
+command's lock check fails on a row that the locked list does not hold (seen in a run of lock
+and design on B), so the row is not committed and the miss stands in the README's open items.
 
 After the run
 -------------
