@@ -171,4 +171,30 @@ cell-breakdown-fails signoff-eco-checks handoff handoff-check`` ran the checks t
 run could not. B's whole sign-off run was not repeated in that checkout; B's sign-off folder
 from the scratch checkout was copied beside the others for the checks that read it, after B's
 final DEF, netlist, SPEF and chain listing were compared with the scratch checkout's (equal).
-Results: see section Results after the run.
+It ran from 01:39 to 02:30 UTC on 2026-12-29 and ended with status 2, on B's flat timing
+alone:
+
+- ``make eco-b-gds``: the same log lines as in the scratch checkout (``spare_predictor_0_12``
+  taps ``u_predictor/_02436_``, -12.0 ps at its driver), and B's final DEF, netlist, SPEF
+  (without its date line) and chain listing equal the scratch checkout's.
+- Cell breakdown: every cell classified in the slice's and the top's synthesized and routed
+  netlists; the renamed gate was caught. Slice 31,122 synthesized cells and 35,308 routed, 1,007
+  hold buffers (102.5 um2); top 35,882 and 46,590, 3,296 hold buffers (305.1 um2), 532 spare
+  cells (55.8 um2).
+- Picker loop on the sign-off parasitics: A +157.3 ps, B +156.6 ps at SS.
+- Scan shift: A and B, 20 chains and 18,885 flops each, no mismatch; B's traced chains are A's.
+- Flat timing on the sign-off runs' parasitics, a session a corner, 0 unconstrained endpoints:
+  A func setup +1.7 ps at SS, hold +7.3 / +7.3 / +5.3 ps at SS / TT / FF, shift hold +3.1 ps at
+  FF (pass); **B func setup -12.6 ps at SS** (TNS -323.6 ps, from
+  ``u_predictor/score_neuron[1]`` into ``u_neuron_queue/entry[18][0]``, as in sign-off), hold
+  +8.1 / +6.8 / +5.7 ps, shift hold +4.0 ps at FF (fail, on setup).
+- Supply wiring of A and B equal to their start databases shape for shape (90,470 shapes); the
+  moved strap was caught.
+- Workload on the RTL: base 384 conflict stall and 288 lone-issue cycles, A 256 and 352, result
+  streams of 2,048 beats equal; the flipped bit was caught.
+- Hand-off: the folders of base, A and B hold all 31 files each, and each one's clock tree path
+  lies within 5 ps of its sign-off run's arrivals at SS, TT and FF. B's is the hand-off of a
+  revision that misses setup.
+
+Not run in this session: ``make boundary-paths``, flat timing of the slice alone, and a
+``make signoff`` from an empty build folder.

@@ -82,7 +82,8 @@ The project's checks of the base in that run passed (scan shift, four-state, fla
 targets, each with its bad inputs caught) except the cell breakdown, which found two
 wire-length buffers of the repair without a class (classed from commit ad8d214). The ECO
 checks, the hand-off and its check could not run in it, since they need B's database; their
-run after it is in runs/release-1.2.rst.
+run after it on commit ad8d214, with B built again on the mended stage, passed but for B's
+flat timing, which reads B's setup miss (runs/release-1.2.rst, section After the run).
 
 **Release 1.1** (built from commit 9b9831b). `make signoff SIGNOFF_FLAGS=--release` built both
 levels and ECO A and B from a fresh clone of commit 9b9831b into an empty build folder, with an
@@ -161,8 +162,8 @@ is an estimate.
 | clock latency and port-register skew, top | at most 50 ps skew | base: latest register arrival 644.6 ps at SS; skew 25.1 ps at SS, 22.1 ps at TT, 22.5 ps at FF, 0 of 2,101 port registers over; A 25.1 ps and B 25.6 ps at SS | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
 | clock slew, top | at most 60 ps at TT | base, A and B: 28.8 ps | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
 | data slew, top | 320 ps | base, A and B: 0 pins over; slice data inputs within 120 ps (worst 102.8 ps at SS, `u_slice1/act_value_a[1]`) | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
-| flat timing, top with four slices | no negative slack | base: func setup +1.7 ps at SS, hold +2.7 ps at FF; shift hold +3.8 ps at FF; 0 unconstrained endpoints in both modes (sign-off parasitics); A and B: FLATAB | `make flat-timing` in the release 1.2 run, 848dba1 (runs/release-1.2.rst); A and B after it (runs/release-1.2.rst) |
-| picker loop | one cycle | base +137.4 ps at SS (flow's extraction); PICKERAB | `make targets` in the release 1.2 run, 848dba1 (runs/release-1.2.rst); A and B after it |
+| flat timing, top with four slices | no negative slack | base: func setup +1.7 ps at SS, hold +2.7 ps at FF; shift hold +3.8 ps at FF; 0 unconstrained endpoints in both modes (sign-off parasitics); ECO A: func setup +1.7 ps at SS, hold +5.3 ps at FF, shift hold +3.1 ps at FF (pass); **ECO B: func setup -12.6 ps at SS** (the sign-off miss), hold +5.7 ps at FF, shift hold +4.0 ps at FF | `make flat-timing` in the release 1.2 run, 848dba1 (runs/release-1.2.rst); A and B after it (runs/release-1.2.rst) |
+| picker loop | one cycle | base +137.4 ps at SS (flow's extraction); ECO A +157.3 ps and B +156.6 ps (sign-off parasitics) | `make targets` in the release 1.2 run, 848dba1 (runs/release-1.2.rst); A and B after it |
 | score to first weight word | at most 8 cycles, lanes free | 7 edges worst, 6 best, over 32 neurons | `make targets` in the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
 | partition utilization | 47% | 46.64% (band 45% to 49%) | `make targets` in the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
 | channels between partitions | at most 12 um | 10.8 um widest side | `make targets` in the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
@@ -172,9 +173,9 @@ is an estimate.
 | static IR drop, top | 1.5% per rail | base, A and B: VDD 1.42% (8.93 mV at u_slice0), VSS 1.41% (8.90 mV at u_slice1) | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
 | static IR drop, both levels | 3% per rail | VDD 2.28%, VSS 2.25% | `make targets` in the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
 | power | reported | slice 114.2 mW (logic and clock 13.1 mW); top 472.1 mW with the four slices on base, A and B (top's own logic and clock 11.6 mW) (estimates, typical SRAM views) | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
-| scan | every chain shifts | slice: 4 chains, 3,186 flops; top with four slices: 20 chains, 18,885 flops; no mismatch; A and B: SCANAB | `make scan-shift` in the release 1.2 run, 848dba1 (runs/release-1.2.rst); A and B after it |
+| scan | every chain shifts | slice: 4 chains, 3,186 flops; top with four slices: 20 chains, 18,885 flops; no mismatch; ECO A and B: 20 chains, 18,885 flops each, B's chain listing equal to A's; no mismatch | `make scan-shift` in the release 1.2 run, 848dba1 (runs/release-1.2.rst); A and B after it |
 | reset | no control output unknown after reset | 7 of 7 known at 1,226 edges | `make four-state` in the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
-| size | slice about 23,000 cells, top about 17,000 | slice 31,104 after synthesis and 35,308 placed; top 35,877 and 46,590 placed; SIZE | sign-off runs and `make cell-breakdown` after the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
+| size | slice about 23,000 cells, top about 17,000 | slice 31,122 synthesized cells and 35,308 routed, 1,007 of them hold buffers; top 35,882 and 46,590 routed, 3,296 of them hold buffers, with 532 spare cells (cell breakdown counts; the sign-off runs count 31,104 and 35,877 synthesized) | sign-off runs and `make cell-breakdown` after the release 1.2 run, 848dba1 (runs/release-1.2.rst) |
 | ECO cells and equivalence | at most 400 added or moved per ECO; each proved equivalent | A 40 added or moved; B 0 cells changed (120 spares, metal and vias only); equiv (against the resynthesized patched RTL) and rtl (against the patched design) pass on both; [frozen] 0 changes outside A's listed picker gates and B's routing layers | release 1.2 run, 848dba1 (runs/release-1.2.rst); B: layout of 6f2f795 (runs/release-1.2.rst) |
 
 The slice has LANES = 32 (16 up and 16 down multipliers). 24 lanes cannot be built, since a lane
